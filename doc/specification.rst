@@ -1,0 +1,409 @@
+Flow state synchronizer specification
+=====================================
+
+The flow state synchronizer sits between the packet parser and the local
+state engine of each node in a firewall cluster. A packet can reach a node
+that does not own its flow. The block finds, for every descriptor, whether
+this node owns the flow, whether the remote owner is already known, or
+whether the cluster has to be asked, and holds the flow's descriptors while
+the question is open. What is seen at the ports and registers is given in
+the interface specification. This document gives the structure, the
+pipeline, the clocking and the floorplan, and derives the main sizes.
+
+The block is built on ASAP7 at 1.0 GHz as a top level, ``fss_top``, with one
+hardened partition, the directory bank ``fss_bank``, placed four times as
+``u_bank0`` to ``u_bank3``.
+
+Structure
+---------
+
+Top level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``fss_ingress`` (two)
+     - port register and skid buffer, hash, owner-table read (one
+       128x64 copy for each stream, eight buckets a word), local or remote
+       decision, hold-queue slot check, release bubble
+   * - ``fss_crossbar``
+     - 2x4 switch into the banks, oldest descriptor first for each bank,
+       stream 0 on a tie
+   * - ``fss_merge``
+     - 4x2 switch to the egress streams, lookup path first, released
+       descriptors in free cycles
+   * - ``fss_install``
+     - install port, hash, routing to the bank's install port
+   * - ``fss_tracker``
+     - 64 query records in one 64x256, link transmit and receive,
+       time-out and retry
+   * - ``fss_ahb``
+     - AHB-Lite slave on ``hclk``, bridge to ``clk``, registers,
+       owner-table access and counters
+
+Bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``fss_bank_lookup``
+     - input register, directory read, 4-way tag compare, pending-entry
+       match, decision
+   * - ``fss_pending_cam``
+     - ``PENDING_ENTRIES`` entries on the full key, with state, generation,
+       queue head and tail, fill way and verdict
+   * - ``fss_directory``
+     - four 256x34 ways (signature 24, owner 4, state 2, age 4), write
+       forwarding, initialization and ageing
+   * - ``fss_hold_queue``
+     - one 256x128 (handle, metadata, stream, next pointer), free-slot
+       bitmap, one linked list for each pending entry, release engine
+   * - ``fss_bank_out``
+     - output select (lookup first, then release), query issue to the
+       tracker
+
+SRAMs, clock gates and synchronizers each sit behind a wrapper
+(``fss_ram_*``, ``fss_clock_gate``, ``fss_sync``). The block has 23 SRAMs:
+two 128x64, sixteen 256x34, four 256x128 and one 64x256.
+
+Pipeline
+--------
+
+The fixed path, for a descriptor that is not held and meets no bank
+conflict, takes 10 cycles. Cycle 0 is the acceptance cycle at the west
+edge. The requirement allows 12, and the two spare cycles belong to
+placement. No stage may be added to make up for a poor floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Work
+   * - 0
+     - west edge
+     - handshake, port register
+   * - 1
+     - west region
+     - hash
+   * - 2
+     - west region
+     - owner-table read
+   * - 3
+     - west to hub
+     - owner compare, bank select, crossing to the hub
+   * - 4
+     - hub
+     - crossbar arbitration into the bank's input register
+   * - 5
+     - bank
+     - directory read, match against the registered pending entries
+   * - 6
+     - bank
+     - tag compare, match against the entry allocated the cycle before,
+       decision, allocation
+   * - 7
+     - bank
+     - verdict into the output register
+   * - 8
+     - hub
+     - merge
+   * - 9
+     - hub to east
+     - crossing to the east edge, egress register
+   * - 10
+     - east edge
+     - ``egrN_valid`` high
+
+Two timing risks shape the bank. The pending-entry match, including the
+entry allocated in the cycle before, must close in one cycle, so cycle 5
+compares the key against the registered entries and cycle 6 adds only the
+104-bit compare against the one entry allocated at the end of cycle 5.
+Each directory read feeds the 4-way tag compare within the cycle after the
+SRAM edge (218 ps clock to output), so the four ways are read in parallel
+and compared against the registered signature.
+
+Flow control
+------------
+
+- A bank takes at most one operation per cycle. It raises ``in_busy`` one
+  cycle ahead of each cycle in which its input register must stay empty:
+  directory write cycles, ageing cycles, initialization and release
+  backlog.
+- No pending entry is reserved ahead of the decision. A miss that finds no
+  free entry at cycle 6 leaves with verdict not resolved and sends no
+  query. Order still holds, because a flow with a held descriptor always
+  matches its pending entry.
+- The crossbar keeps each stream in order, and holds back a descriptor
+  while the other stream's ingress holds an older descriptor for the same
+  bank at any position, so each bank sees its descriptors in acceptance
+  order even while one stream is blocked. The oldest descriptor can always
+  move, so this cannot deadlock.
+- Hold-queue slots are counted at the ingress. Both streams withhold ready
+  while any bank reports ``slots_low``, which covers every descriptor that
+  can be in flight towards the bank.
+- A pending entry wins over the directory. A descriptor whose key matches
+  an open entry is appended to its queue, whatever the directory says. An
+  entry frees only when its last released descriptor has left the merge
+  and the bank's lookup pipeline holds nothing that could still be
+  appended to it.
+- Each pending entry records the way its flow would fill, and every
+  directory write to its set keeps the record current, so a response
+  writes without reading. A response or an install that ends an entry
+  marks it resolved. A resolved entry takes no further response, and an
+  install that finds it reads its set first, as an install without an
+  entry does, so a flow never gets two directory entries.
+- Time-outs carry the generation of their query and are ignored when it
+  does not match the entry, so a time-out meant for an earlier flow cannot
+  release a later one. An install that ends an entry cancels its record in
+  the tracker.
+- The tracker compares a response's key with the key of its query as well
+  as the generation, so a response from before a core reset cannot end a
+  query that reuses its index and generation.
+- Release reads have priority on the single-port hold-queue RAM, and a
+  bank with released descriptors waiting takes no new descriptor. The
+  backlog drains at up to one descriptor per cycle. A release needs only a
+  free cycle on its egress stream, and the merge requests a one-cycle
+  bubble on that stream's ``prsN_ready`` when it has waited more than
+  ``RELEASE_WAIT`` cycles.
+- After a core reset the bank clears its directory (256 cycles) and the
+  ingress clears the owner tables (128 cycles). ``prsN_ready`` and
+  ``ins_ready`` stay low, and owner-table accesses from the AHB slave wait,
+  until both are clear.
+
+Bank ports
+----------
+
+All bank inputs go to registers inside the bank, except ``rel_credit`` and
+``qry_ready``, which feed small control logic, and all outputs come from
+registers. The pins lie on the bank's east edge, which faces the hub.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, synchronized in the top, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains
+   * - ``in_valid``
+     - in
+     - 1
+     - descriptor for the lookup pipeline
+   * - ``in_desc``
+     - in
+     - 192
+     - descriptor
+   * - ``in_stream``
+     - in
+     - 1
+     - parser stream that delivered it
+   * - ``in_local``
+     - in
+     - 1
+     - the bucket is local
+   * - ``in_dest``
+     - in
+     - 4
+     - bucket owner, the query's destination
+   * - ``in_set``, ``in_sig``
+     - in
+     - 8, 24
+     - directory set and signature from the hash
+   * - ``in_busy``
+     - out
+     - 1
+     - no descriptor may be sent in this cycle
+   * - ``out_valid``
+     - out
+     - 1
+     - descriptor leaving the bank
+   * - ``out_data``
+     - out
+     - 200
+     - ``{verdict, descriptor}``
+   * - ``out_stream``
+     - out
+     - 1
+     - its parser stream
+   * - ``out_release``
+     - out
+     - 1
+     - released descriptor, which the merge buffers
+   * - ``rel_credit``
+     - in
+     - 1
+     - the merge's release buffer for this bank has emptied (one credit,
+       held by the bank after reset)
+   * - ``ins_valid``, ``ins_ready``
+     - in, out
+     - 1
+     - install handshake
+   * - ``ins_key``, ``ins_set``, ``ins_sig``, ``ins_owner``, ``ins_state``
+     - in
+     - 104, 8, 24, 4, 2
+     - install
+   * - ``trk_valid``, ``trk_ready``
+     - in, out
+     - 1
+     - tracker update handshake
+   * - ``trk_kind``
+     - in
+     - 1
+     - 0 for a response, 1 for a time-out
+   * - ``trk_entry``, ``trk_gen``, ``trk_owner``, ``trk_state``
+     - in
+     - 4, 4, 4, 2
+     - pending entry, generation, and for a response the flow's owner and
+       state
+   * - ``qry_valid``, ``qry_ready``
+     - out, in
+     - 1
+     - query request to the tracker
+   * - ``qry_entry``, ``qry_gen``, ``qry_key``, ``qry_dest``
+     - out
+     - 4, 4, 104, 4
+     - query
+   * - ``cancel_valid``, ``cancel_entry``, ``cancel_gen``
+     - out
+     - 1, 4, 4
+     - an install ended the entry, so the tracker drops its record
+   * - ``age_interval``
+     - in
+     - 20
+     - ageing interval from ``AGE_CFG``
+   * - ``slots_low``
+     - out
+     - 1
+     - fewer than 40 free hold-queue slots
+   * - ``init_done``
+     - out
+     - 1
+     - the directory is clear
+   * - ``evt_local``, ``evt_known``, ``evt_held``, ``evt_unresolved``,
+       ``evt_timeout``, ``evt_response``, ``evt_stale``
+     - out
+     - 1
+     - one-cycle event pulses for the counters
+
+A lookup-path descriptor always leaves in the cycle after its decision, and
+the merge always takes it, since each stream puts at most one descriptor
+into the banks in a cycle and the lookup pipeline never stalls. A released
+descriptor is sent only while the bank holds the credit, and the merge
+returns the credit once the descriptor has left its buffer.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` drives everything but the AHB slave and its side of the bridge,
+which run on ``hclk``. The bridge passes one transfer at a time with a
+four-phase request and acknowledge through two-flop synchronizers, and the
+address and data are held stable while the request is up. Each reset pin is
+synchronized in its own domain by a two-flop synchronizer, and no register
+has an asynchronous reset, because no ASAP7 scan flip-flop has one. The
+core domain's reset status also crosses to ``hclk``, so that the slave can
+end transfers with ERROR while the core domain is in reset.
+
+Full scan uses SDFH flip-flops, swapped in after synthesis and stitched by
+location: four chains in each bank and four in the top (three on ``clk``,
+one on ``hclk``), so that no chain mixes clocks. Clock gates are ICG cells
+in ``fss_clock_gate``, with the test enable driven by ``scan_en``. The
+platform lists ``SDF*`` and ``ICG*`` as don't-use, which keeps synthesis and
+repair from choosing them but does not stop the scan stage or the wrapper
+from placing them, so the generated set-up keeps that list.
+
+Floorplan
+---------
+
+Bank, first estimate: core about 144 x 96 um (3:2), 50% utilization counting
+standard cells and macros over the core. All signal pins and the clock pin
+lie on the east edge. The hold-queue RAM (16.7 x 84 um) stands along the
+west edge, and the four directory ways (8.9 x 42 um each) along the north
+and south edges in the west half, pins facing the lookup logic. The pending
+entries and the lookup pipeline sit between the ways and the pin edge.
+Signal routing uses M1 to M6, and the supply pins are the M6 straps.
+
+Top, first estimate: die about 430 x 215 um (2:1)::
+
+    north edge: cluster link (above the hub)
+   +------+--------------+-------+--------------+------+
+   |      |   u_bank0    |       |   u_bank1    |      |
+   | west |   R0         |  hub  |   MY         | east |
+   | prs  |  pins east ->|       |<- pins west  | egr  |
+   | hash +--------------+       +--------------+ ins  |
+   | own. |   spine: the two crossings           |      |
+   | tbl  +--------------+       +--------------+      |
+   |      |   u_bank2    |       |   u_bank3    |      |
+   |      |   MX         |       |   R180       |      |
+   +------+--------------+-------+--------------+------+
+    south edge: AHB, clocks, resets, test (below the hub)
+
+The four banks face a central hub column of about 70 um, which holds the
+crossbar, the merge, the tracker and its 64x256 at the north end under the
+link pins, and the AHB slave and registers at the south end. The west
+region (about 38 um) holds the parser port registers, the hash and the two
+owner tables. The east region (about 20 um) holds the egress and install
+port registers. The spine between the bank rows carries the two die
+crossings, about 400 wires west of the hub and 530 east of it, and is a
+placement region for their repeaters, about 20 um high. Every other channel
+is plain and at most 12 um wide.
+
+Clock tree and power
+--------------------
+
+The ``clk`` root is at the die centre. The top's tree is balanced to the
+banks' internal latency as their timing views give it, and the SRAMs hang on
+the register tree rather than on a separate macro tree. The four bank clock
+pins lie symmetrically about the centre.
+
+The bank's grid is the M1 and M2 rails with M5 and M6 straps, and its supply
+pins are the M6 straps. The top adds M7 straps, which join the banks' M6,
+and an M8 and M9 mesh fed from flip-chip bumps on M9: 16 um pads, each
+rail's bumps 50 um apart, the two rails staggered. The 3% static drop is
+shared as 1.0% inside a bank and 2.0% at the top. SRAM power is taken at
+2 mW for each 256x34, 3 mW for each 128x64 and 5 mW for each 256x128 or
+64x256, 63 mW in all.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - cells
+     - bank about 23,000, top about 17,000 of its own, about 109,000 in all
+   * - SRAMs
+     - 2 x 128x64, 16 x 256x34, 4 x 256x128, 1 x 64x256
+   * - timing
+     - placed WNS at SS within 50 ps of the period, with scan flip-flops,
+       clock gates, 5% OCV and 30 ps uncertainty, before the first full pass
+   * - threshold voltage
+     - LVT for flip-flops and the clock tree, SLVT at most 35% of cells
+   * - IR drop
+     - bank 1.0%, top 2.0%
+   * - RC fit
+     - on nets over 20 um, pre-route capacitance within 5% of extraction in
+       total and within 15% on nine nets in ten, at both levels
+   * - stage margins
+     - each stage's WNS within its written margin of the sign-off WNS
