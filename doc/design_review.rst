@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show. A second set of cases
+was raised later by reading the plan and the requirements. Each row gives
+the failing case, its severity, the fix now in the specification or the
+reason for none, and the test or run that covers it.
+
+The first round also recomputed the bank area (SRAMs 2,905 um2, 21% of a
+144 x 96 um core), the top outline (416 x 212 um of content in a
+430 x 215 um die), the spine (1,283 horizontal tracks at 20 um for about
+530 wires), the bank pin edge (2,000 M4 tracks for about 790 pins), the
+cycle-6 path (about 790 ps with the SRAM's 218 ps and a 10% derate for a
+typical-only view) and the IR drop (63 mW of SRAM power). These held.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a pending entry reserved for every descriptor, a bank whose 12
+       entries all await an owner stops both streams for a link round trip
+       or a whole time-out, and the rate falls well before that.
+     - high
+     - No reservation. A miss with no free entry leaves with verdict not
+       resolved and sends no query. Only hold-queue slots are counted at
+       the ingress.
+     - bench run ``test=pending_full``
+   * - R2
+     - An entry retires while its flow is still in flight: a descriptor
+       that matched it at cycle 5 is appended to a free entry, or a later
+       descriptor hits the directory and leaves ahead of a release.
+     - high
+     - An entry frees only when its last released descriptor has left the
+       merge and nothing in the lookup pipeline can still be appended to
+       it.
+     - bank-pipeline model, bench run ``test=order``
+   * - R3
+     - The bubble made for a waiting release frees an egress cycle while
+       the bank's own output carries the other stream's lookup, so the
+       release never leaves.
+     - high
+     - A bank with released descriptors waiting takes no new descriptor, so
+       a release needs only an egress cycle, which a one-cycle bubble on
+       its stream provides.
+     - bench run ``test=release_load``
+   * - R4
+     - The single-port hold queue cannot append and release in one cycle,
+       so a flow offered at half rate or more never drains its queue.
+     - high
+     - Release reads have priority and the bank takes no new descriptor
+       while it has a release backlog.
+     - bench run ``test=release_load``
+   * - R5
+     - An update costs two bank cycles where the requirement allows one
+       write cycle, and a time-out costs the same though it writes nothing.
+     - medium
+     - Each pending entry keeps its fill way current, so a response writes
+       without reading. A time-out costs no bank cycle. An install without
+       a pending entry still reads its set, because only the read tells
+       whether the flow is present.
+     - bench run ``test=races``
+   * - R6
+     - Kind, state and owner need 9 bits, and the verdict has 8.
+     - medium
+     - One joint code: 192 codes for the three kinds with owner and state,
+       and three more.
+     - interface verdict table, every kind checked in the bench
+   * - R7
+     - A descriptor behind its stream's conflicted descriptor leaves at
+       cycle 13.
+     - medium
+     - None in the structure: queues for each bank at each crossbar input
+       would cost about 3,800 flip-flops. Such a descriptor counts as
+       meeting a bank conflict.
+     - ``FIGURE pass_latency``, which counts only unconflicted descriptors
+   * - R8
+     - Scan flip-flops and clock gates are don't-use cells in the platform.
+     - none
+     - No change. The list steers synthesis and repair. The scan stage and
+       the clock-gate wrapper place those cells themselves.
+     - floorplan and scan check, scan shift simulation
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Stream 0 is blocked at the crossbar behind a descriptor for a busy
+       bank, holding B of flow F. Stream 1 accepts C of flow F later, enters
+       the idle bank first and opens F's entry, so C is released ahead of B.
+     - high
+     - The crossbar holds back a descriptor while the other stream holds an
+       older descriptor for the same bank at any position.
+     - bench run ``test=order``
+   * - S2
+     - With every port registered, ``link_tx_ready`` is seen a cycle late,
+       so a query is sent twice or lost, and an AHB read completes with old
+       data or wait states on idle cycles.
+     - high
+     - ``link_tx_ready`` chooses hold or load of the output registers
+       directly, and the AHB address-phase inputs feed the logic in front
+       of the ``ahb_hreadyout`` register. Both keep their budgets.
+     - bench link checker and AHB checks in every run
+   * - S3
+     - An install ends entry 3 while its last retry runs, the entry is
+       reused by flow G, and F's time-out then releases G's descriptors.
+     - high
+     - A time-out carries the generation and is ignored when it does not
+       match. An install that ends an entry cancels its tracker record.
+     - bench run ``test=races``, messages model
+   * - S4
+     - After a core reset, generations restart, and a response from before
+       the reset closes the query of a new flow that reuses its index and
+       generation, which then hangs.
+     - high
+     - The tracker compares the response's key with the query's.
+     - bench run ``test=resets``, messages model
+   * - S5
+     - An install ends an entry, and the owner response that arrives during
+       the release writes the recorded way, which has moved, so the flow
+       gets two directory entries.
+     - high
+     - A response or install marks the entry resolved. Later responses to
+       it are stale, and an install reads the set first.
+     - bench run ``test=races``, bank-pipeline model
+   * - S6
+     - After a core reset alone, an owner-table write or an install
+       accepted during the clear is erased when the clear reaches it.
+     - high
+     - ``ins_ready`` stays low and owner-table accesses wait until the
+       tables and directories are clear.
+     - bench run ``test=resets``
