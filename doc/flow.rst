@@ -1,0 +1,359 @@
+Flow guide
+==========
+
+The flow state synchronizer is built in two levels on ASAP7: the directory
+bank ``fss_bank``, hardened once and placed four times, and the top level
+``fss_top``, which holds the banks as macros. OpenROAD-flow-scripts (ORFS)
+synthesizes both levels. The stages after synthesis are the project's own
+OpenROAD Tcl. Every generated file goes under ``build/``, which is a link to
+the build cache, in a folder for each level.
+
+You drive the flow with make from the repository's root. ``THREADS`` (default
+4) sets the thread count of each tool run, and ``BUILD`` moves the build
+folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Builds
+   * - ``make tech``
+     - the technology set-up in ``build/tech``
+   * - ``make synth-bank``
+     - ``build/fss_bank/synth.v`` and its cell count ``synth_cells.txt``
+   * - ``make synth-top``
+     - ``build/fss_top/synth.v`` and its cell count ``synth_cells.txt``
+   * - ``make synth``
+     - both netlists
+
+Every step reruns when the content of its inputs changes, and never on a
+date alone. Each step hashes its inputs into a stamp and rewrites the stamp
+only when the hash changes. ``make -j2 synth THREADS=4`` runs the two levels
+side by side.
+
+Technology set-up
+-----------------
+
+``flow/tech/generate.tcl`` derives the set-up from the installed platform
+(``$FLOW_HOME/platforms/asap7``) at every build. It reads the platform's
+``config.mk`` through make itself, so the platform's own variable logic
+decides the file lists, then reads the LEF files, the Liberty files and
+``setRC.tcl``. Its own choices stand in ``flow/tech/settings.tcl``. The
+set-up may only remove cells or tighten values, and the generator stops with
+an error where a setting would do otherwise.
+
+It writes three files, which every later step reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Holds
+   * - ``tech.tcl``
+     - the array ``::tech`` for the Tcl stages
+   * - ``tech.mk``
+     - the same values as make variables ``TECH_*``
+   * - ``set_rc.tcl``
+     - the wire RC for estimates before routing
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Contents
+   * - ``dont_use_cells``
+     - the platform's list (``*x1p*_ASAP7*``, ``*xp*_ASAP7*``, ``SDF*``,
+       ``ICG*``) and every flip-flop without a scan twin
+   * - ``clock_buffers``, ``clock_inverters``
+     - LVT buffers and inverters of drive 4 and above that are not
+       don't-use
+   * - ``hold_buffers``
+     - RVT buffers of drive 4 and below that are not don't-use
+   * - ``tie_high``, ``tie_low``, ``tap_cell``, ``fill_cells``, ``site``
+     - the platform's cells, checked against their LEF classes
+   * - ``slow_libs``, ``fast_libs``, ``typical_libs``
+     - SS, FF and TT Liberty of LVT, RVT and SLVT, then the four SRAMs
+   * - ``slow_flop_lib``
+     - the LVT sequential library at SS, which alone maps flip-flops
+   * - ``technology_lef``, ``cell_lefs``, ``sram_lefs``, ``gds_files``
+     - layout views
+   * - ``setup_margin,STAGE``
+     - the setup margin of each stage, in ps
+
+A flip-flop keeps a scan twin when a scan flip-flop has the same clock edge
+and the same output sense and neither has a set or reset. The generator
+reads this from the ``ff`` groups of the sequential Liberty, and so adds
+``DFFHQx4`` (output Q, while every rising-edge scan flop has only QN),
+``DFFLQx4`` and ``DFFASRHQNx1``. Synthesis then maps every register to
+``DFFHQN``, which the scan stage replaces by ``SDFH``. The scan stage and the
+clock-gate wrapper place ``SDFH`` and ``ICG`` cells themselves, so the
+platform's ban on them stays.
+
+The platform's ``config.mk`` overwrites ``DONT_USE_CELLS``, so the synthesis
+targets pass ``TECH_DONT_USE_CELLS`` on ORFS's command line.
+
+The SRAMs (``fakeram7_256x34``, ``fakeram_256x128``, ``fakeram7_128x64``,
+``fakeram7_64x256``) have a single typical view. It stands in every corner's
+list, and the constraints derate it by 10% instead of 5%, so every figure on
+an SRAM path is an estimate.
+
+Wire RC before routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``set_rc.tcl`` holds the platform's layer values from ``setRC.tcl``, each
+multiplied by a factor from ``flow/tech/settings.tcl``. The factors start at
+1.00. A later run fits them to extracted parasitics on nets over 20 um, and
+the generator refuses any factor below 1.00, so the estimate is never looser
+than the platform's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance (kohm/um)
+     - Capacitance (fF/um)
+   * - M2
+     - 0.0462
+     - 0.185
+   * - M3
+     - 0.0363
+     - 0.154
+   * - M4
+     - 0.0203
+     - 0.189
+   * - M5
+     - 0.0193
+     - 0.172
+   * - M6
+     - 0.0119
+     - 0.176
+   * - M7
+     - 0.0125
+     - 0.147
+   * - signal estimate
+     - 0.0323
+     - 0.173
+   * - clock estimate
+     - 0.0514
+     - 0.145
+
+A repeated wire on M4 at the slow corner, with LVT ``BUFx8`` to ``BUFx12``
+every 75 to 100 um, takes 0.70 ps/um (OpenSTA on the kit's SS Liberty with
+these values). The budgets below use that figure.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage's setup margin is the most by which its WNS may differ from the
+sign-off WNS. It is the sum of what the stage cannot yet see, so a stage
+that closes with its margin leaves the sign-off run with positive slack. The
+fixed path's longest wire, the die crossing of about 200 um, sets the wire
+terms (140 ps at 0.70 ps/um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Not yet seen
+     - Margin (ps)
+   * - floorplan
+     - every wire (140), with its 5% derate
+     - 150
+   * - place
+     - clock skew (40), detours on the crossing (14), legalization and hold
+       buffers (15), RC fit error of 5% (7)
+     - 80
+   * - cts
+     - detours (14), legalization and hold buffers (15), RC fit error (7),
+       clock wires against their estimate (10)
+     - 50
+   * - grt
+     - global-route guides against final wires (14), hold buffers (15), RC
+       fit error (7), coupling (10)
+     - 45
+   * - route
+     - coupling (10), extraction against the estimate (10), RC fit error (7)
+     - 30
+   * - final
+     - the flow's own extraction and corner handling against sign-off's
+     - 25
+
+These are estimates until the first full run, whose stage-by-stage WNS
+against the sign-off WNS replaces them in ``flow/tech/settings.tcl``.
+
+Constraints
+-----------
+
+Each level has one SDC for each mode, in ps and fF as ASAP7's Liberty
+requires: ``flow/LEVEL/func.sdc`` and ``flow/LEVEL/shift.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Test controls
+   * - ``func``
+     - ``clk`` 1000 ps, ``hclk`` 4000 ps asynchronous (top only)
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``clk`` and ``hclk`` at 10,000 ps
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Both modes set 30 ps of setup and 8 ps of hold uncertainty, derates of 5%
+early and late on cells and nets and 10% on the SRAMs, ``BUFx4_ASAP7_75t_R``
+as the driver of every input and 4 fF on every output. Port budgets count
+from the mean clock arrival at the registers (``at_mean_arrival`` from the
+sign-off's ``sdc.tcl``), which is the bare clock before the tree and a
+reference pin after it.
+
+Three variables change what an SDC does when a flow script sources it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Effect when set to 1
+   * - ``::clock_tree_built``
+     - propagates the clocks, and the port budgets count from a reference
+       register. Source the SDC again after the tree, before timing repair.
+   * - ``::test_controls_free``
+     - leaves ``scan_en`` and ``test_mode`` free, with a 500 ps budget, so
+       that the flow times and repairs the shift paths at 1 GHz. Sign-off
+       leaves it unset and holds both by case analysis.
+   * - ``::writing_views``
+     - leaves the driver off the clock ports, because ``write_timing_model``
+       adds that driver's delay to every arc of a view
+
+Top-level port budgets follow the specification: parser 400 ps, installs
+and egress 450 ps, cluster link 550 ps, AHB 2000 ps on ``hclk``. Scan data
+has 500 ps in ``func`` and 2000 ps in ``shift``. Chains 0 to 18 shift on
+``clk`` and chain 19 on ``hclk``.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_max_delay 1000 -ignore_clock_latency`` between ``clk`` and
+       ``hclk``, both ways, with ``set_false_path -hold``
+     - both
+     - the AHB bridge passes one transfer at a time through two-flop
+       synchronizers with its data held, so a crossing needs only a bound
+       of one core period
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_n`` and
+       ``hresetn``, with ``set_false_path -hold``
+     - both
+     - both resets are asserted asynchronously and reach only two-flop
+       synchronizers in their own domain
+   * - case analysis on ``scan_en`` and ``test_mode``
+     - both
+     - the modes themselves
+
+There is no multicycle path and no false path inside one clock.
+
+Bank port budgets
+~~~~~~~~~~~~~~~~~
+
+The bank's signal pins lie on its east edge, which faces the hub. Its port
+budgets share the 1000 ps cycle between the hub and the bank. Along the
+longest route, from the middle of the hub column to the far end of a bank's
+pin edge, the wire runs half the hub (35 um), a channel (12 um) and most of
+the bank's height (96 um), about 150 um or 105 ps. The tracker at the north
+end of the hub reaches the pin edges of the southern banks over about
+250 um, or 175 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hub side of a path into the bank
+     - ps
+   * - hub register, clock to output (``DFFHQNx1`` with its inverter, SS)
+     - 67
+   * - crossbar arbitration and select, about 8 gates
+     - 160
+   * - hub to bank pin, 150 um
+     - 105
+   * - 5% derate
+     - 17
+   * - total
+     - 349
+
+The hub gets 600 ps of the cycle for every pin registered at the bank edge,
+which leaves it 250 ps for placement. The bank then has 370 ps after the
+uncertainty for a path that needs about 85 ps (pin buffer, 50 um of wire,
+setup). Bank outputs come from registers, and the merge behind them needs
+about 250 ps (wire, a 4-to-2 select, setup), so they get the same 600 ps.
+``qry_ready`` and ``rel_credit`` feed control logic inside the bank. Their
+hub side is a register and up to 250 um of wire, about 255 ps, so the hub
+gets 400 ps and the bank 570 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank ports
+     - Outside the bank (ps)
+   * - ``in_*``, ``ins_*``, ``trk_*``, ``age_interval``, ``rst_n`` (inputs)
+     - 600
+   * - ``out_*``, ``in_busy``, ``ins_ready``, ``trk_ready``, ``qry_*``,
+       ``cancel_*``, ``slots_low``, ``init_done``, ``evt_*`` (outputs)
+     - 600
+   * - ``qry_ready``, ``rel_credit``
+     - 400
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 2000
+
+``signoff/fss_bank.toml`` states the same budgets as ``[[timing.port]]``
+entries.
+
+Synthesis
+---------
+
+ORFS synthesizes each level in ``build/LEVEL/synth`` from
+``flow/LEVEL/config.mk``, through ``1_synth`` for the bank and through the
+netlist for the top. A change in the RTL, the level's settings or the
+technology set-up reruns it from scratch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``SYNTH_HDL_FRONTEND``
+     - ``slang``
+     - reads the SystemVerilog as written
+   * - ``ASAP7_USE_VT``
+     - LVT RVT SLVT
+     - LVT first, so ties, fillers and the clock tree are LVT
+   * - ``DFF_LIB_FILE``
+     - LVT sequential library at SS
+     - every flip-flop is LVT
+   * - ``CORNER``
+     - WC
+     - maps for the slow corner, where the clock is set
+   * - ``ADDER_MAP_FILE``
+     - empty
+     - the stock adder cells are slow at 1 GHz
+   * - ``SYNTH_ARGS``
+     - ``-noabc``
+     - leaves all mapping to ORFS's delay-driven ABC pass
+   * - ``SYNTH_HIERARCHICAL``, ``SYNTH_MINIMUM_KEEP_SIZE``
+     - 1, 0
+     - every module is kept, so registers keep their names and equal
+       registers of different units are not merged across the die
+   * - ``SYNTH_BLACKBOXES`` (top)
+     - ``fss_bank``
+     - the bank is a hardened partition
+
+The top's hook ``flow/fss_top/blackbox_params.tcl`` drops the parameters that
+slang copies onto the black-box bank instances, because netlist readers
+reject them and the bank is hardened with its defaults.
+
+``flow/tech/count_cells.tcl`` counts each netlist by kind and flavour into
+``build/LEVEL/synth_cells.txt`` and fails the target when SLVT cells exceed
+35% of the cells.
