@@ -371,8 +371,9 @@ Response, received on ``link_rx_data``:
    * - 127:126
      - type, ``2'b10``
 
-Each pending entry has a 4-bit generation that counts the queries opened on
-it and starts at 0 after a core reset. A query is sent once when its entry
+Each pending entry has a 4-bit generation, which is 0 after a core reset
+and goes up by one as each query opens on the entry, so the first query
+after a reset carries generation 1. A query is sent once when its entry
 opens, and again with the same index and generation and the next attempt
 number each time it times out, up to ``RETRIES`` retries. An attempt times
 out between ``(TICKS - 1) * TICK`` and ``TICKS * TICK + 8`` cycles after its
@@ -381,14 +382,26 @@ time-out. Its descriptors are released with verdict ``8'hC1`` and the
 directory is not written. ``TICKS = 0`` turns time-outs off.
 
 A response is accepted only when its type is ``2'b10``, its index names an
-open pending entry whose query has not yet been answered, and both its
-generation and its key equal the query's. An accepted response writes the
-flow into the directory with the response's owner and state and ends the
+open pending entry that no response, install or time-out has ended, and both
+its generation and its key equal the query's. An accepted response writes
+the flow into the directory with the response's owner and state and ends the
 pending entry. Every other response with type ``2'b10`` is dropped and
 counted as stale, and a message with another type is dropped and counted
 as malformed. A duplicate response to a retried query is therefore stale,
-and so is a response that arrives after the time-out of its query, or that
-was sent before a core reset.
+and so is a response that arrives after the time-out of its query.
+
+Index, generation and key together name a query, and the block keeps no
+other record of it. Two limits follow:
+
+- A response sent before a core reset is stale unless a query opened since
+  the reset has the same index, generation and key. That query asks about
+  the same flow, so the response is taken as its answer.
+- A response must arrive before its index has opened 15 further queries.
+  An older one that meets a query of the same flow with the same
+  generation is taken as that query's answer.
+
+A time-out ends only an open entry that nothing else has ended, and only
+when its generation is the entry's. Any other time-out is ignored.
 
 Install
 -------
@@ -442,9 +455,9 @@ Where requests meet
        and with a bank conflict
    * - a response and an install for one flow
      - whichever the bank handles first ends the pending entry and gives the
-       released verdict. The directory ends with exactly one entry for the
-       flow, holding the later of the two, and the response counts as stale
-       if it comes second
+       released verdict. A response that comes second is stale and writes
+       nothing. An install that comes second overwrites the flow's entry. The
+       directory ends with exactly one entry for the flow
    * - an install while a descriptor of its flow is in the lookup pipeline
      - the descriptor either sees the installed entry (remote known) or is
        held by a pending entry that the install then ends. The directory

@@ -157,16 +157,24 @@ Flow control
   marks it resolved. A resolved entry takes no further response, and an
   install that finds it reads its set first, as an install without an
   entry does, so a flow never gets two directory entries.
-- Time-outs carry the generation of their query and are ignored when it
-  does not match the entry, so a time-out meant for an earlier flow cannot
-  release a later one. An install that ends an entry cancels its record in
-  the tracker.
+- Responses and time-outs carry the generation of their query, and the
+  bank ignores one whose entry is free, already ended or of another
+  generation, so neither can end a later flow's use of the entry. An
+  install that ends an entry cancels its record in the tracker, and
+  withdraws the query if the tracker has not yet taken it. The tracker
+  ignores a cancel that names no open record of that generation.
+- The bank serves its tracker port, its install port and ageing in turn,
+  one decision per cycle at most, so a waiting response is taken within
+  three decisions. An entry would have to open 16 times in that wait for
+  its generation to come round.
 - The tracker compares a response's key with the key of its query as well
   as the generation, so a response from before a core reset cannot end a
   query that reuses its index and generation.
-- Release reads have priority on the single-port hold-queue RAM, and a
-  bank with released descriptors waiting takes no new descriptor. The
-  backlog drains at up to one descriptor per cycle. A release needs only a
+- A bank with released descriptors waiting takes no new descriptor. The
+  lookup pipeline cannot stall, so an append from a descriptor already in
+  cycle 6 takes the single-port hold-queue RAM ahead of a release read, and
+  the release waits at most two cycles for it. The backlog then drains
+  without competition. A release needs only a
   free cycle on its egress stream, and the merge requests a one-cycle
   bubble on that stream's ``prsN_ready`` when it has waited more than
   ``RELEASE_WAIT`` cycles.
@@ -310,6 +318,111 @@ the merge always takes it, since each stream puts at most one descriptor
 into the banks in a cycle and the lookup pipeline never stalls. A released
 descriptor is sent only while the bank holds the credit, and the merge
 returns the credit once the descriptor has left its buffer.
+
+Implementation
+--------------
+
+Ingress and crossbar
+~~~~~~~~~~~~~~~~~~~~
+
+The port register samples the parser pins in every cycle, and a transfer is
+taken one cycle later as the registered valid together with the previous
+cycle's ready. The elastic buffer is a queue of six descriptors for each
+stream at the hub, which is also the cycle-3 crossing register.
+``prsN_ready`` comes from a credit count at the west edge, and the hub
+returns a credit from a register one cycle after the crossbar takes a
+descriptor. A stall decided at the hub therefore never has to cross the die
+within one cycle, and six entries keep the full rate.
+
+Each queue slot keeps a mask of the other stream's slots that hold older
+descriptors, and a head is held while a masked slot is for the same bank.
+The same mask settles a tie between the two heads in favour of stream 0.
+Set and signature are hashed again at the hub from the key, so each stream's
+crossing carries about 200 wires.
+
+An owner-table access withholds both ``prsN_ready`` for three cycles. The
+table word is read in the first free cycle, merged with the AHB data, and
+written to both copies two cycles later.
+
+Bank
+~~~~
+
+``in_busy`` high in a cycle means that the crossbar must not send in that
+cycle. It is high during reset and the directory clear, one cycle ahead of
+each internal slot, and while any ended entry has not yet retired.
+
+The bank's update scheduler decides at most one update per cycle, in turn
+among ageing, its tracker port and its install port. Counted from the
+decision cycle d, a response or an install that matches an open entry
+writes in slot d+2, which is one bank cycle. An install without an open
+entry and an ageing step read in slot d+2 and write in slot d+4, and slot
+d+3 can take a descriptor, which sees the write by forwarding. A time-out
+uses no slot. Only a write that lands in a lookup's cycle 6 needs
+forwarding, because every other write comes before the read or after the
+decision.
+
+Each pending entry copies its set's four ages when it opens and tracks
+which way holds its signature, and every directory write to the set updates
+both, so the fill way is always current. Queries leave in order of entry
+number, and each open entry holds its request until the tracker takes it.
+The release engine serves ended entries in order of entry number, and reads
+only while the bank holds the merge's credit. A released descriptor leaves
+the bank two cycles after its read. An entry retires when it has ended, its
+queue is empty, the credit is back, its cancel has gone and the descriptor
+in cycle 6 does not match it.
+
+A new entry takes two hold-queue slots (its first descriptor and the spare
+tail that the next append writes), and an append takes one, so that every
+append is one RAM write. Slots come from a four-deep queue of spares
+refilled from the free-slot bitmap. A miss that finds fewer than two spare
+slots gets verdict not resolved.
+
+Directory words are ``{signature[33:10], owner[9:6], state[5:4],
+age[3:0]}``. Hold-queue words are ``{next[96:89], stream[88],
+metadata[87:24], handle[23:0]}``, with bits 127:97 zero.
+
+Hub and tracker
+~~~~~~~~~~~~~~~
+
+Released descriptors are served in turn for each stream. A wait counter for
+each stream counts the cycles with a release waiting and none sent, and at
+``RELEASE_WAIT`` it requests a one-cycle bubble and starts again. The merge
+returns a bank's credit as a registered pulse once its buffer has emptied,
+so one bank releases at most one descriptor every five cycles.
+
+The tracker keeps key, destination and generation of each record in the
+64x256, and open, generation, attempt, send request, expiry and a 4-bit
+tick count in flip-flops. It does one RAM operation per cycle, a query
+write first, then a response read, then a send read. A response takes
+three to four cycles (read, key compare, decision), and responses go ahead
+of time-outs on the update path to the banks. A record's timer starts one
+cycle after its ``link_tx`` transfer. The link transmits at most one
+message every three cycles.
+
+AHB slave and registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge raises a new request only after the previous acknowledge has
+fallen. The ``hclk`` side ends a waiting transfer with ERROR when it sees
+the core domain in reset, and after a core reset the ``clk`` side waits for
+the request to fall before it serves one, so a request raised before the
+reset is never served. Each counter has an 8-bit pending count, and one
+shared adder folds the pending counts into the 32-bit totals in turn, or
+at once for a counter being read, so a read returns the current value.
+
+Size
+~~~~
+
+At the first synthesis the bank has 23,750 cells (4,103 flip-flops) with
+``PENDING_ENTRIES`` = 12, on plan. The top has 32,808 cells of its own
+(8,444 flip-flops) against the planned 17,000. The tracker's 64 records
+with their timers and send and expiry arbitration (about 9,000 cells), the
+two six-deep hub queues of 197 bits (about 6,500) and the merge's release
+buffers and egress registers (about 4,000) take most of it. The top stays
+under its ceiling of 34,000 cells and under the size check's 51,000.
+
+The protocol models and what they found are described in the protocol
+models document.
 
 Clocks, resets and test
 -----------------------
