@@ -1,0 +1,401 @@
+Physical design guide
+=====================
+
+The directory bank ``fss_bank`` is hardened once and placed four times in
+``fss_top``. Both levels go through the same OpenROAD stages after synthesis:
+floorplan, power grid, scan flop swap and placement. The stages are plain Tcl
+in ``flow/scripts``, and each level adds its own floorplan, power grid and
+scan chain plan in ``flow/fss_bank`` and ``flow/fss_top``. Every script finds
+macros by master name and ports by name pattern, so it reads the netlist as
+synthesis leaves it.
+
+Running the stages
+------------------
+
+You run the stages with make from the repository's root. ``THREADS`` sets the
+thread count of every OpenROAD session, and each stage reruns only when the
+content of one of its inputs changes (scripts, netlist, constraints,
+technology set-up or the previous stage's database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Builds
+   * - ``make place-bank``
+     - the bank's stages, its layout picture and its timing views
+   * - ``make place-top``
+     - the top's stages and its layout picture, after the bank's views
+   * - ``make place``
+     - both levels
+   * - ``make bank-views``
+     - ``fss_bank.lef`` and ``fss_bank_{slow,fast,typical}.lib``
+   * - ``make check-floorplan``
+     - the floorplan and scan check of both placed levels
+   * - ``make check-floorplan-fails``
+     - the same check on a broken floorplan, which must fail
+
+Each level writes to ``build/LEVEL``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``2_floorplan.odb``
+     - outline, macros, pins, taps, routing layers
+   * - ``3_pdn.odb``
+     - power grid
+   * - ``3_scan.odb``
+     - scan flops in place of the plain flops
+   * - ``4_place_global.odb``
+     - global placement, before the chains are stitched
+   * - ``4_place.odb``, ``4_place.def``
+     - stitched, repaired and legal placement
+   * - ``4_place.png``
+     - layout picture
+   * - ``reports/``
+     - floorplan, scan, timing and chain reports
+   * - ``logs/``
+     - one log for each stage
+
+The timing of a placed level is read at the slow corner (SS, 0.63 V, 100 C)
+with the functional constraints, which hold ``scan_en`` and ``test_mode`` low
+and apply 5% derates. SRAM paths use the SRAMs' typical view with a 10%
+derate, so every figure on them is an estimate.
+
+Bank floorplan
+--------------
+
+The bank's outline follows from the netlist. The floorplan stage adds the
+area of every standard cell, counting each flip-flop at the size of its scan
+twin, the area of the five SRAMs and an estimate of the taps, and sizes a 3:2
+core for 50% utilization. The die is then rounded so that mirrored copies keep
+their M4 pins on the top's M4 tracks: the die height is 1.08 um plus a
+multiple of 2.16 um, which is a whole number of 0.27 um rows and puts the
+pins' 0.048 um track grid in the same phase after an MX flip. The core width
+is rounded to a multiple of 0.432 um, eight sites. A core margin of 1.08 um
+separates the rows from the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells, at scan size
+     - 3,473 um2
+   * - SRAMs: one 256x128 (16.72 x 84.0 um), four 256x34 (8.93 x 42.0 um)
+     - 2,905 um2
+   * - taps and end caps, about 2,600 of 0.029 um2
+     - 76 um2
+   * - core for 50% utilization
+     - 12,908 um2, 139.1 x 92.8 um at 3:2
+   * - die after rounding
+     - 141.264 x 96.120 um
+   * - core
+     - 139.104 x 93.960 um
+
+The core is never made lower than 92 um, which is two 42 um ways, their
+keep-outs and a 4 um corridor between them.
+
+The hold-queue RAM stands on the west edge of the core, centred, mirrored
+(MY) so that its pins face east. The four directory ways stand in two columns
+in the west half, two against the north edge and two against the south edge,
+also mirrored so that their pins face the lookup logic. A 12 um channel
+between the hold-queue RAM and the first column holds the free-slot bitmap and
+the release engine and gives the RAM's 267 signal pins room to turn. An 8 um channel
+separates the two columns, and the rows between the north and south ways leave
+a corridor of 7.7 um. Pins that a neighbouring macro blocks on M4 leave on M5
+and M6, because the SRAMs block only M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left (um)
+   * - ``u_hold_queue/u_ram/u_ram``
+     - MY
+     - 1.080, 6.480
+   * - ``u_directory/g_way[0]`` and ``[1]``
+     - MY
+     - 29.808 and 46.710, 51.840
+   * - ``u_directory/g_way[2]`` and ``[3]``
+     - MY
+     - 29.808 and 46.710, 2.160
+
+Every macro lies on the site grid and on the row grid with its M4 pins on
+track, is fixed, and has a 2 um keep-out in which the tap stage removes the
+rows. Taps and end caps (``TAPCELL_ASAP7_75t_L``) stand every 25 um. Signal
+routing uses M2 to M6, and clocks M4 to M6.
+
+All 765 pins lie on the east edge on M4, at two tracks apart or more. The
+groups follow the order in which the hub meets them, from the spine
+northwards, and each group keeps its bits in order. The clock pin is fixed at
+the middle of the edge with 1 um kept free on either side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, from south to north
+     - Ports
+     - Pins
+   * - crossbar
+     - ``in_*``, ``in_busy``
+     - 232
+   * - merge
+     - ``out_*``, ``rel_credit``
+     - 204
+   * - control
+     - ``rst_n``, ``test_mode``, ``scan_*``, ``age_interval``, ``slots_low``,
+       ``init_done``, ``evt_*``
+     - 40
+   * - install
+     - ``ins_*``
+     - 144
+   * - tracker
+     - ``trk_*``, ``qry_*``, ``cancel_*``
+     - 144
+
+Placed in the top as MX or R180, a bank turns this order over, so in all four
+banks the lookup path's pins face the spine and the tracker's pins face the
+nearer end of the hub.
+
+Top floorplan
+-------------
+
+The top's die is built around the four banks. From west to east it holds the
+west region (38 um), a bank column, the hub (70 um), a bank column and the
+east region. The east region takes the west region's width, so that the
+banks, their clock pins and the clock root are symmetric about the die's
+centre. From south to north it holds a bank row, the spine (20 um) and a bank
+row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 430.704 x 214.650 um (2.0:1)
+   * - core margin
+     - 1.08 um
+   * - banks
+     - 141.264 x 96.120 um, at x = 39.096 and 250.344 um
+   * - hub
+     - 180.360 to 250.344 um
+   * - spine
+     - 98.280 to 116.640 um (18.4 um)
+   * - channel to the north and south edges
+     - 1.9 and 2.2 um
+
+The banks are placed from a table by instance name: ``u_bank0`` north-west
+R0, ``u_bank1`` north-east MY, ``u_bank2`` south-west MX and ``u_bank3``
+south-east R180, so that every bank's pin edge faces the hub. The spine comes
+out 1.6 um below its 20 um because each bank is moved to the nearest row that
+keeps its pins on track. The tracker's 64x256 stands at the north end of the
+hub, centred under the link pins. The two owner tables stand in the west
+region beside the bank column, one above and one below the spine, with their
+pins facing the ingress logic to the west.
+
+The spine carries the two die crossings, the ingress to the crossbar and the
+merge to the egress registers. A soft placement blockage covers it beside both
+bank columns, which keeps global placement out and leaves it to the repeaters
+that repair inserts. The top routes signals on M2 to M7, and the banks block
+M1 to M6, so nearly every east-west wire between the regions runs in the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span
+   * - west
+     - ``prs0_*`` above the centre, ``prs1_*`` below
+     - 59 um each
+   * - east
+     - ``egr0_*`` above the centre, ``egr1_*`` below, ``ins_*`` above
+       ``egr0_*``
+     - 49 um, 49 um, 33 um
+   * - north
+     - ``link_tx_*`` west half of the hub, ``link_rx_*`` east half
+     - 33 um each
+   * - south
+     - ``ahb_*`` west half of the hub, then ``clk`` at the centre, then
+       ``hclk``, ``hresetn``, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - hub width
+
+West and east pins use M4, north and south pins M5.
+
+Power grid
+----------
+
+The bank's grid has M1 and M2 rails on every row, M5 straps (0.12 um) and M6
+straps (0.288 um), both in pairs every 5.4 um. The M6 straps are the bank's
+supply pins. M5 straps cross every SRAM, and a macro grid joins them to the
+SRAMs' M4 supply bars.
+
+The top repeats the bank's rails and M5 and M6 straps for its own cells, and
+adds M7 straps (0.544 um, pairs every 10.8 um) across the whole die, which a
+macro grid joins to the banks' M6 straps. The M8 and M9 mesh has 1.6 um
+straps, each rail's straps 50 um apart and the two rails staggered by 25 um,
+under the flip-chip bumps on M9. The M9 straps are the top's supply pins. The
+M6 to M7 cuts are spaced 0.078 um and the M8 to M9 cuts 0.114 um, because
+the kit's default via arrays break its spacing rules there.
+
+An estimate of the bank's static drop on its placed database, fed at its M6
+pins, with the tool's default activity at the typical corner (25.5 mW, the
+SRAMs as their Liberty gives them), reads 2.5 mV on VDD, 0.36% of 0.7 V,
+against the bank's share of 1.0%. The 13 mW that sign-off adds for the five
+SRAMs would bring it to about 0.55%. The top's drop is not estimated yet.
+
+Scan
+----
+
+The scan stage replaces every ``DFFHQNx1``, ``x2`` and ``x3`` by the
+``SDFHx1``, ``x2`` or ``x3`` of equal drive, keeping the instance name and the
+D, CLK and QN nets, and ties every SE pin to ``scan_en``. The placed timing
+therefore includes the scan flops. Clock gates stay as the RTL instantiates
+them. An ``SDFH`` has only QN, so a chain inverts at every flop.
+
+The chains are stitched after global placement, by location. The flops of each
+clock are cut into bands of equal count, one for each chain, and each band
+into lanes about 6 um wide that run to and fro, so that a chain starts and
+ends at the edge of its scan pins. A chain never ends on a synchronizer's first
+stage (``*stage1*``). ``reports/4_scan_chains.txt`` lists every chain's flops
+in shift order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+     - Ports
+     - Flops each
+   * - bank
+     - 4, in bands from south to north
+     - ``clk``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 1,025 or 1,026
+   * - top
+     - 3, in bands from west to east
+     - ``clk``
+     - ``scan_in[18:16]``, ``scan_out[18:16]``
+     - 2,785
+   * - top
+     - 1
+     - ``hclk``
+     - ``scan_in[19]``, ``scan_out[19]``
+     - 89
+
+The top's ``scan_in[15:0]`` and ``scan_out[15:0]`` belong to the banks' chains,
+four for each bank in instance order.
+
+Placement
+---------
+
+Placement runs the timing-driven and routability-driven global placer at a
+target density of 0.60, stitches the chains, buffers the ports, repairs slew,
+capacitance and fanout, repairs setup at the slow corner with the set-up's
+placement margin (80 ps), legalizes and checks the placement. A fanout limit
+of 24 makes repair build trees for wide nets. While design repair runs, the
+test controls are released from their case analysis, so that ``scan_en`` and
+``test_mode`` get buffer trees too. A global route that is not kept then
+measures congestion on the level's layers with the platform's 0.25 layer
+adjustment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Bank
+     - Top
+   * - utilization (cells, taps and macros over the core)
+     - 49.8%
+     - 68.7%
+   * - placed cells, taps aside
+     - 24,588
+     - 36,906
+   * - SLVT cells
+     - 16.8%
+     - 18.9%
+   * - WNS at SS
+     - +89.5 ps
+     - +81.2 ps
+   * - TNS at SS
+     - 0
+     - 0
+   * - global route overflow
+     - 0
+     - 0
+   * - run time on 8 threads
+     - 3.5 minutes
+     - 7.5 minutes
+
+The top's figures time the banks by their timing views from the placed bank,
+with ideal clocks, so they are estimates until the bank's views come from its
+routed database.
+
+Bank timing views
+-----------------
+
+``flow/scripts/views.tcl`` writes ``fss_bank.lef`` with
+``write_abstract_lef`` and one Liberty view for each corner with
+``write_timing_model``, each corner in a session of its own. With several
+corners loaded, every view would carry the slow corner's clock-to-output. The
+constraints leave the clock port's driving cell out while views are written,
+because ``write_timing_model`` adds it to every arc.
+
+Floorplan and scan check
+------------------------
+
+``scripts/check_floorplan.py`` reads a placed database and holds it to the
+targets below. It prints each rule with PASS or FAIL and ends with
+``FLOORPLAN CHECK PASS`` or ``FLOORPLAN CHECK FAIL``. A rule that cannot be
+read fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Bank
+     - Top
+   * - signal routing layers end on
+     - M6
+     - M7
+   * - utilization
+     - 45% to 55%
+     - reported
+   * - macros present
+     - one 256x128, four 256x34
+     - two 128x64, one 64x256, four banks
+   * - orientation
+     - MY
+     - banks R0, MY, MX, R180 in instance order
+   * - macros fixed, inside the core, on the manufacturing and placement
+       grids, without overlap
+     - yes
+     - yes
+   * - keep-out around each macro, free of standard cells
+     - 1 um or more
+     - 1 um or more
+   * - pin edges
+     - all east, ``clk`` at the middle within 2 um
+     - as in the top's pin table
+   * - flops without scan
+     - none
+     - none
+   * - chains
+     - ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 3
+     - k = 16 to 19
+   * - one clock for each chain, no chain ending on ``*stage1*``, every scan
+       flop on a chain
+     - yes
+     - yes
+
+``tests/cases/floorplan_bad.def`` is a small bank floorplan that breaks these
+rules: SRAMs in R0, a missing way, overlapping macros without keep-outs, a
+clock pin on the west edge, a plain flop and no chains. ``make
+check-floorplan-fails`` passes only when the check fails on it.
