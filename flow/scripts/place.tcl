@@ -26,6 +26,7 @@ global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 step [format "global placement done, WNS %.1f ps" [sta::worst_slack -max]]
+global_connect
 ord::write_db $work/4_place_global.odb
 
 # Stitch the scan chains by location
@@ -65,6 +66,9 @@ close $stream
 report_design_area
 report_floorplan $work/reports/4_place.txt
 step [format "placed WNS %.1f ps, TNS %.1f ps at the slow corner" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+
+# Connect the supplies of the buffers that repair added
+global_connect
 
 ord::write_db $work/4_place.odb
 write_def $work/4_place.def
