@@ -8,8 +8,13 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 SYNTH_GOAL_fss_bank = synth
 SYNTH_GOAL_fss_top = $(abspath $(BUILD))/fss_top/synth/results/asap7/fss_top/base/1_2_yosys.v
 
+# Sources of each level: the bank reads only its own, so that a change in the top's RTL leaves it alone
+include flow/fss_bank/sources.mk
+SYNTH_SOURCES_fss_bank = $(FSS_BANK_SOURCES)
+SYNTH_SOURCES_fss_top = $(notdir $(sort $(wildcard $(SYNTH_RTL_DIR)/*.sv)))
+
 # Synthesis settings of each level, beside the sources
-SYNTH_FILES_fss_bank = flow/fss_bank/config.mk flow/fss_bank/func.sdc
+SYNTH_FILES_fss_bank = flow/fss_bank/config.mk flow/fss_bank/sources.mk flow/fss_bank/func.sdc
 SYNTH_FILES_fss_top = flow/fss_top/config.mk flow/fss_top/func.sdc flow/fss_top/blackbox_params.tcl
 
 .PHONY: synth synth-bank synth-top
@@ -22,8 +27,8 @@ synth-top: $(BUILD)/fss_top/synth.v
 # Hash the sources, the level's settings and the technology set-up, and touch the stamp only when it changes
 $(BUILD)/%/synth_inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo $(abspath $(SYNTH_RTL_DIR)); ls $(SYNTH_RTL_DIR)/*.sv; \
-	  cat $(SYNTH_RTL_DIR)/*.sv $(SYNTH_FILES_$*) $(TECH_DIR)/tech.mk mk/synth.mk; \
+	@{ echo $(abspath $(SYNTH_RTL_DIR)); echo $(SYNTH_SOURCES_$*); \
+	  cat $(addprefix $(SYNTH_RTL_DIR)/,$(SYNTH_SOURCES_$*)) $(SYNTH_FILES_$*) $(TECH_DIR)/tech.mk mk/synth.mk; \
 	  } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "synth: $* inputs changed"; fi
 

@@ -365,15 +365,17 @@ module fss_tracker #(
   assign close = response_accept | expire_timeout;
   assign close_index = response_accept ? rx_index : expire_index;
 
-  // update slot, shared by the four banks
-  assign slot_free = !(|trk_valid) || (|(trk_valid & trk_ready));
+  // Update slot, shared by the four banks. A new update waits for the cycle
+  // after the transfer, because the banks' ready arrives late across the hub
+  // and must not reach the record logic behind the decision.
+  assign slot_free = !(|trk_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trk_valid <= '0;
     end else if (response_accept || expire_timeout) begin
       trk_valid <= 4'b0001 << close_index[5:4];
-    end else if (slot_free) begin
+    end else if (|(trk_valid & trk_ready)) begin
       trk_valid <= '0;
     end
   end

@@ -11,7 +11,8 @@ include $(TECH_DIR)/tech.mk
 
 # Sources
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(sort $(wildcard $(FSS_RTL_DIR)/*.sv))
+include $(FSS_ROOT)/flow/fss_bank/sources.mk
+export VERILOG_FILES = $(addprefix $(FSS_RTL_DIR)/,$(FSS_BANK_SOURCES))
 export SDC_FILE = $(FSS_ROOT)/flow/fss_bank/func.sdc
 
 # SRAMs
