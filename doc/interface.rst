@@ -440,7 +440,9 @@ most one entry for a flow.
 
 Ageing, when ``AGE_INTERVAL`` is not 0, visits one set every
 ``AGE_INTERVAL`` cycles in set order and lowers the age of each used way by
-one, freeing ways that reach 0. A lookup hit does not refresh the age.
+one, freeing ways that reach 0. A lookup hit does not refresh the age. Each
+visit takes a read and a write cycle of the bank, and visits are at least
+four cycles apart, so values from 1 to 3 act as 4.
 
 Where requests meet
 -------------------
@@ -671,7 +673,8 @@ AHB reset alone (``hresetn`` low, ``rst_n`` high):
 
 - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY while the slave is in
   reset. A transfer in progress is abandoned. If it had already reached the
-  core domain, a write may still take effect.
+  core domain, a write may still take effect, with the data that was on
+  ``ahb_hwdata`` in the cycles before the reset took hold.
 - Registers, counters, the tables and all traffic in the core domain go on
   unchanged.
 
