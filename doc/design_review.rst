@@ -35,7 +35,7 @@ First round
      - No reservation. A miss with no free entry leaves with verdict not
        resolved and sends no query. Only hold-queue slots are counted at
        the ingress.
-     - bench run ``test=pending_full``
+     - test ``r1_full_pending_table`` in run ``test=pending_full``
    * - R2
      - An entry retires while its flow is still in flight: a descriptor
        that matched it at cycle 5 is appended to a free entry, or a later
@@ -44,7 +44,7 @@ First round
      - An entry frees only when its last released descriptor has left the
        merge and nothing in the lookup pipeline can still be appended to
        it.
-     - bank-pipeline model, bench run ``test=order``
+     - bank-pipeline model, test ``r2_retire_race`` in run ``test=order``
    * - R3
      - The bubble made for a waiting release frees an egress cycle while
        the bank's own output carries the other stream's lookup, so the
@@ -53,14 +53,14 @@ First round
      - A bank with released descriptors waiting takes no new descriptor, so
        a release needs only an egress cycle, which a one-cycle bubble on
        its stream provides.
-     - bench run ``test=release_load``
+     - test ``r3_release_under_load`` in run ``test=release_load``
    * - R4
      - The single-port hold queue cannot append and release in one cycle,
        so a flow offered at half rate or more never drains its queue.
      - high
      - Release reads have priority and the bank takes no new descriptor
        while it has a release backlog.
-     - bench run ``test=release_load``
+     - test ``r4_full_rate_release`` in run ``test=release_load``
    * - R5
      - An update costs two bank cycles where the requirement allows one
        write cycle, and a time-out costs the same though it writes nothing.
@@ -69,13 +69,13 @@ First round
        without reading. A time-out costs no bank cycle. An install without
        a pending entry still reads its set, because only the read tells
        whether the flow is present.
-     - bench run ``test=races``
+     - test ``r5_update_cost`` in run ``test=races``
    * - R6
      - Kind, state and owner need 9 bits, and the verdict has 8.
      - medium
      - One joint code: 192 codes for the three kinds with owner and state,
        and three more.
-     - interface verdict table, every kind checked in the bench
+     - test ``r6_verdict_codes`` in run ``test=basic``
    * - R7
      - A descriptor behind its stream's conflicted descriptor leaves at
        cycle 13.
@@ -83,13 +83,15 @@ First round
      - None in the structure: queues for each bank at each crossbar input
        would cost about 3,800 flip-flops. Such a descriptor counts as
        meeting a bank conflict.
-     - ``FIGURE pass_latency``, which counts only unconflicted descriptors
+     - test ``r7_head_of_line`` in run ``test=order``, and ``FIGURE
+       pass_latency``, which counts only unconflicted descriptors
    * - R8
      - Scan flip-flops and clock gates are don't-use cells in the platform.
      - none
      - No change. The list steers synthesis and repair. The scan stage and
        the clock-gate wrapper place those cells themselves.
-     - floorplan and scan check, scan shift simulation
+     - floorplan and scan check (``make check-floorplan``), scan shift
+       simulation
 
 Second round
 ------------
@@ -110,7 +112,7 @@ Second round
      - high
      - The crossbar holds back a descriptor while the other stream holds an
        older descriptor for the same bank at any position.
-     - bench run ``test=order``
+     - test ``s1_blocked_stream_order`` in run ``test=order``
    * - S2
      - With every port registered, ``link_tx_ready`` is seen a cycle late,
        so a query is sent twice or lost, and an AHB read completes with old
@@ -119,21 +121,23 @@ Second round
      - ``link_tx_ready`` chooses hold or load of the output registers
        directly, and the AHB address-phase inputs feed the logic in front
        of the ``ahb_hreadyout`` register. Both keep their budgets.
-     - bench link checker and AHB checks in every run
+     - test ``s2_registered_handshakes`` in run ``test=ahb``, and the
+       link and AHB protocol checks of every run
    * - S3
      - An install ends entry 3 while its last retry runs, the entry is
        reused by flow G, and F's time-out then releases G's descriptors.
      - high
      - A time-out carries the generation and is ignored when it does not
        match. An install that ends an entry cancels its tracker record.
-     - bench run ``test=races``, messages model
+     - test ``s3_timeout_after_reuse`` in run ``test=races``, messages model
    * - S4
      - After a core reset, generations restart, and a response from before
        the reset closes the query of a new flow that reuses its index and
        generation, which then hangs.
      - high
      - The tracker compares the response's key with the query's.
-     - bench run ``test=resets``, messages model
+     - test ``s4_response_before_reset`` in run ``test=resets``, messages
+       model
    * - S5
      - An install ends an entry, and the owner response that arrives during
        the release writes the recorded way, which has moved, so the flow
@@ -141,11 +145,71 @@ Second round
      - high
      - A response or install marks the entry resolved. Later responses to
        it are stale, and an install reads the set first.
-     - bench run ``test=races``, bank-pipeline model
+     - test ``s5_install_then_response`` in run ``test=races``,
+       bank-pipeline model
    * - S6
      - After a core reset alone, an owner-table write or an install
        accepted during the clear is erased when the clear reaches it.
      - high
      - ``ins_ready`` stays low and owner-table accesses wait until the
        tables and directories are clear.
-     - bench run ``test=resets``
+     - test ``s6_clear_after_reset`` in run ``test=resets``
+
+Later findings
+--------------
+
+These came from the protocol models, the testbench and the first placed
+runs, after the plan was fixed. Each changed the specification or the RTL,
+or stands as a known weakness.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A response waiting at the bank's tracker port ends a later flow's use
+       of a reused entry, because the bank checked the generation only for
+       time-outs.
+     - high
+     - The bank checks the generation of responses too, and drops one for a
+       free or ended entry.
+     - messages model, trace ``model_response_reused_entry``
+   * - L2
+     - A cycle-6 append and a release read meet on the single-port hold
+       queue, and the lookup pipeline cannot stall.
+     - high
+     - The append takes the port, and the release waits at most two cycles.
+     - bank-pipeline model, trace ``model_append_release_port``
+   * - L3
+     - A response from before a core reset, for the same flow, entry and
+       generation as a query opened since, cannot be told apart from that
+       query's answer.
+     - low
+     - None in the format. The interface states the limit. The answer is
+       about the same flow.
+     - messages model, trace ``model_response_before_reset``
+   * - L4
+     - ``AGE_INTERVAL`` values 1 to 3 age like 4, because a visit takes a
+       read and a write cycle and the scheduler spaces visits.
+     - low
+     - The interface states that such values act as 4.
+     - test ``ageing_short_interval`` in run ``test=ageing``
+   * - L5
+     - In flat timing of the placed top, the banks' ``trk_ready`` reached the
+       tracker's 64 records through the update decision (-139.7 ps).
+     - medium
+     - The tracker's update slot frees on the cycle after a transfer.
+     - flat timing check
+   * - L6
+     - A bank releases at most one descriptor every five cycles, because its
+       single release credit makes a round trip through the merge, and the
+       bank takes no new descriptor meanwhile.
+     - medium
+     - None yet. A deeper release buffer with more credits, or a release
+       path without the round trip, would raise the rate.
+     - test ``r4_full_rate_release``, which bounds the drain time
