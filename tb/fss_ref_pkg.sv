@@ -649,6 +649,13 @@ package fss_ref_pkg;
       ageing_seen = 1;
     endfunction
 
+    // Cycles between ageing visits, 0 with ageing off. A visit reads and
+    // writes its set, so AGE_INTERVAL values 1 to 3 act as 4.
+    function longint age_spacing();
+      if (age_cfg[19:0] == 0) return 0;
+      return age_cfg[19:0] < 4 ? 4 : longint'(age_cfg[19:0]);
+    endfunction
+
     // Parser acceptance
     function desc_c accept(int stream, logic [191:0] data, longint at);
       desc_c item;

@@ -549,6 +549,9 @@ module fss_tb;
   int own_sets[4] = '{8'h12, 8'h24, 8'h48, 8'h90};
   localparam logic [3:0] NODE = 4'd5;
   int directed_next[BANKS];
+  // Sets not divisible by 3 and of no role above are written only by the fill-way record tests
+  int record_next[BANKS] = '{default: 0};
+  bit record_programmed[SETS] = '{default: 1'b0};
 
   string counter_names[COUNTERS] = '{"ACCEPTED0", "ACCEPTED1", "EGRESS0", "EGRESS1", "LOCAL", "KNOWN", "HELD",
                                      "UNRESOLVED", "QUERIES", "RETRIES", "TIMEOUTS", "RESPONSES", "STALE",
@@ -772,6 +775,7 @@ module fss_tb;
       foreach (remote_sets[index]) if (remote_sets[index] == set) return 1'b1;
       foreach (directed_sets[index]) if (directed_sets[index] == set) return 1'b1;
       foreach (own_sets[index]) if (own_sets[index] == set) return 1'b1;
+      if (set % 3 != 0) return 1'b1;
       return 1'b0;
     endfunction
 
@@ -799,6 +803,8 @@ module fss_tb;
     function automatic void clear_key_use();
       for (int bank = 0; bank < BANKS; bank++) begin
         directed_next[bank] = 0;
+        record_next[bank] = 0;
+        for (int set = 0; set < SETS; set++) record_programmed[set] = 1'b0;
         for (int set = 0; set < SETS; set++) set_users[bank][set] = 0;
       end
     endfunction

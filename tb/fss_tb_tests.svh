@@ -1140,6 +1140,224 @@
     answer_delay_min = 4;
     answer_delay_max = 12;
     set_tracker(256, 4, 2);
+
+    run_fill_records();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Fill way of a pending entry, kept current while the entry is open
+  // ------------------------------------------------------------------
+
+  // Next fresh set of a bank for the record tests, given a remote owner on first use
+  task automatic next_record_set(input int bank, output int set);
+    int found;
+    found = -1;
+    set = 0;
+    while (found < record_next[bank]) begin
+      set++;
+      if (set % 3 != 0 && !remote_or_directed(set)) found++;
+    end
+    record_next[bank]++;
+    if (!record_programmed[set]) begin
+      logic [31:0] word;
+      for (int other = 0; other < BANKS; other++) word[8*other +: 8] = {1'b1, 3'($urandom), owner_of_set(set, other)};
+      reg_write(REG_OWNER_TABLE + 12'(4 * set), word);
+      record_programmed[set] = 1'b1;
+    end
+  endtask
+
+  function automatic bit remote_or_directed(int set);
+    foreach (remote_sets[index]) if (remote_sets[index] == set) return 1'b1;
+    foreach (directed_sets[index]) if (directed_sets[index] == set) return 1'b1;
+    foreach (own_sets[index]) if (own_sets[index] == set) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Open the lowest pending entries of a bank with unanswered flows
+  task automatic open_entries(input int bank, input int count, output logic [103:0] fillers[$]);
+    logic [127:0] query;
+    fillers = {};
+    for (int index = 0; index < count; index++) begin
+      fillers.push_back(silent_key(bank));
+      void'(send(0, fillers[index]));
+    end
+    foreach (fillers[index]) wait_query(fillers[index], query);
+  endtask
+
+  // Open one more pending entry in every bank with an unanswered flow
+  task automatic open_fillers(ref logic [103:0] fillers[$]);
+    logic [127:0] query;
+    logic [103:0] added[BANKS];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      added[bank] = silent_key(bank);
+      fillers.push_back(added[bank]);
+      void'(send(bank % 2, added[bank]));
+    end
+    for (int bank = 0; bank < BANKS; bank++) wait_query(added[bank], query);
+  endtask
+
+  // End the filler entries by install
+  task automatic close_entries(input logic [103:0] fillers[$]);
+    foreach (fillers[index]) begin
+      flow_c flow;
+      flow = model.flow_of(fillers[index]);
+      install_at(fillers[index], flow.answer_owner, flow.answer_state, cycle);
+    end
+  endtask
+
+  // Open a pending entry for a new flow of the set, with owner and state chosen by the test
+  task automatic open_flow(input int bank, input int set, input logic [3:0] owner, input logic [1:0] state,
+                           output logic [103:0] flow_key, output logic [127:0] query);
+    flow_c flow;
+    int serial;
+    flow_key = silent_directed_key(bank, set);
+    flow = model.flow_of(flow_key);
+    flow.answer_owner = owner;
+    flow.answer_state = state;
+    serial = send(0, flow_key);
+    expect_verdict(serial, response_code(flow_key));
+    wait_query(flow_key, query);
+  endtask
+
+  // Install a list of flows and wait until they are written
+  task automatic install_all(input logic [103:0] keys[$]);
+    if (keys.size() > 0) make_known(keys);
+  endtask
+
+  // Run one record case in every bank, with the flow's pending entry above the open fillers.
+  // An alias of the flow is installed while its entry is open (aliased), or other flows of
+  // the set are installed before the entry opens (early) and while it is open (late).
+  task automatic record_case(input bit aliased, input int early, input int late);
+    logic [103:0] flows[BANKS];
+    logic [103:0] aliases[BANKS];
+    logic [127:0] queries[BANKS];
+    logic [103:0] known[$];
+    logic [103:0] step[$];
+    int sets[BANKS];
+    int serial;
+    for (int bank = 0; bank < BANKS; bank++) next_record_set(bank, sets[bank]);
+
+    // fill the lowest ways first
+    for (int index = 0; index < early; index++) begin
+      step = {};
+      for (int bank = 0; bank < BANKS; bank++) step.push_back(key_with(bank, sets[bank]));
+      install_all(step);
+      known = {known, step};
+    end
+
+    // open the flows
+    for (int bank = 0; bank < BANKS; bank++) begin
+      open_flow(bank, sets[bank], aliased ? 4'b0101 : 4'($urandom), aliased ? 2'b01 : 2'($urandom), flows[bank],
+                queries[bank]);
+    end
+
+    // Give an alias bits that the flow's owner and state lack, so that two entries would show
+    if (aliased) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic [33:0] hash;
+        logic [103:0] alias_key;
+        hash = flow_hash(flows[bank]);
+        alias_key = key_with(bank, sets[bank], longint'(hash[33:10]));
+        install_at(alias_key, 4'b1010, 2'b10, cycle);
+        aliases[bank] = alias_key;
+      end
+      wait_cycles(int'(UPDATE_MAX) + 8);
+    end
+    for (int index = 0; index < late; index++) begin
+      step = {};
+      for (int bank = 0; bank < BANKS; bank++) step.push_back(key_with(bank, sets[bank]));
+      install_all(step);
+      known = {known, step};
+    end
+
+    // answer, then every flow of the set must still be known
+    for (int bank = 0; bank < BANKS; bank++) respond_at(answer_for(queries[bank]), cycle + 4 * bank);
+    wait_cycles(int'(UPDATE_MAX) + 24);
+    // A full set gives way 0, the first flow installed, to the response
+    foreach (known[index]) begin
+      serial = send(index % 2, known[index]);
+      if (early + late == 4 && index < BANKS) expect_held(serial);
+      else expect_verdict(serial, known_code(known[index]));
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      serial = send(bank % 2, flows[bank]);
+      expect_verdict(serial, known_code(flows[bank]));
+      if (aliased) begin
+        serial = send(1 - bank % 2, aliases[bank]);
+        expect_verdict(serial, known_code(flows[bank]));
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  // Repeat a record case with the flow in each pending entry of every bank
+  task automatic record_sweep(input bit aliased, input int early, input int late);
+    logic [103:0] fillers[$];
+    $display("  %s, %0d ways used before the entry opens, %0d written while it is open", aliased ? "alias" : "no alias",
+             early, late);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      record_case(aliased, early, late);
+      if (entry + 1 < ENTRIES) open_fillers(fillers);
+    end
+    close_entries(fillers);
+    wait_idle();
+  endtask
+
+  task automatic run_fill_records();
+    int serial;
+    set_tracker(256, 0, 2);
+
+    // A directory write before a core reset must leave no trace in the records of entries opened after it
+    begin_test("fill_record_after_reset");
+    begin
+      logic [103:0] stale[$];
+      int sets[BANKS];
+      for (int bank = 0; bank < BANKS; bank++) begin
+        next_record_set(bank, sets[bank]);
+        stale.push_back(key_with(bank, sets[bank]));
+        make_known(stale[bank:bank]);
+      end
+      core_reset(32);
+      wait_ready();
+      clear_key_use();
+      standard_setup();
+      set_tracker(256, 0, 2);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic [103:0] fillers[$];
+        logic [103:0] others[$];
+        logic [103:0] flow_key;
+        logic [127:0] query;
+        int set;
+        next_record_set(bank, set);
+        open_entries(bank, (bank + 1) % BANKS, fillers);
+        open_flow(bank, set, 4'($urandom), 2'($urandom), flow_key, query);
+        respond_at(answer_for(query), cycle);
+        wait_cycles(int'(UPDATE_MAX) + 8);
+
+        // Fill the set, then evict way 0, which must hold the flow
+        for (int index = 0; index < 4; index++) begin
+          others.push_back(key_with(bank, set));
+          make_known(others[index:index]);
+        end
+        serial = send(0, flow_key);
+        expect_held(serial);
+        serial = send(1, others[0]);
+        expect_verdict(serial, known_code(others[0]));
+        wait_cycles(40);
+        fillers.push_back(flow_key);
+        close_entries(fillers);
+        wait_idle();
+      end
+    end
+
+    begin_test("fill_record_alias");
+    record_sweep(1, 0, 0);
+    record_sweep(1, 1, 0);
+
+    begin_test("fill_record_installs");
+    for (int early = 0; early < 4; early++) record_sweep(0, early, 1);
+    record_sweep(0, 1, 2);
+    set_tracker(256, 4, 2);
   endtask
 
   // ------------------------------------------------------------------
@@ -1500,6 +1718,48 @@
       flow = model.flow_of(flow_key);
       install_at(flow_key, flow.answer_owner, flow.answer_state, cycle);
       wait_idle(4000);
+      set_tracker(256, 4, 2);
+    end
+
+    // Spare hold-queue slots come from both ends of the free map, and each allocation
+    // brings in one slot from the top end. Starting from the order after a core reset,
+    // rounds of five descriptors give every top slot down to 132 to one held flow. A
+    // second flow takes 131 and 130 and leaves, so that 131 is handed out next while
+    // 129 and 128 are still held.
+    begin_test("hold_queue_top_slots");
+    begin
+      logic [103:0] keeper;
+      logic [103:0] middle;
+      logic [103:0] late;
+      core_reset(32);
+      wait_ready();
+      clear_key_use();
+      standard_setup();
+      set_tracker(256, 0, 2);
+      keeper = silent_key(0);
+      for (int index = 0; index < 5; index++) void'(send(0, keeper));
+      for (int round = 0; round < 125; round++) begin
+        logic [103:0] passing;
+        logic [103:0] taker;
+        int last;
+        passing = silent_key(0);
+        if (round == 121) middle = passing;
+        taker = (round == 121 || round == 122) ? middle : keeper;
+        for (int index = 0; index < 4; index++) void'(send(0, passing));
+        last = send(0, taker);
+        while (accepted_at(last) < 0) @(posedge clk);
+        wait_cycles(12);
+        if (round != 121) close_entries('{passing});
+        wait_cycles(40);
+      end
+      $display("  %0d descriptors held in bank 0 after 125 rounds", model.outstanding);
+      close_entries('{middle});
+      wait_cycles(60);
+      late = silent_key(0);
+      for (int index = 0; index < 6; index++) void'(send(0, late));
+      wait_cycles(40);
+      close_entries('{keeper, late});
+      wait_idle();
       set_tracker(256, 4, 2);
     end
   endtask
@@ -2077,6 +2337,50 @@
     int serial;
     standard_setup();
 
+    // Check one visit at an AGE_INTERVAL above 2^15. After a core reset the sweep starts at
+    // set 0 or set 1, depending on whether the set pointer moves before or after its read,
+    // so both sets are filled and exactly one of them must have aged.
+    begin_test("ageing_long_interval");
+    begin
+      logic [103:0] keys[2][$];
+      int serials[2][5];
+      int visited;
+      longint enabled;
+      for (int set = 0; set < 2; set++) begin
+        for (int index = 0; index < 5; index++) keys[set].push_back(key_with(0, set));
+        make_known(keys[set][0:3]);
+      end
+      enabled = cycle;
+      reg_write(REG_AGE_CFG, 32'd32770);
+      while (cycle < enabled + 32770 + 200) wait_cycles(100);
+      reg_write(REG_AGE_CFG, 32'd0);
+      wait_cycles(20);
+
+      // Renew way 0, so that the visited set evicts way 1 and the other way 0
+      for (int set = 0; set < 2; set++) begin
+        make_known(keys[set][0:0]);
+        make_known(keys[set][4:4]);
+        for (int index = 0; index < 5; index++) serials[set][index] = send(index % 2, keys[set][index]);
+      end
+      wait_idle();
+      visited = 0;
+      for (int set = 0; set < 2; set++) begin
+        bit aged;
+        aged = is_release(verdict_of(serials[set][1]));
+        if (aged) visited++;
+        for (int index = 0; index < 5; index++) begin
+          bit gone;
+          gone = is_release(verdict_of(serials[set][index]));
+          if (gone != (aged ? index == 1 : index == 0)) begin
+            model.error($sformatf("set %0d: flow in way %0d left with %s after %s", set, index, verdict_name(verdict_of(serials[set][index])),
+                                  aged ? "one ageing visit" : "no ageing visit"));
+          end
+        end
+      end
+      $display("  AGE_INTERVAL 32770: %0d of sets 0 and 1 visited once", visited);
+      if (visited != 1) model.error($sformatf("%0d of sets 0 and 1 were visited in one interval of 32770 cycles", visited));
+    end
+
     begin_test("ageing_replacement_order");
     begin
       logic [103:0] keys[$];
@@ -2145,6 +2449,7 @@
       logic [103:0] alias_key;
       logic [103:0] oldest;
       logic [103:0] fillers[$];
+      logic [103:0] held[$];
       logic [127:0] query;
       logic [33:0] hash;
       longint written;
@@ -2156,9 +2461,11 @@
       hash = flow_hash(flow_key);
       alias_key = key_with(1, set, longint'(hash[33:10]));
       make_known('{oldest});
+      open_entries(1, 7, held);
       serial = send(0, flow_key);
       expect_verdict(serial, response_code(flow_key));
       wait_query(flow_key, query);
+      $display("  bank 1 set 0x%02h: flow opened query index %0d", set, query[109:104]);
       make_known('{alias_key});
       written = cycle;
       reg_write(REG_AGE_CFG, 32'd4);
@@ -2166,6 +2473,8 @@
       reg_write(REG_AGE_CFG, 32'd0);
       wait_cycles(20);
       respond_at(answer_for(query), cycle);
+      wait_cycles(int'(UPDATE_MAX) + 8);
+      close_entries(held);
       wait_idle();
       for (int index = 0; index < 4; index++) begin
         fillers.push_back(key_with(1, set));
@@ -2179,16 +2488,49 @@
         expect_verdict(serial, known_code(fillers[index]));
       end
       wait_idle();
-      set_tracker(256, 4, 2);
     end
+
+    // An ageing visit that leaves the alias in place must keep the entry's match
+    begin_test("ageing_keeps_matched_way");
+    begin
+      logic [103:0] held[BANKS][$];
+      logic [103:0] flows[BANKS];
+      logic [103:0] aliases[BANKS];
+      logic [127:0] queries[BANKS];
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic [33:0] hash;
+        int set;
+        next_record_set(bank, set);
+        open_entries(bank, 1 + 3 * bank, held[bank]);
+        open_flow(bank, set, 4'b0101, 2'b01, flows[bank], queries[bank]);
+        hash = flow_hash(flows[bank]);
+        aliases[bank] = key_with(bank, set, longint'(hash[33:10]));
+        install_at(aliases[bank], 4'b1010, 2'b10, cycle);
+        wait_cycles(int'(UPDATE_MAX) + 8);
+      end
+      reg_write(REG_AGE_CFG, 32'd4);
+      wait_cycles(1100);
+      reg_write(REG_AGE_CFG, 32'd0);
+      wait_cycles(20);
+      for (int bank = 0; bank < BANKS; bank++) respond_at(answer_for(queries[bank]), cycle + 8 * bank);
+      wait_cycles(int'(UPDATE_MAX) + 40);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        serial = send(1, aliases[bank]);
+        expect_verdict(serial, known_code(flows[bank]));
+        serial = send(0, flows[bank]);
+        expect_verdict(serial, known_code(flows[bank]));
+        close_entries(held[bank]);
+      end
+      wait_idle();
+    end
+    set_tracker(256, 4, 2);
 
     begin_test("ageing_frees_ways");
     ageing_lifetime(4);
 
-    if (!$test$plusargs("skip=ageing_short_interval")) begin
-      begin_test("ageing_short_interval");
-      ageing_lifetime(2);
-    end
+    // Intervals 1 to 3 must give the lifetime of interval 4
+    begin_test("ageing_short_interval");
+    for (int interval = 1; interval < 4; interval++) ageing_lifetime(interval);
   endtask
 
   // A way written once lives between 14 and 16 sweeps of 256 sets, lookups or not
@@ -2198,12 +2540,13 @@
     longint written;
     longint sweep;
     int serial;
-    sweep = 256 * interval;
     aged = key_with(0, directed_set(0));
     looked_up = key_with(1, directed_set(1));
     make_known('{aged, looked_up});
     written = cycle;
     reg_write(REG_AGE_CFG, interval);
+    sweep = 256 * model.age_spacing();
+    $display("  AGE_INTERVAL %0d: a sweep of 256 sets takes %0d cycles", interval, sweep);
     while (cycle < written + 13 * sweep) begin
       serial = send(1, looked_up);
       expect_verdict(serial, known_code(looked_up));
