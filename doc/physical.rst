@@ -3,7 +3,9 @@ Physical design guide
 
 The directory bank ``fss_bank`` is hardened once and placed four times in
 ``fss_top``. Both levels go through the same OpenROAD stages after synthesis:
-floorplan, power grid, scan flop swap and placement. The stages are plain Tcl
+floorplan, power grid, scan flop swap, placement, clock tree, global route,
+detailed route and fill, and a timing ECO, and KLayout then streams the GDS.
+The stages are plain Tcl
 in ``flow/scripts``, and each level adds its own floorplan, power grid and
 scan chain plan in ``flow/fss_bank`` and ``flow/fss_top``. Every script finds
 macros by master name and ports by name pattern, so it reads the netlist as
@@ -22,14 +24,22 @@ technology set-up or the previous stage's database).
 
    * - Target
      - Builds
-   * - ``make place-bank``
-     - the bank's stages, its layout picture and its timing views
-   * - ``make place-top``
-     - the top's stages and its layout picture, after the bank's views
-   * - ``make place``
-     - both levels
-   * - ``make bank-views``
-     - ``fss_bank.lef`` and ``fss_bank_{slow,fast,typical}.lib``
+   * - ``make place-bank``, ``make place-top``, ``make place``
+     - the placement stages and the placement picture of the bank, the top
+       or both
+   * - ``make route-bank``, ``make route-top``, ``make route``
+     - clock tree, routing, ECO and extraction up to ``final.odb`` and
+       ``final.spef``
+   * - ``make gds-bank``, ``make gds-top``, ``make gds``
+     - ``final.gds`` and the routed layout picture
+   * - ``make views``
+     - the abstract and the timing views of each level, from its routed
+       database (``make bank-views`` for the bank alone)
+   * - ``make handoff``
+     - the hand-off views of both levels in ``build/handoff``
+   * - ``make signoff``
+     - every level from its sources to GDS, both sign-off runs and the
+       project's own checks
    * - ``make check-floorplan``
      - the floorplan and scan check of both placed levels
    * - ``make check-floorplan-fails``
@@ -53,7 +63,23 @@ Each level writes to ``build/LEVEL``:
    * - ``4_place.odb``, ``4_place.def``
      - stitched, repaired and legal placement
    * - ``4_place.png``
-     - layout picture
+     - placement picture
+   * - ``5_cts.odb``
+     - clock tree, with setup and hold repaired
+   * - ``6_grt.odb``
+     - global route, with its repair
+   * - ``6_droute.odb``, ``6_route.odb``
+     - detailed route, then fill
+   * - ``6_route.spef``
+     - parasitics of the routed database, which the ECO stage reads
+   * - ``final.odb``, ``final.def``, ``final.v``
+     - the database after the ECO stage, its DEF and its netlist
+   * - ``final.spef``
+     - parasitics of ``final.odb``
+   * - ``final.gds``, ``final.png``
+     - GDS and routed layout picture
+   * - ``LEVEL.lef``, ``LEVEL_{slow,typical,fast}.lib``
+     - abstract and timing views of the routed level
    * - ``reports/``
      - floorplan, scan, timing and chain reports
    * - ``logs/``
@@ -338,15 +364,208 @@ The top's figures time the banks by their timing views from the placed bank,
 with ideal clocks, so they are estimates until the bank's views come from its
 routed database.
 
-Bank timing views
------------------
+Clock tree
+----------
 
-``flow/scripts/views.tcl`` writes ``fss_bank.lef`` with
-``write_abstract_lef`` and one Liberty view for each corner with
-``write_timing_model``, each corner in a session of its own. With several
-corners loaded, every view would carry the slow corner's clock-to-output. The
-constraints leave the clock port's driving cell out while views are written,
-because ``write_timing_model`` adds it to every arc.
+``flow/scripts/cts.tcl`` builds the tree of each level from its placed
+database, with both corners loaded (SS, 0.63 V, 100 C and FF, 0.77 V, 25 C).
+Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), whose
+resistance is about a third of the platform's clock estimate. The tree uses
+the set-up's LVT clock buffers, ``BUFx12_ASAP7_75t_L`` in the tree and
+``BUFx16f_ASAP7_75t_L`` at its root, with sink clustering and no
+non-default rule.
+
+The SRAMs' clock pins are taken off the clock net before the tree is built,
+because the tree builder would otherwise put them on a macro tree of their
+own. After the tree, each SRAM is connected to the nearest leaf buffer of the
+register tree of its own clock net. The builder gives the plain registers of a
+net that also feeds clock gates a tree of their own (``clk_regs`` for
+``clk``), whose leaves arrive with the registers, so the SRAMs are hung there.
+
+At the top, the banks' clock pins are taken off the clock net as well. Left
+on the tree as macro sinks, they made the builder balance the register tree
+against them with a chain of delay buffers, which overshot by about 190 ps
+and left the registers behind clock gates 330 ps earlier than the others.
+After the tree, each bank is hung so that its clock pin arrives earlier than
+the top registers' mean arrival (at SS) by the bank's internal latency, which
+the ``max_clock_tree_path`` arc of its Liberty view gives. The stage takes the
+tree net (or the clock port's own net) whose arrival, with two buffers and the
+wire to the pin, lands nearest that target, and drives the pin through one
+``BUFx12`` beside that net's driver and one beside the pin. It prints each
+bank's arrival against its target. The views must therefore come from the
+bank's routed database, with its own tree (see Timing views below).
+
+The builder starts its H-tree at the centre of the sinks, which the symmetric
+floorplan puts near the die centre, and the stage prints where each clock's
+tree starts. Buffers that the builder leaves over a bank are legalized with a
+larger displacement limit (150 by 100 um), because no row lies near them.
+
+After the tree the stage sets ``::clock_tree_built`` and reads the
+constraints again, so that the clocks are propagated and the port budgets
+count from the registers. Setup is then repaired with the set-up's clock tree
+margin (50 ps), with ``scan_en`` and ``test_mode`` held low as sign-off holds
+them, because ``scan_en`` has no 1 GHz budget to meet. Hold is repaired at both
+corners with the test controls free, so that the shift paths get hold buffers
+too, with a margin of 15 ps in the bank and 10 ps at the top. The bank keeps
+the larger margin because hold inside a block reads a few ps worse in flat
+timing than alone. Hold buffers may take up to 40% of the cells, and the stage
+goes on with what hold repair leaves when they run out, because the later
+stages repair hold again. A detailed placement legalizes the new cells, and
+the supplies of every added cell are connected before the database is
+written.
+
+Routing
+-------
+
+``flow/scripts/grt.tcl`` routes globally on M2 to M6 in the bank and M2 to M7
+at the top, clocks from M4, with the platform's 0.25 layer adjustment. The
+stage stops with an error on any overflow, because detailed routing would
+not converge from there. It then repairs slew, capacitance, setup (45 ps
+margin) and hold on global-route parasitics, reroutes only the nets that the
+repair changed, and writes ``6_grt.odb``. The repair's legalization allows the
+same 150 by 100 um as the tree's, because long-wire repair at the top drops
+buffers over the banks. Its reports come in two sets:
+``6_grt_initial_*`` before the repair and ``6_grt_*`` after it.
+
+``flow/scripts/route.tcl`` runs the detailed router on the global route's
+guides and fails on any violation that it leaves. The kit's technology LEF
+has no antenna rules, so ``check_antennas`` finds nothing, and antenna repair
+with a second detailed route runs only when it does. Every row is then filled
+with the set-up's filler and decap cells in all three flavours, because a row
+keeps the implant of the cells around it, and the fillers' supplies are
+connected. ``6_droute.odb`` keeps the database from before the fill.
+
+``flow/scripts/extract.tcl`` extracts the routed database with the
+platform's RC rules and writes its SPEF. It never writes the database back,
+because extraction drops the router's patches. The kit has one set of rules,
+so the same SPEF annotates the slow and the fast corner, each read with
+``read_spef -corner``. At the top, M8 and M9 get the rules' resistance
+(8.4e-3 and 8.9e-3 ohm a square) with ``set_layer_rc``, because the platform
+gives them none.
+
+ECO and final database
+----------------------
+
+``flow/scripts/eco.tcl`` reads the routed database with its extracted
+parasitics and writes ``final.odb``, ``final.def`` and ``final.v``. When setup,
+hold, slew and capacitance all pass, it takes the routed database as it is.
+Otherwise it removes the fill, starts an incremental global route, repairs
+slew and capacitance, then setup with the set-up's final margin (25 ps) and
+hold, and legalizes with every unchanged cell locked, so that only new and
+resized cells move. It destroys the wires of each net whose pins changed or
+moved, ends the incremental route, runs the detailed router and fills again.
+The final database is then extracted once more (``final.spef``), and its
+reports are named ``6_final_*``.
+
+GDS
+---
+
+``flow/scripts/stream.py`` streams ``final.def`` with KLayout, using the layer
+map of the platform's technology file and naming every LEF by its absolute
+path, because the technology names its LEFs relative to the DEF's folder and
+a DEF read from elsewhere would lose its vias. The cells stay instances and
+take their layout from the kit's GDS files. At the top, the bank's
+``final.gds`` is merged in: its library cells are emptied in a copy first, so
+that no shape is added twice, and its own vias are renamed. The SRAMs have no
+layout in the kit and stay empty cells, which sign-off treats as black boxes.
+The script fails on any other empty cell and on orphans.
+
+Timing views and hand-off
+-------------------------
+
+``flow/scripts/views.tcl`` writes the abstract (``write_abstract_lef``) and
+one Liberty view for each corner (``write_timing_model``) of a routed level,
+from ``final.odb`` and ``final.spef`` with the clocks propagated. Each corner
+is written in a session of its own, because with several corners loaded every
+view would carry the slow corner's clock-to-output. The constraints leave the
+clock port's driving cell out while views are written, because
+``write_timing_model`` adds it to every arc. The top reads the bank's views,
+so any change to the routed bank takes the top back to its floorplan.
+
+``make handoff`` copies the views of both levels to ``build/handoff/LEVEL``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout, SRAMs as empty cells
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_{slow,typical,fast}.lib``
+     - timing views
+   * - ``LEVEL.v``
+     - netlist without fill and taps
+   * - ``LEVEL.spef``
+     - extracted parasitics
+   * - ``LEVEL.def``
+     - routed DEF
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints by mode
+
+Sign-off
+--------
+
+``make signoff`` builds both levels from their sources to GDS, the bank first
+and its views before the top, runs ``signoff run`` on
+``signoff/fss_bank.toml`` and ``signoff/fss_top.toml`` with their reports in
+``build/signoff/fss_bank`` and ``build/signoff/fss_top``, and then runs the
+project's own checks (``make own-checks``). Every level is judged even when
+one fails, and the target fails at the end if any did.
+
+The top's supplies are fed at the flip-chip bumps, given to sign-off as
+``[power]`` sources: each 16 um pad sits where an M9 strap of its rail
+crosses an M8 strap of the same rail, and feeds five points along the M9
+strap under it, 3.5 um apart.
+
+Results
+-------
+
+Setup is read at SS and hold at FF in functional mode. The bank's figures
+come from its first full pass, and its sign-off run is described in the
+bank's routing record. The top's first pass stopped in the repair after
+global routing, so its later rows are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Bank
+     - Top
+   * - WNS, TNS, hold after the clock tree
+     - +57.5 ps, 0, -0.4 ps
+     - -123.7 ps, -6,291 ps, -10.0 ps
+   * - hold buffers at the clock tree
+     - 5,195
+     - 15,657
+   * - WNS, hold at global route, before repair
+     - -11.0 ps, -13.2 ps
+     - -408.9 ps, -115.7 ps
+   * - WNS, hold at global route, after repair
+     - +45.7 ps, -7.2 ps
+     -
+   * - global route overflow
+     - 0
+     - 0
+   * - WNS, hold after detailed route, extracted
+     - +47.5 ps, -7.3 ps
+     -
+   * - router violations
+     - 0
+     -
+   * - ECO
+     - 326 hold and 5 slew buffers
+     -
+   * - final WNS, TNS, hold, extracted
+     - +45.7 ps, 0, +2.1 ps
+     -
+   * - cell area without fill, taps included
+     - 4,199 um2
+     -
+   * - run time from placement to GDS on 8 threads
+     - 35 minutes
+     -
 
 Floorplan and scan check
 ------------------------

@@ -8,17 +8,28 @@ SDC_fss_bank ?= flow/fss_bank/func.sdc
 SDC_fss_top ?= flow/fss_top/func.sdc
 PNR_TECH := $(BUILD)/tech/tech.tcl $(BUILD)/tech/set_rc.tcl
 PNR_CORNERS := slow fast typical
-BANK_VIEWS := $(BUILD)/fss_bank/fss_bank.lef $(foreach corner,$(PNR_CORNERS),$(BUILD)/fss_bank/fss_bank_$(corner).lib)
+PNR_VIEWS = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(PNR_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+BANK_VIEWS := $(call PNR_VIEWS,fss_bank)
 PNR_VIEWS_fss_bank :=
 PNR_VIEWS_fss_top := $(BANK_VIEWS)
+PNR_BLOCK_GDS_fss_bank :=
+PNR_BLOCK_GDS_fss_top := $(BUILD)/fss_bank/final.gds
 
-.PHONY: place place-bank place-top bank-views check-floorplan check-floorplan-bank check-floorplan-top \
-  check-floorplan-fails FORCE
+.PHONY: place place-bank place-top route route-bank route-top gds gds-bank gds-top views views-bank views-top \
+  bank-views check-floorplan check-floorplan-bank check-floorplan-top check-floorplan-fails FORCE
 
 place: place-bank place-top
-place-bank: $(BUILD)/fss_bank/4_place.odb $(BUILD)/fss_bank/4_place.png bank-views
+place-bank: $(BUILD)/fss_bank/4_place.odb $(BUILD)/fss_bank/4_place.png
 place-top: $(BUILD)/fss_top/4_place.odb $(BUILD)/fss_top/4_place.png
-bank-views: $(BANK_VIEWS)
+route: route-bank route-top
+route-bank: $(BUILD)/fss_bank/final.odb $(BUILD)/fss_bank/final.spef
+route-top: $(BUILD)/fss_top/final.odb $(BUILD)/fss_top/final.spef
+gds: gds-bank gds-top
+gds-bank: $(BUILD)/fss_bank/final.gds $(BUILD)/fss_bank/final.png
+gds-top: $(BUILD)/fss_top/final.gds $(BUILD)/fss_top/final.png
+views: views-bank views-top
+views-bank bank-views: $(BANK_VIEWS)
+views-top: $(call PNR_VIEWS,fss_top)
 
 FORCE:
 
@@ -65,20 +76,59 @@ $(BUILD)/$(1)/4_place.png: $(call pnr_hashes,$(1),flow/scripts/layout_image.py $
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD)/$(1)/4_place.def $$@ \
 	  $$(TECH_TECHNOLOGY_LEF) $$(TECH_CELL_LEFS) $$(TECH_SRAM_LEFS) $(filter %.lef,$(PNR_VIEWS_$(1)))
 
+$(BUILD)/$(1)/5_cts.odb: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/cts.tcl \
+  $(BUILD)/$(1)/4_place.odb $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
+	$(call pnr_stage,$(1),cts,5_cts)
+
+$(BUILD)/$(1)/6_grt.odb: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/grt.tcl \
+  $(BUILD)/$(1)/5_cts.odb $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
+	$(call pnr_stage,$(1),grt,6_grt)
+
+$(BUILD)/$(1)/6_route.odb: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/route.tcl \
+  $(BUILD)/$(1)/6_grt.odb $(PNR_TECH))
+	$(call pnr_stage,$(1),route,6_route)
+
+$(BUILD)/$(1)/6_route.spef: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/extract.tcl \
+  $(BUILD)/$(1)/6_route.odb $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
+	$(call pnr_stage,$(1),extract,6_route_extract,STAGE=6_route)
+
+# The ECO stage takes the routed database as it is when nothing misses, and repairs it otherwise
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(call pnr_hashes,$(1), \
+  flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/eco.tcl $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_route.spef \
+  $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
+	$(call pnr_stage,$(1),eco,6_eco)
+
+$(BUILD)/$(1)/final.spef: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/extract.tcl \
+  $(BUILD)/$(1)/final.odb $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
+	$(call pnr_stage,$(1),extract,6_final_extract,STAGE=final)
+
+$(BUILD)/$(1)/final.gds: $(call pnr_hashes,$(1),flow/scripts/stream.py $(BUILD)/$(1)/final.def \
+  $(PNR_BLOCK_GDS_$(1)) $(PNR_VIEWS_$(1)))
+	@echo "pnr: $(1) GDS, log in $(BUILD)/$(1)/logs/7_gds.log"
+	@nice $(PYTHON_EXE) flow/scripts/stream.py --def $(BUILD)/$(1)/final.def --top $(1) \
+	  --tech $$(TECH_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $$(TECH_TECHNOLOGY_LEF) $$(TECH_CELL_LEFS) $$(TECH_SRAM_LEFS) $(filter %.lef,$(PNR_VIEWS_$(1))) \
+	  --gds $$(TECH_GDS_FILES) $(if $(PNR_BLOCK_GDS_$(1)),--block $(PNR_BLOCK_GDS_$(1))) \
+	  --out $$@ > $(BUILD)/$(1)/logs/7_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/7_gds.log; exit 1; }
+	@grep '^stream: wrote' $(BUILD)/$(1)/logs/7_gds.log
+
+$(BUILD)/$(1)/final.png: $(call pnr_hashes,$(1),flow/scripts/route_image.py $(BUILD)/$(1)/final.gds)
+	$(PYTHON_EXE) flow/scripts/route_image.py $(BUILD)/$(1)/final.gds $$@ $$(TECH_PLATFORM_DIR)/KLayout/asap7.lyp
+
+# Timing views and abstract of the routed level, one session a corner
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(call pnr_hashes,$(1),flow/scripts/setup.tcl \
+  flow/scripts/views.tcl $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(SDC_$(1)) $(PNR_TECH))
+	$(call pnr_stage,$(1),views,7_views_slow,CORNER=slow)
+
+$(BUILD)/$(1)/$(1)_%.lib: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scripts/views.tcl \
+  $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(SDC_$(1)) $(PNR_TECH))
+	$(call pnr_stage,$(1),views,7_views_$$*,CORNER=$$*)
+
 check-floorplan-$(subst fss_,,$(1)): $(BUILD)/$(1)/4_place.odb
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(1) $(BUILD)/$(1)/4_place.odb
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
-
-# Bank timing views, one session a corner
-$(BUILD)/fss_bank/fss_bank.lef $(BUILD)/fss_bank/fss_bank_slow.lib &: $(call pnr_hashes,fss_bank, \
-  flow/scripts/setup.tcl flow/scripts/views.tcl $(BUILD)/fss_bank/4_place.odb $(SDC_fss_bank) $(PNR_TECH))
-	$(call pnr_stage,fss_bank,views,5_views_slow,CORNER=slow)
-
-$(BUILD)/fss_bank/fss_bank_%.lib: $(call pnr_hashes,fss_bank, \
-  flow/scripts/setup.tcl flow/scripts/views.tcl $(BUILD)/fss_bank/4_place.odb $(SDC_fss_bank) $(PNR_TECH))
-	$(call pnr_stage,fss_bank,views,5_views_$*,CORNER=$*)
 
 # Floorplan and scan targets
 check-floorplan: check-floorplan-bank check-floorplan-top

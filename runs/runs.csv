@@ -2,3 +2,10 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 fss_bank-scan-enable,400fa74,fss_bank,global_place,-353.3,-232204.7,,,,
 fss_bank-place,f1d053e,fss_bank,place,89.5,0.0,,0,,3607.9
 fss_top-place,f1d053e,fss_top,place,81.2,0.0,,0,,6002.9
+fss_bank-route,d2e6d88,fss_bank,cts,57.5,0.0,-0.4,,,4150.5
+fss_bank-route,d2e6d88,fss_bank,grt,45.7,0.0,-7.2,0,,4175.2
+fss_bank-route,d2e6d88,fss_bank,route,47.5,0.0,-7.3,0,0,4175.2
+fss_bank-route,d2e6d88,fss_bank,final,45.7,0.0,2.1,0,0,4199.3
+fss_top-route,91581b5,fss_top,place,9.4,0.0,,0,,6101.8
+fss_top-route,91581b5,fss_top,cts,-123.7,-6291.1,-10.0,,,7622.0
+fss_top-route,91581b5,fss_top,grt_initial,-408.9,-55161.3,-115.7,0,,

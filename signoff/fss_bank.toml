@@ -29,6 +29,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after synthesis and stitched by location, so the RTL ties scan_out low and leaves scan_in open"
 
+# The bank keeps the plan's test interface, but its clock gates take their test enable from scan_en,
+# and it has no reset bypass or clock mux for test_mode to select.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps the top's test ports; its clock gates use scan_en, and nothing in the bank needs test_mode"
+
 # Budgets at the east edge, which faces the hub, as the flow guide derives them from the top floorplan
 # Inputs registered at the edge, and every output, leave the hub 600 ps of the cycle.
 [[timing.port]]

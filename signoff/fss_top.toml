@@ -102,27 +102,79 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after synthesis and stitched by location, so the RTL ties scan_out low and leaves scan_in open"
 
-# Flip-chip bumps on M9: 16 um pads, each rail's bumps 50 um apart and the rails staggered by 25 um in x and y.
-# Each point is the centre of a pad, where the grid runs an M9 strap of that rail.
+# Flip-chip bumps on M9: 16 um pads, each rail's bumps 50 um apart, the two rails staggered by 25 um in x and y.
+# Each VDD bump sits where a VDD M9 strap crosses a VDD M8 strap (x = 38.58 + 50i, y = 38.58 + 50j), and each VSS
+# bump likewise (x = 13.58 + 50i, y = 13.58 + 50j). Each pad feeds five points on the M9 strap under it, 3.5 um apart.
 [power]
 sources.VDD = [
-  ["M9", 15.0, 20.0], ["M9", 65.0, 20.0], ["M9", 115.0, 20.0], ["M9", 165.0, 20.0],
-  ["M9", 215.0, 20.0], ["M9", 265.0, 20.0], ["M9", 315.0, 20.0], ["M9", 365.0, 20.0],
-  ["M9", 415.0, 20.0], ["M9", 15.0, 70.0], ["M9", 65.0, 70.0], ["M9", 115.0, 70.0],
-  ["M9", 165.0, 70.0], ["M9", 215.0, 70.0], ["M9", 265.0, 70.0], ["M9", 315.0, 70.0],
-  ["M9", 365.0, 70.0], ["M9", 415.0, 70.0], ["M9", 15.0, 120.0], ["M9", 65.0, 120.0],
-  ["M9", 115.0, 120.0], ["M9", 165.0, 120.0], ["M9", 215.0, 120.0], ["M9", 265.0, 120.0],
-  ["M9", 315.0, 120.0], ["M9", 365.0, 120.0], ["M9", 415.0, 120.0], ["M9", 15.0, 170.0],
-  ["M9", 65.0, 170.0], ["M9", 115.0, 170.0], ["M9", 165.0, 170.0], ["M9", 215.0, 170.0],
-  ["M9", 265.0, 170.0], ["M9", 315.0, 170.0], ["M9", 365.0, 170.0], ["M9", 415.0, 170.0],
+  ["M9", 38.58, 31.58], ["M9", 38.58, 35.08], ["M9", 38.58, 38.58], ["M9", 38.58, 42.08], ["M9", 38.58, 45.58],
+  ["M9", 88.58, 31.58], ["M9", 88.58, 35.08], ["M9", 88.58, 38.58], ["M9", 88.58, 42.08], ["M9", 88.58, 45.58],
+  ["M9", 138.58, 31.58], ["M9", 138.58, 35.08], ["M9", 138.58, 38.58], ["M9", 138.58, 42.08], ["M9", 138.58, 45.58],
+  ["M9", 188.58, 31.58], ["M9", 188.58, 35.08], ["M9", 188.58, 38.58], ["M9", 188.58, 42.08], ["M9", 188.58, 45.58],
+  ["M9", 238.58, 31.58], ["M9", 238.58, 35.08], ["M9", 238.58, 38.58], ["M9", 238.58, 42.08], ["M9", 238.58, 45.58],
+  ["M9", 288.58, 31.58], ["M9", 288.58, 35.08], ["M9", 288.58, 38.58], ["M9", 288.58, 42.08], ["M9", 288.58, 45.58],
+  ["M9", 338.58, 31.58], ["M9", 338.58, 35.08], ["M9", 338.58, 38.58], ["M9", 338.58, 42.08], ["M9", 338.58, 45.58],
+  ["M9", 388.58, 31.58], ["M9", 388.58, 35.08], ["M9", 388.58, 38.58], ["M9", 388.58, 42.08], ["M9", 388.58, 45.58],
+  ["M9", 38.58, 81.58], ["M9", 38.58, 85.08], ["M9", 38.58, 88.58], ["M9", 38.58, 92.08], ["M9", 38.58, 95.58],
+  ["M9", 88.58, 81.58], ["M9", 88.58, 85.08], ["M9", 88.58, 88.58], ["M9", 88.58, 92.08], ["M9", 88.58, 95.58],
+  ["M9", 138.58, 81.58], ["M9", 138.58, 85.08], ["M9", 138.58, 88.58], ["M9", 138.58, 92.08], ["M9", 138.58, 95.58],
+  ["M9", 188.58, 81.58], ["M9", 188.58, 85.08], ["M9", 188.58, 88.58], ["M9", 188.58, 92.08], ["M9", 188.58, 95.58],
+  ["M9", 238.58, 81.58], ["M9", 238.58, 85.08], ["M9", 238.58, 88.58], ["M9", 238.58, 92.08], ["M9", 238.58, 95.58],
+  ["M9", 288.58, 81.58], ["M9", 288.58, 85.08], ["M9", 288.58, 88.58], ["M9", 288.58, 92.08], ["M9", 288.58, 95.58],
+  ["M9", 338.58, 81.58], ["M9", 338.58, 85.08], ["M9", 338.58, 88.58], ["M9", 338.58, 92.08], ["M9", 338.58, 95.58],
+  ["M9", 388.58, 81.58], ["M9", 388.58, 85.08], ["M9", 388.58, 88.58], ["M9", 388.58, 92.08], ["M9", 388.58, 95.58],
+  ["M9", 38.58, 131.58], ["M9", 38.58, 135.08], ["M9", 38.58, 138.58], ["M9", 38.58, 142.08], ["M9", 38.58, 145.58],
+  ["M9", 88.58, 131.58], ["M9", 88.58, 135.08], ["M9", 88.58, 138.58], ["M9", 88.58, 142.08], ["M9", 88.58, 145.58],
+  ["M9", 138.58, 131.58], ["M9", 138.58, 135.08], ["M9", 138.58, 138.58], ["M9", 138.58, 142.08], ["M9", 138.58, 145.58],
+  ["M9", 188.58, 131.58], ["M9", 188.58, 135.08], ["M9", 188.58, 138.58], ["M9", 188.58, 142.08], ["M9", 188.58, 145.58],
+  ["M9", 238.58, 131.58], ["M9", 238.58, 135.08], ["M9", 238.58, 138.58], ["M9", 238.58, 142.08], ["M9", 238.58, 145.58],
+  ["M9", 288.58, 131.58], ["M9", 288.58, 135.08], ["M9", 288.58, 138.58], ["M9", 288.58, 142.08], ["M9", 288.58, 145.58],
+  ["M9", 338.58, 131.58], ["M9", 338.58, 135.08], ["M9", 338.58, 138.58], ["M9", 338.58, 142.08], ["M9", 338.58, 145.58],
+  ["M9", 388.58, 131.58], ["M9", 388.58, 135.08], ["M9", 388.58, 138.58], ["M9", 388.58, 142.08], ["M9", 388.58, 145.58],
+  ["M9", 38.58, 181.58], ["M9", 38.58, 185.08], ["M9", 38.58, 188.58], ["M9", 38.58, 192.08], ["M9", 38.58, 195.58],
+  ["M9", 88.58, 181.58], ["M9", 88.58, 185.08], ["M9", 88.58, 188.58], ["M9", 88.58, 192.08], ["M9", 88.58, 195.58],
+  ["M9", 138.58, 181.58], ["M9", 138.58, 185.08], ["M9", 138.58, 188.58], ["M9", 138.58, 192.08], ["M9", 138.58, 195.58],
+  ["M9", 188.58, 181.58], ["M9", 188.58, 185.08], ["M9", 188.58, 188.58], ["M9", 188.58, 192.08], ["M9", 188.58, 195.58],
+  ["M9", 238.58, 181.58], ["M9", 238.58, 185.08], ["M9", 238.58, 188.58], ["M9", 238.58, 192.08], ["M9", 238.58, 195.58],
+  ["M9", 288.58, 181.58], ["M9", 288.58, 185.08], ["M9", 288.58, 188.58], ["M9", 288.58, 192.08], ["M9", 288.58, 195.58],
+  ["M9", 338.58, 181.58], ["M9", 338.58, 185.08], ["M9", 338.58, 188.58], ["M9", 338.58, 192.08], ["M9", 338.58, 195.58],
+  ["M9", 388.58, 181.58], ["M9", 388.58, 185.08], ["M9", 388.58, 188.58], ["M9", 388.58, 192.08], ["M9", 388.58, 195.58],
 ]
 sources.VSS = [
-  ["M9", 40.0, 45.0], ["M9", 90.0, 45.0], ["M9", 140.0, 45.0], ["M9", 190.0, 45.0],
-  ["M9", 240.0, 45.0], ["M9", 290.0, 45.0], ["M9", 340.0, 45.0], ["M9", 390.0, 45.0],
-  ["M9", 40.0, 95.0], ["M9", 90.0, 95.0], ["M9", 140.0, 95.0], ["M9", 190.0, 95.0],
-  ["M9", 240.0, 95.0], ["M9", 290.0, 95.0], ["M9", 340.0, 95.0], ["M9", 390.0, 95.0],
-  ["M9", 40.0, 145.0], ["M9", 90.0, 145.0], ["M9", 140.0, 145.0], ["M9", 190.0, 145.0],
-  ["M9", 240.0, 145.0], ["M9", 290.0, 145.0], ["M9", 340.0, 145.0], ["M9", 390.0, 145.0],
-  ["M9", 40.0, 195.0], ["M9", 90.0, 195.0], ["M9", 140.0, 195.0], ["M9", 190.0, 195.0],
-  ["M9", 240.0, 195.0], ["M9", 290.0, 195.0], ["M9", 340.0, 195.0], ["M9", 390.0, 195.0],
+  ["M9", 13.58, 6.58], ["M9", 13.58, 10.08], ["M9", 13.58, 13.58], ["M9", 13.58, 17.08], ["M9", 13.58, 20.58],
+  ["M9", 63.58, 6.58], ["M9", 63.58, 10.08], ["M9", 63.58, 13.58], ["M9", 63.58, 17.08], ["M9", 63.58, 20.58],
+  ["M9", 113.58, 6.58], ["M9", 113.58, 10.08], ["M9", 113.58, 13.58], ["M9", 113.58, 17.08], ["M9", 113.58, 20.58],
+  ["M9", 163.58, 6.58], ["M9", 163.58, 10.08], ["M9", 163.58, 13.58], ["M9", 163.58, 17.08], ["M9", 163.58, 20.58],
+  ["M9", 213.58, 6.58], ["M9", 213.58, 10.08], ["M9", 213.58, 13.58], ["M9", 213.58, 17.08], ["M9", 213.58, 20.58],
+  ["M9", 263.58, 6.58], ["M9", 263.58, 10.08], ["M9", 263.58, 13.58], ["M9", 263.58, 17.08], ["M9", 263.58, 20.58],
+  ["M9", 313.58, 6.58], ["M9", 313.58, 10.08], ["M9", 313.58, 13.58], ["M9", 313.58, 17.08], ["M9", 313.58, 20.58],
+  ["M9", 363.58, 6.58], ["M9", 363.58, 10.08], ["M9", 363.58, 13.58], ["M9", 363.58, 17.08], ["M9", 363.58, 20.58],
+  ["M9", 413.58, 6.58], ["M9", 413.58, 10.08], ["M9", 413.58, 13.58], ["M9", 413.58, 17.08], ["M9", 413.58, 20.58],
+  ["M9", 13.58, 56.58], ["M9", 13.58, 60.08], ["M9", 13.58, 63.58], ["M9", 13.58, 67.08], ["M9", 13.58, 70.58],
+  ["M9", 63.58, 56.58], ["M9", 63.58, 60.08], ["M9", 63.58, 63.58], ["M9", 63.58, 67.08], ["M9", 63.58, 70.58],
+  ["M9", 113.58, 56.58], ["M9", 113.58, 60.08], ["M9", 113.58, 63.58], ["M9", 113.58, 67.08], ["M9", 113.58, 70.58],
+  ["M9", 163.58, 56.58], ["M9", 163.58, 60.08], ["M9", 163.58, 63.58], ["M9", 163.58, 67.08], ["M9", 163.58, 70.58],
+  ["M9", 213.58, 56.58], ["M9", 213.58, 60.08], ["M9", 213.58, 63.58], ["M9", 213.58, 67.08], ["M9", 213.58, 70.58],
+  ["M9", 263.58, 56.58], ["M9", 263.58, 60.08], ["M9", 263.58, 63.58], ["M9", 263.58, 67.08], ["M9", 263.58, 70.58],
+  ["M9", 313.58, 56.58], ["M9", 313.58, 60.08], ["M9", 313.58, 63.58], ["M9", 313.58, 67.08], ["M9", 313.58, 70.58],
+  ["M9", 363.58, 56.58], ["M9", 363.58, 60.08], ["M9", 363.58, 63.58], ["M9", 363.58, 67.08], ["M9", 363.58, 70.58],
+  ["M9", 413.58, 56.58], ["M9", 413.58, 60.08], ["M9", 413.58, 63.58], ["M9", 413.58, 67.08], ["M9", 413.58, 70.58],
+  ["M9", 13.58, 106.58], ["M9", 13.58, 110.08], ["M9", 13.58, 113.58], ["M9", 13.58, 117.08], ["M9", 13.58, 120.58],
+  ["M9", 63.58, 106.58], ["M9", 63.58, 110.08], ["M9", 63.58, 113.58], ["M9", 63.58, 117.08], ["M9", 63.58, 120.58],
+  ["M9", 113.58, 106.58], ["M9", 113.58, 110.08], ["M9", 113.58, 113.58], ["M9", 113.58, 117.08], ["M9", 113.58, 120.58],
+  ["M9", 163.58, 106.58], ["M9", 163.58, 110.08], ["M9", 163.58, 113.58], ["M9", 163.58, 117.08], ["M9", 163.58, 120.58],
+  ["M9", 213.58, 106.58], ["M9", 213.58, 110.08], ["M9", 213.58, 113.58], ["M9", 213.58, 117.08], ["M9", 213.58, 120.58],
+  ["M9", 263.58, 106.58], ["M9", 263.58, 110.08], ["M9", 263.58, 113.58], ["M9", 263.58, 117.08], ["M9", 263.58, 120.58],
+  ["M9", 313.58, 106.58], ["M9", 313.58, 110.08], ["M9", 313.58, 113.58], ["M9", 313.58, 117.08], ["M9", 313.58, 120.58],
+  ["M9", 363.58, 106.58], ["M9", 363.58, 110.08], ["M9", 363.58, 113.58], ["M9", 363.58, 117.08], ["M9", 363.58, 120.58],
+  ["M9", 413.58, 106.58], ["M9", 413.58, 110.08], ["M9", 413.58, 113.58], ["M9", 413.58, 117.08], ["M9", 413.58, 120.58],
+  ["M9", 13.58, 156.58], ["M9", 13.58, 160.08], ["M9", 13.58, 163.58], ["M9", 13.58, 167.08], ["M9", 13.58, 170.58],
+  ["M9", 63.58, 156.58], ["M9", 63.58, 160.08], ["M9", 63.58, 163.58], ["M9", 63.58, 167.08], ["M9", 63.58, 170.58],
+  ["M9", 113.58, 156.58], ["M9", 113.58, 160.08], ["M9", 113.58, 163.58], ["M9", 113.58, 167.08], ["M9", 113.58, 170.58],
+  ["M9", 163.58, 156.58], ["M9", 163.58, 160.08], ["M9", 163.58, 163.58], ["M9", 163.58, 167.08], ["M9", 163.58, 170.58],
+  ["M9", 213.58, 156.58], ["M9", 213.58, 160.08], ["M9", 213.58, 163.58], ["M9", 213.58, 167.08], ["M9", 213.58, 170.58],
+  ["M9", 263.58, 156.58], ["M9", 263.58, 160.08], ["M9", 263.58, 163.58], ["M9", 263.58, 167.08], ["M9", 263.58, 170.58],
+  ["M9", 313.58, 156.58], ["M9", 313.58, 160.08], ["M9", 313.58, 163.58], ["M9", 313.58, 167.08], ["M9", 313.58, 170.58],
+  ["M9", 363.58, 156.58], ["M9", 363.58, 160.08], ["M9", 363.58, 163.58], ["M9", 363.58, 167.08], ["M9", 363.58, 170.58],
+  ["M9", 413.58, 156.58], ["M9", 413.58, 160.08], ["M9", 413.58, 163.58], ["M9", 413.58, 167.08], ["M9", 413.58, 170.58],
 ]

@@ -1,4 +1,4 @@
-# Bank timing view and abstract
+# Timing view and abstract of a routed level
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -6,13 +6,13 @@ source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(CORNER)
 step "timing view of $level at the $corner corner"
 read_libraries $corner
-read_db $work/4_place.odb
+read_db $work/final.odb
 
 # Leave the clock port's driver out, because write_timing_model counts it into every arc
 set ::writing_views 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_wire_model
-estimate_parasitics -placement
+read_spef $work/final.spef
 
 # Count no source latency into the arcs
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,216 @@
+# Clock tree
+
+source [file join [file dirname [info script]] route_setup.tcl]
+
+step "clock tree of $level"
+read_libraries {slow fast}
+read_db $work/4_place.odb
+set block [ord::get_db_block]
+
+read_sdc $::env(SDC)
+set_wire_model
+set_dont_use $dont_use_cells
+
+# Estimate clock wires on M5, whose resistance is a third of the platform's clock estimate
+set_wire_rc -clock -layer M5
+
+# Take the SRAMs off the clock, so that the tree builder puts them on the register tree and not on a macro tree
+set sram_clocks {}
+foreach inst [instances_of_master fakeram*] {
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    error "SRAM [$inst getName] has no clock"
+  }
+  lappend sram_clocks $inst [$net getName]
+  $iterm disconnect
+}
+step "took [expr {[llength $sram_clocks] / 2}] SRAM clock pins off the tree"
+
+# Take the hardened blocks off the clock too, and hang each on the tree after it is built (below)
+# Left on the tree, the builder balanced its register tree to the banks with a chain of delay buffers that
+# overshot by about 190 ps, and left the registers behind clock gates 330 ps earlier than the rest.
+set block_clocks {}
+foreach inst [instances_of_class BLOCK] {
+  if { [string match fakeram* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend block_clocks $inst [[$iterm getNet] getName]
+  $iterm disconnect
+}
+if { [llength $block_clocks] > 0 } {
+  step "took [expr {[llength $block_clocks] / 2}] block clock pins off the tree"
+}
+
+set clock_buffer [lsearch -inline -regexp $::tech(clock_buffers) {^BUFx12_}]
+set root_buffer [lsearch -inline -regexp $::tech(clock_buffers) {^BUFx16f_}]
+
+# Build the tree from the set-up's LVT clock buffers
+# The banks stay on the tree as macro sinks, and the builder balances them by the latency their Liberty gives.
+# The builder starts its H-tree at the centre of the sinks, which the symmetric floorplan puts at the die centre.
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $root_buffer \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Report where the tree of each clock port starts
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [llength [get_clocks -quiet [$bterm getName]]] == 0 } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    step [format "clock %s starts at %s, %.1f, %.1f um" [$bterm getName] [[$iterm getInst] getName] \
+      [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+}
+
+# Hang each SRAM on the nearest leaf of its clock net's register tree
+# The builder puts the plain registers of a net that also feeds clock gates on a tree of its own (NET_regs),
+# whose leaves are the latest, and the leaves of the net's own tree feed only clock gates.
+foreach {inst old_net} $sram_clocks {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best NULL
+  foreach root [list ${old_net}_regs $old_net] {
+    set best_distance 1e12
+    foreach net [$block getNets] {
+      if { ![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> leaf_root] || $leaf_root != $root } {
+        continue
+      }
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      lassign [[$driver getInst] getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best $net
+      }
+    }
+    if { $best != "NULL" } {
+      break
+    }
+  }
+  if { $best == "NULL" } {
+    error "no leaf of the tree of $old_net for SRAM [$inst getName]"
+  }
+  $pin connect $best
+  step [format "SRAM %s hung on %s, %.1f um from its leaf buffer" [$inst getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# Legalize the tree's buffers, some of which the builder leaves over a bank, far from any row
+detailed_placement -max_displacement {150 100}
+estimate_parasitics -placement
+
+# Read the constraints again with the tree built, so that the port budgets count from the registers
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hang each hardened block that much earlier than the registers' mean arrival as its Liberty gives its internal
+# latency (max_clock_tree_path), so that its registers and the top's are clocked together
+if { [llength $block_clocks] > 0 } {
+  set mean [mean_clock_arrival clk slow]
+  set leaf_buffer [lsearch -inline -regexp $::tech(clock_buffers) {^BUFx12_}]
+  set index 0
+  foreach {inst old_net} $block_clocks {
+    set master [[$inst getMaster] getName]
+    set stream [open $build/$master/${master}_slow.lib]
+    set liberty [read $stream]
+    close $stream
+    if { ![regexp -start [string first {pin("clk")} $liberty] \
+           {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $liberty -> latency] } {
+      error "the view of $master gives no clock latency"
+    }
+    set target [expr {$mean - $latency}]
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+
+    # Take the tree net whose arrival, with two buffers and the wire to the pin, lands nearest the target
+    # The clock port's own net counts too, from the port
+    set best NULL
+    set best_error 1e12
+    foreach net [$block getNets] {
+      if { [$net getName] == $old_net && [llength [$net getBTerms]] > 0 } {
+        set port [lindex [$net getBTerms] 0]
+        lassign [$port getFirstPinLocation] found dx dy
+        set load [lindex [$net getITerms] 0]
+        set arrival [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise]
+      } elseif { [regexp {^clknet_(?:leaf_[0-9]+|[0-9]+(?:_[0-9]+)*)_(.+)$} [$net getName] -> root]
+                 && $root in [list $old_net ${old_net}_regs] } {
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        lassign [[$driver getInst] getLocation] dx dy
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      } else {
+        continue
+      }
+      set distance [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+      set estimate [expr {$arrival + 50.0 + 0.35 * $distance}]
+      if { abs($estimate - $target) < $best_error } {
+        set best_error [expr {abs($estimate - $target)}]
+        set best $net
+        set best_place [list $dx $dy]
+      }
+    }
+    if { $best == "NULL" } {
+      error "no net of the tree of $old_net for block [$inst getName]"
+    }
+
+    # Drive the block's pin through one buffer beside the tree net's driver and one beside the pin
+    set near [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] clkbuf_block_${index}_near]
+    set far [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] clkbuf_block_${index}_far]
+    $near setLocation {*}$best_place
+    $near setPlacementStatus PLACED
+    $far setLocation [expr {int($x)}] [expr {int($y)}]
+    $far setPlacementStatus PLACED
+    set wire [odb::dbNet_create $block clknet_block_${index}_wire]
+    set branch [odb::dbNet_create $block clknet_block_${index}]
+    $wire setSigType CLOCK
+    $branch setSigType CLOCK
+    [$near findITerm A] connect $best
+    [$near findITerm Y] connect $wire
+    [$far findITerm A] connect $wire
+    [$far findITerm Y] connect $branch
+    [$inst findITerm clk] connect $branch
+    lappend hung $inst $target
+    incr index
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  foreach {inst target} $hung {
+    step [format "block %s clocked at %.1f ps against a target of %.1f ps" [$inst getName] \
+      [get_property [get_pins [$inst getName]/clk] arrival_max_rise] $target]
+  }
+}
+step [format "tree built, WNS %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_clock_skew > $work/reports/5_cts_skew.txt
+report_clock_latency -include_internal_latency > $work/reports/5_cts_latency.txt
+
+# Repair setup, then hold at both corners with the shift paths included
+step "repair timing"
+repair_timing -setup -setup_margin $::tech(setup_margin,cts) -repair_tns 100
+# Allow hold buffers up to 40% of the cells, and go on with what is left when that runs out, because the top's
+# skew between gated and free branches needs more than the default, and the later stages repair the rest
+free_test_controls
+if { [catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40} message] } {
+  step "hold repair stopped: $message"
+}
+hold_test_controls
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing at both corners
+step "reports"
+report_stage_timing 5_cts
+report_floorplan $work/reports/5_cts.txt
+
+# Connect the supplies of the buffers that repair added
+global_connect
+
+ord::write_db $work/5_cts.odb
+step "wrote $work/5_cts.odb"

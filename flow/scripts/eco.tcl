@@ -1,0 +1,107 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [info script]] route_setup.tcl]
+
+step "timing ECO of $level"
+read_libraries {slow fast}
+read_db $work/6_route.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_wire_model
+set_dont_use $dont_use_cells
+
+# Time on the routed parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $work/6_route.spef
+}
+set figures [report_stage_timing 6_final_before]
+
+# Take the set-up's fillers in every flavour, because each row keeps the implant of the cells around it
+set fill_cells {}
+foreach cell $::tech(fill_cells) {
+  foreach flavour $::tech(flavours) {
+    lappend fill_cells [regsub {_[A-Z]+$} $cell _[string map {VT {}} $flavour]]
+  }
+}
+
+# Take the routed database as it is when nothing misses
+if { [dict get $figures wns_ps] >= 0 && [dict get $figures hold_ps] >= 0
+     && [dict get $figures slew_violations] == 0 && [dict get $figures capacitance_violations] == 0 } {
+  step "nothing to fix"
+} else {
+  # Note each instance's master and place, to find the nets that the repair touches
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  # Repair slew and capacitance, then setup and hold
+  step "repair"
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::tech(setup_margin,final) -repair_tns 100
+  free_test_controls
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  hold_test_controls
+
+  # Move only new and resized cells while legalizing
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {150 100}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Destroy the wires of every net whose pins changed or moved, so that the router connects them afresh
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if { ![dict exists $before $name] || [dict get $before $name] != $now } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  step "[dict size $touched] nets touched"
+  global_route -end_incremental -congestion_report_file $work/reports/6_eco_congestion.rpt
+
+  # Route the touched nets and fill again
+  set drc_report $work/reports/6_eco_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations [count_markers $drc_report]
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  if { $violations > 0 } {
+    ord::write_db $work/6_eco_failed.odb
+    error "detailed route after the ECO left $violations violations, see $drc_report"
+  }
+  estimate_parasitics -global_routing
+  report_stage_timing 6_final_estimate
+}
+
+# Write the final database, its DEF and netlist
+global_connect
+ord::write_db $work/final.odb
+write_def $work/final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $work/final.v
+step "wrote $work/final.odb"

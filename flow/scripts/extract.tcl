@@ -1,0 +1,33 @@
+# Parasitic extraction and routed timing
+
+source [file join [file dirname [info script]] route_setup.tcl]
+
+# Read a routed database, which this session never writes back, because extraction drops the router's patches
+set stage $::env(STAGE)
+step "extraction of $level at $stage"
+read_libraries {slow fast}
+read_db $work/$stage.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves out
+if { $level == "fss_top" } {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Extract once and annotate both corners, since the kit has one set of rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $work/$stage.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $work/$stage.spef
+}
+
+# Name the reports by stage number, the final database being stage 6 too
+set report [expr {$stage == "final" ? "6_final" : $stage}]
+report_stage_timing $report
+report_clock_skew > $work/reports/${report}_skew.txt
+report_clock_latency -include_internal_latency > $work/reports/${report}_latency.txt
+step "wrote $work/$stage.spef"

@@ -1,0 +1,60 @@
+# Global route
+
+source [file join [file dirname [info script]] route_setup.tcl]
+
+step "global route of $level"
+read_libraries {slow fast}
+read_db $work/5_cts.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_wire_model
+set_dont_use $dont_use_cells
+
+# Route on the level's layers, clocks from M4 up
+set top_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $layer_adjustment
+
+# Route, and stop here on overflow, because detailed routing would not converge
+set congestion $work/reports/6_grt_congestion.rpt
+file delete -force $congestion
+global_route -allow_congestion -verbose -congestion_report_file $congestion
+set overflow [count_markers $congestion]
+if { $overflow > 0 } {
+  ord::write_db $work/6_grt_failed.odb
+  error "global route left $overflow congested places, see $congestion"
+}
+estimate_parasitics -global_routing
+set figures [report_stage_timing 6_grt_initial]
+
+# Repair what global routing moved, rerouting only the nets that change
+if { [dict get $figures wns_ps] < 0 || [dict get $figures hold_ps] < 0
+     || [dict get $figures slew_violations] > 0 || [dict get $figures capacitance_violations] > 0 } {
+  step "repair after global route"
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::tech(setup_margin,grt) -repair_tns 100
+  free_test_controls
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  hold_test_controls
+  detailed_placement -max_displacement {150 100}
+  global_route -end_incremental -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  set overflow [count_markers $congestion]
+}
+check_placement -verbose
+
+# Report the stage
+set figures [report_stage_timing 6_grt]
+set stream [open $work/reports/6_grt_timing.txt a]
+puts $stream "overflow $overflow"
+close $stream
+report_floorplan $work/reports/6_grt.txt
+
+# Connect the supplies of the buffers that repair added
+global_connect
+
+ord::write_db $work/6_grt.odb
+step "wrote $work/6_grt.odb"

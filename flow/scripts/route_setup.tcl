@@ -1,0 +1,59 @@
+# Clock tree and routing set-up
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Clock tree and routing settings
+# Hold is repaired with a margin in the bank, because flat timing reads hold inside a block a few ps worse.
+set hold_margin [expr {$level == "fss_bank" ? 15 : 10}]
+set layer_adjustment 0.25
+set rcx_rules $platform/rcx_patterns.rules
+
+# Write a stage's worst setup at the slow corner, worst hold at the fast corner and its electrical misses
+proc report_stage_timing { stage } {
+  set reports $::work/reports
+  report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
+    > $reports/${stage}_paths.txt
+  report_checks -path_delay min -corner fast -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
+    > $reports/${stage}_hold_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+  set figures [list \
+    wns_ps [format %.1f [sta::worst_slack -max]] \
+    tns_ps [format %.1f [sta::total_negative_slack -max]] \
+    hold_ps [format %.1f [sta::worst_slack -min]] \
+    hold_tns_ps [format %.1f [sta::total_negative_slack -min]] \
+    slew_violations [expr {int([sta::max_slew_violation_count])}] \
+    capacitance_violations [expr {int([sta::max_capacitance_violation_count])}] \
+    fanout_violations [expr {int([sta::max_fanout_violation_count])}]]
+  set stream [open $reports/${stage}_timing.txt w]
+  foreach {name value} $figures {
+    puts $stream "$name $value"
+  }
+  close $stream
+  step [format "%s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, hold TNS %.1f ps, slew %d, capacitance %d, fanout %d misses" $stage \
+    {*}[lmap {name value} $figures {set value}]]
+  return $figures
+}
+
+# Count the markers of a router's report, an absent report counting none
+proc count_markers { report } {
+  if { ![file exists $report] } {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+# Release scan_en and test_mode for hold repair, so that the shift paths get it too, and hold them again after
+# Setup is repaired with both held, as sign-off times them, because scan_en has no 1 GHz budget to meet.
+proc free_test_controls { } {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set ::test_controls_free 1
+  read_sdc $::env(SDC)
+}
+
+proc hold_test_controls { } {
+  set ::test_controls_free 0
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
