@@ -9,3 +9,4 @@ fss_bank-route,d2e6d88,fss_bank,final,45.7,0.0,2.1,0,0,4199.3
 fss_top-route,91581b5,fss_top,place,9.4,0.0,,0,,6101.8
 fss_top-route,91581b5,fss_top,cts,-123.7,-6291.1,-10.0,,,7622.0
 fss_top-route,91581b5,fss_top,grt_initial,-408.9,-55161.3,-115.7,0,,
+fss_bank-signoff,9a56043,fss_bank,signoff,34.1,0.0,13.7,0,0,4123.9
