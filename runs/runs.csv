@@ -10,3 +10,6 @@ fss_top-route,91581b5,fss_top,place,9.4,0.0,,0,,6101.8
 fss_top-route,91581b5,fss_top,cts,-123.7,-6291.1,-10.0,,,7622.0
 fss_top-route,91581b5,fss_top,grt_initial,-408.9,-55161.3,-115.7,0,,
 fss_bank-signoff,9a56043,fss_bank,signoff,34.1,0.0,13.7,0,0,4123.9
+fss_bank-clock-slew,1a51b6d,fss_bank,cts,58.3,0.0,13.2,,,
+fss_bank-clock-slew,1a51b6d,fss_bank,route,30.7,0.0,3.2,0,0,
+fss_bank-clock-slew,1a51b6d,fss_bank,signoff,-7.0,-7.0,,0,0,

@@ -17,9 +17,12 @@ The design is **not signed off**. The bank has been through one whole
 the top's first pass stopped in repair after global routing, so the top has no
 routed database, GDS or sign-off run yet.
 
-Bank figures are from the sign-off run `build/signoff/fss_bank`, recorded in
-`runs/signoff.csv` at commit `9a56043` (the layout was built by the stage
-scripts of that commit, before they were committed). Top figures name their
+Bank figures are from its sign-off run of commit `9a56043` (the layout was
+built by that commit's stage scripts just before they were committed), whose
+figures stand in `runs/signoff.csv` and whose stages are recorded in
+`runs/fss_bank-route.rst`. A second pass that tried to cure the clock slew is
+recorded in `runs/fss_bank-clock-slew.rst`; it made setup and slew worse and
+was reverted. Top figures name their
 own run in `runs/`. Throughput figures come from the testbench, in the CI run
 of the same commit.
 
