@@ -46,7 +46,7 @@ of the same commit.
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | met |
 | coverage | 90% of lines and branches | 100%, 100% | 98.9%, 98.5% | met |
 | cells at first synthesis | plan 23,000 and 17,000 | 23,750 | 32,808 of its own | top 1.9 times its plan |
-| sign-off | SIGNOFF PASS | FAIL: clock slew, record | not run | not signed off |
+| sign-off | SIGNOFF PASS | FAIL on clock slew (pending); the `test_mode` allowance and the record row came after the run | not run | not signed off |
 
 Closed: the specification, the protocol models, the RTL and its testbench
 (every run passes, with coverage and mutants in CI), the constraints and the
