@@ -12,6 +12,8 @@ PNR_VIEWS = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(PNR_CORNERS),$(BUILD)/$(1)
 BANK_VIEWS := $(call PNR_VIEWS,fss_bank)
 PNR_VIEWS_fss_bank :=
 PNR_VIEWS_fss_top := $(BANK_VIEWS)
+PNR_CTS_BLOCKS_fss_bank :=
+PNR_CTS_BLOCKS_fss_top := flow/scripts/cts_blocks.tcl
 PNR_BLOCK_GDS_fss_bank :=
 PNR_BLOCK_GDS_fss_top := $(BUILD)/fss_bank/final.gds
 
@@ -55,7 +57,7 @@ endef
 define pnr_level
 $(call pnr_hash_rule,$(1))
 
-$(BUILD)/$(1)/2_floorplan.odb: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scripts/floorplan.tcl \
+$(BUILD)/$(1)/2_floorplan.odb: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scripts/floorplan.tcl $(SDC_$(1)) \
   flow/$(1)/floorplan.tcl $(NETLIST_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),floorplan,2_floorplan)
 
@@ -68,7 +70,7 @@ $(BUILD)/$(1)/3_scan.odb: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scr
 	$(call pnr_stage,$(1),scan,3_scan)
 
 $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/4_place.def &: $(call pnr_hashes,$(1),flow/scripts/setup.tcl \
-  flow/scripts/place.tcl flow/scripts/scan_chains.tcl flow/$(1)/scan.tcl $(BUILD)/$(1)/3_scan.odb \
+  flow/scripts/place.tcl $(wildcard flow/$(1)/place.tcl) flow/scripts/scan_chains.tcl flow/$(1)/scan.tcl $(BUILD)/$(1)/3_scan.odb \
   $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),place,4_place)
 
@@ -77,6 +79,8 @@ $(BUILD)/$(1)/4_place.png: $(call pnr_hashes,$(1),flow/scripts/layout_image.py $
 	  $$(TECH_TECHNOLOGY_LEF) $$(TECH_CELL_LEFS) $$(TECH_SRAM_LEFS) $(filter %.lef,$(PNR_VIEWS_$(1)))
 
 $(BUILD)/$(1)/5_cts.odb: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/cts.tcl \
+  flow/scripts/clock_balance.tcl flow/scripts/scan_restitch.tcl flow/scripts/scan_chains.tcl flow/$(1)/scan.tcl \
+  $(PNR_CTS_BLOCKS_$(1)) \
   $(BUILD)/$(1)/4_place.odb $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),cts,5_cts)
 
@@ -94,7 +98,8 @@ $(BUILD)/$(1)/6_route.spef: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/s
 
 # The ECO stage takes the routed database as it is when nothing misses, and repairs it otherwise
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(call pnr_hashes,$(1), \
-  flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/eco.tcl $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_route.spef \
+  flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/eco.tcl $(wildcard flow/$(1)/eco.tcl) \
+  $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_route.spef \
   $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),eco,6_eco)
 

@@ -67,9 +67,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Hang each SRAM on the nearest leaf of its clock net's register tree
+# Give each SRAM a leaf buffer of its own, fed from the net above the nearest leaf of its clock net's register tree
 # The builder puts the plain registers of a net that also feeds clock gates on a tree of its own (NET_regs),
-# whose leaves are the latest, and the leaves of the net's own tree feed only clock gates.
+# whose leaves are the latest, and the leaves of the net's own tree feed only clock gates. An SRAM's clock pin
+# is 25 fF, and hung on a leaf with its registers it slowed the edge at those registers to 80 to 88 ps at TT
+# (the bank's first sign-off run); a sibling of that leaf buffer arrives with the leaf and carries the pin alone.
+set leaf_buffer [lsearch -inline -regexp $::tech(clock_buffers) {^BUFx12_}]
+set index 0
 foreach {inst old_net} $sram_clocks {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
@@ -86,6 +90,7 @@ foreach {inst old_net} $sram_clocks {
       if { $distance < $best_distance } {
         set best_distance $distance
         set best $net
+        set best_driver [$driver getInst]
       }
     }
     if { $best != "NULL" } {
@@ -95,10 +100,23 @@ foreach {inst old_net} $sram_clocks {
   if { $best == "NULL" } {
     error "no leaf of the tree of $old_net for SRAM [$inst getName]"
   }
-  $pin connect $best
-  step [format "SRAM %s hung on %s, %.1f um from its leaf buffer" [$inst getName] [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  set parent [[$best_driver findITerm A] getNet]
+  if { $parent == "NULL" } {
+    error "leaf buffer [$best_driver getName] has no input net"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] clkbuf_sram_$index]
+  set leaf [odb::dbNet_create $block clknet_sram_$index]
+  $leaf setSigType CLOCK
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  $pin connect $leaf
+  step [format "SRAM %s on its own leaf buffer from %s, beside leaf %s (%.1f um from the pin)" [$inst getName] \
+    [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  incr index
 }
+global_connect
 
 # Legalize the tree's buffers, some of which the builder leaves over a bank, far from any row
 detailed_placement -max_displacement {150 100}
@@ -110,80 +128,31 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hang each hardened block that much earlier than the registers' mean arrival as its Liberty gives its internal
-# latency (max_clock_tree_path), so that its registers and the top's are clocked together
+# Move late branches of each clock's tree to earlier tree nets, a few passes at most
+source [file join [file dirname [info script]] clock_balance.tcl]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [llength [get_clocks -quiet [$bterm getName]]] == 0 } {
+    continue
+  }
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set moved [balance_late_branches $net $clock_balance_tolerance]
+    estimate_parasitics -placement
+    if { $moved == 0 } {
+      break
+    }
+  }
+}
+
+# Stitch the scan chains again by leaf of the tree
+source [file join [file dirname [info script]] scan_restitch.tcl]
+source flow/$level/scan.tcl
+restitch_scan_chains $scan_chains $first_stage_pattern $work/reports/5_scan_chains.txt
+estimate_parasitics -placement
+
+# Hang the hardened blocks on the tree
 if { [llength $block_clocks] > 0 } {
-  set mean [mean_clock_arrival clk slow]
-  set leaf_buffer [lsearch -inline -regexp $::tech(clock_buffers) {^BUFx12_}]
-  set index 0
-  foreach {inst old_net} $block_clocks {
-    set master [[$inst getMaster] getName]
-    set stream [open $build/$master/${master}_slow.lib]
-    set liberty [read $stream]
-    close $stream
-    if { ![regexp -start [string first {pin("clk")} $liberty] \
-           {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $liberty -> latency] } {
-      error "the view of $master gives no clock latency"
-    }
-    set target [expr {$mean - $latency}]
-    lassign [[$inst findITerm clk] getAvgXY] found x y
-
-    # Take the tree net whose arrival, with two buffers and the wire to the pin, lands nearest the target
-    # The clock port's own net counts too, from the port
-    set best NULL
-    set best_error 1e12
-    foreach net [$block getNets] {
-      if { [$net getName] == $old_net && [llength [$net getBTerms]] > 0 } {
-        set port [lindex [$net getBTerms] 0]
-        lassign [$port getFirstPinLocation] found dx dy
-        set load [lindex [$net getITerms] 0]
-        set arrival [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise]
-      } elseif { [regexp {^clknet_(?:leaf_[0-9]+|[0-9]+(?:_[0-9]+)*)_(.+)$} [$net getName] -> root]
-                 && $root in [list $old_net ${old_net}_regs] } {
-        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        lassign [[$driver getInst] getLocation] dx dy
-        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-      } else {
-        continue
-      }
-      set distance [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
-      set estimate [expr {$arrival + 50.0 + 0.35 * $distance}]
-      if { abs($estimate - $target) < $best_error } {
-        set best_error [expr {abs($estimate - $target)}]
-        set best $net
-        set best_place [list $dx $dy]
-      }
-    }
-    if { $best == "NULL" } {
-      error "no net of the tree of $old_net for block [$inst getName]"
-    }
-
-    # Drive the block's pin through one buffer beside the tree net's driver and one beside the pin
-    set near [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] clkbuf_block_${index}_near]
-    set far [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] clkbuf_block_${index}_far]
-    $near setLocation {*}$best_place
-    $near setPlacementStatus PLACED
-    $far setLocation [expr {int($x)}] [expr {int($y)}]
-    $far setPlacementStatus PLACED
-    set wire [odb::dbNet_create $block clknet_block_${index}_wire]
-    set branch [odb::dbNet_create $block clknet_block_${index}]
-    $wire setSigType CLOCK
-    $branch setSigType CLOCK
-    [$near findITerm A] connect $best
-    [$near findITerm Y] connect $wire
-    [$far findITerm A] connect $wire
-    [$far findITerm Y] connect $branch
-    [$inst findITerm clk] connect $branch
-    lappend hung $inst $target
-    incr index
-  }
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-  foreach {inst target} $hung {
-    step [format "block %s clocked at %.1f ps against a target of %.1f ps" [$inst getName] \
-      [get_property [get_pins [$inst getName]/clk] arrival_max_rise] $target]
-  }
+  source [file join [file dirname [info script]] cts_blocks.tcl]
 }
 step [format "tree built, WNS %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_clock_skew > $work/reports/5_cts_skew.txt

@@ -18,6 +18,19 @@ foreach corner {slow fast} {
 }
 set figures [report_stage_timing 6_final_before]
 
+# Repair slew and capacitance with a 10% margin, because routed slews came out a few percent above the estimate,
+# then setup and hold; a level's own ECO settings may replace this
+proc eco_repair { } {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::tech(setup_margin,final) -repair_tns 100
+  free_test_controls
+  repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations
+  hold_test_controls
+}
+if { [file exists flow/$level/eco.tcl] } {
+  source flow/$level/eco.tcl
+}
+
 # Take the set-up's fillers in every flavour, because each row keeps the implant of the cells around it
 set fill_cells {}
 foreach cell $::tech(fill_cells) {
@@ -41,11 +54,7 @@ if { [dict get $figures wns_ps] >= 0 && [dict get $figures hold_ps] >= 0
   step "repair"
   remove_fillers
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $::tech(setup_margin,final) -repair_tns 100
-  free_test_controls
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-  hold_test_controls
+  eco_repair
 
   # Move only new and resized cells while legalizing
   set locked {}

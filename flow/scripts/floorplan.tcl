@@ -33,5 +33,13 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 # Report the floorplan
 report_floorplan $work/reports/2_floorplan.txt
 
+# Report setup at the slow corner before placement, cell delays only, for the stage margins
+read_sdc $::env(SDC)
+set stream [open $work/reports/2_floorplan_timing.txt w]
+puts $stream "wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $stream "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+close $stream
+step [format "2_floorplan: WNS %.1f ps without wires at the slow corner" [sta::worst_slack -max]]
+
 ord::write_db $work/2_floorplan.odb
 step "wrote $work/2_floorplan.odb"

@@ -29,20 +29,30 @@ if { $overflow > 0 } {
 estimate_parasitics -global_routing
 set figures [report_stage_timing 6_grt_initial]
 
-# Repair what global routing moved, rerouting only the nets that change
+# Repair what global routing moved, then legalize and route again
+# The repair runs with no incremental route open: long-wire buffers land at the middle of nets that cross a bank,
+# and the legalizer that an incremental route runs keeps to its default displacement, too little to leave a bank
+# (DPL-0036 at the top's first pass). Legalizing here with the stage's own limit and routing every net again
+# costs one more global route.
 if { [dict get $figures wns_ps] < 0 || [dict get $figures hold_ps] < 0
      || [dict get $figures slew_violations] > 0 || [dict get $figures capacitance_violations] > 0 } {
   step "repair after global route"
-  global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::tech(setup_margin,grt) -repair_tns 100
   free_test_controls
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   hold_test_controls
   detailed_placement -max_displacement {150 100}
-  global_route -end_incremental -congestion_report_file $congestion
+  optimize_mirroring
+  global_connect
+  step "global route after repair"
+  global_route -allow_congestion -verbose -congestion_report_file $congestion
   estimate_parasitics -global_routing
   set overflow [count_markers $congestion]
+  if { $overflow > 0 } {
+    ord::write_db $work/6_grt_failed.odb
+    error "global route after repair left $overflow congested places, see $congestion"
+  }
 }
 check_placement -verbose
 

@@ -20,6 +20,11 @@ set block [ord::get_db_block]
 repair_tie_fanout -separation 2.0 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 repair_tie_fanout -separation 2.0 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
 
+# Apply the level's own placement settings
+if { [file exists flow/$level/place.tcl] } {
+  source flow/$level/place.tcl
+}
+
 # Place globally, driven by timing and routability
 step "global placement"
 global_placement -timing_driven -routability_driven -density $place_density \
@@ -28,6 +33,12 @@ estimate_parasitics -placement
 step [format "global placement done, WNS %.1f ps" [sta::worst_slack -max]]
 global_connect
 ord::write_db $work/4_place_global.odb
+
+# Apply the level's own settings after global placement
+if { [llength [info procs after_global_placement]] > 0 } {
+  after_global_placement
+  estimate_parasitics -placement
+}
 
 # Stitch the scan chains by location
 source flow/$level/scan.tcl

@@ -23,15 +23,18 @@ set hold_max_drive 4
 
 # Wire RC before routing, as factors on the platform's values (resistance, capacitance)
 # A factor below 1 would loosen the platform's estimate and is refused.
+# The bank's first routed pass (commit 9a56043) extracted 1.26 times the placement estimate's capacitance on
+# its nets over 20 um, so every capacitance takes that factor. Only the total over all layers was measured;
+# the layers take the same factor, and resistance was not compared.
 set rc_factors {
-  M2 {1.00 1.00}
-  M3 {1.00 1.00}
-  M4 {1.00 1.00}
-  M5 {1.00 1.00}
-  M6 {1.00 1.00}
-  M7 {1.00 1.00}
-  signal {1.00 1.00}
-  clock {1.00 1.00}
+  M2 {1.00 1.26}
+  M3 {1.00 1.26}
+  M4 {1.00 1.26}
+  M5 {1.00 1.26}
+  M6 {1.00 1.26}
+  M7 {1.00 1.26}
+  signal {1.00 1.26}
+  clock {1.00 1.26}
 }
 
 # Setup margin of each stage in ps, derived in the flow guide
