@@ -101,10 +101,14 @@ Wire RC before routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``set_rc.tcl`` holds the platform's layer values from ``setRC.tcl``, each
-multiplied by a factor from ``flow/tech/settings.tcl``. The factors start at
-1.00. A later run fits them to extracted parasitics on nets over 20 um, and
-the generator refuses any factor below 1.00, so the estimate is never looser
-than the platform's.
+multiplied by a factor from ``flow/tech/settings.tcl``. The generator refuses
+any factor below 1.00, so the estimate is never looser than the platform's.
+The bank's first routed pass (commit ``9a56043``) extracted 1.26 times the
+placement estimate's capacitance on its 3,769 nets over 20 um, so every
+capacitance now takes a factor of 1.26. Only the total over all layers was
+measured, so each layer takes the same factor, and resistance keeps 1.00
+because it was not compared. The table gives the platform's values, before
+the factors.
 
 .. list-table::
    :header-rows: 1

@@ -81,7 +81,9 @@ Each level writes to ``build/LEVEL``:
    * - ``LEVEL.lef``, ``LEVEL_{slow,typical,fast}.lib``
      - abstract and timing views of the routed level
    * - ``reports/``
-     - floorplan, scan, timing and chain reports
+     - floorplan, scan, timing and chain reports, and each stage's
+       ``*_timing.txt`` with its WNS for the stage margins (the floorplan
+       stage's from cell delays alone, at SS)
    * - ``logs/``
      - one log for each stage
 
@@ -332,6 +334,18 @@ test controls are released from their case analysis, so that ``scan_en`` and
 measures congestion on the level's layers with the platform's 0.25 layer
 adjustment.
 
+A level may add its own settings in ``flow/LEVEL/place.tcl``, which the stage
+sources before global placement, and a procedure ``after_global_placement``,
+which it calls after it. The top uses the procedure to gather the install queue
+and the install logic that its outputs reach (through the buffers that
+timing-driven placement added) into a square at the die centre, at half
+density, between the four banks' install pins. Left to the placer, the queue
+sat beside the install port in the east region, and the path from its read
+slot through the head's hash to the banks crossed the die twice. The crossing
+from the install port register to the queue is a cycle of its own. A fence
+did not serve: timing-driven placement stopped on a driver inside it
+(``RSZ-2008``), and diverged (``GPL-0305``) once the scan flops were in it.
+
 .. list-table::
    :header-rows: 1
 
@@ -377,28 +391,53 @@ non-default rule.
 
 The SRAMs' clock pins are taken off the clock net before the tree is built,
 because the tree builder would otherwise put them on a macro tree of their
-own. After the tree, each SRAM is connected to the nearest leaf buffer of the
-register tree of its own clock net. The builder gives the plain registers of a
-net that also feeds clock gates a tree of their own (``clk_regs`` for
-``clk``), whose leaves arrive with the registers, so the SRAMs are hung there.
+own. After the tree, each SRAM gets a ``BUFx12`` leaf buffer of its own, fed
+from the net above the nearest leaf of the register tree of its clock net. The
+builder gives the plain registers of a net that also feeds clock gates a tree
+of their own (``clk_regs`` for ``clk``), whose leaves arrive with the
+registers, so the SRAM's clock arrives with them. An SRAM clock pin is 25 fF,
+and at the first pass, hung directly on a register leaf, it slowed the edge at
+the registers of that leaf to 80 to 88 ps at TT, over the 60 ps limit.
 
 At the top, the banks' clock pins are taken off the clock net as well. Left
 on the tree as macro sinks, they made the builder balance the register tree
 against them with a chain of delay buffers, which overshot by about 190 ps
 and left the registers behind clock gates 330 ps earlier than the others.
-After the tree, each bank is hung so that its clock pin arrives earlier than
-the top registers' mean arrival (at SS) by the bank's internal latency, which
-the ``max_clock_tree_path`` arc of its Liberty view gives. The stage takes the
-tree net (or the clock port's own net) whose arrival, with two buffers and the
-wire to the pin, lands nearest that target, and drives the pin through one
-``BUFx12`` beside that net's driver and one beside the pin. It prints each
-bank's arrival against its target. The views must therefore come from the
-bank's routed database, with its own tree (see Timing views below).
 
 The builder starts its H-tree at the centre of the sinks, which the symmetric
 floorplan puts near the die centre, and the stage prints where each clock's
 tree starts. Buffers that the builder leaves over a bank are legalized with a
 larger displacement limit (150 by 100 um), because no row lies near them.
+Legalized that far, a branch can end far from the point the builder chose: at
+the top the whole east column hung from the hub through one long wire and
+arrived 110 ps after the mean. ``flow/scripts/clock_balance.tcl`` therefore
+looks, for each clock, for the largest subtrees whose registers all arrive
+more than 40 ps after the clock's mean (at SS, through the clock gates), and
+feeds the top buffer of each from the tree net whose arrival, with the wire,
+lands nearest its input arrival less the excess. The new driver may lie no
+further from the buffer than its old one plus 20 um, and the pass is repeated
+up to three times.
+
+The scan chains are then stitched again (``flow/scripts/scan_restitch.tcl``).
+Each chain keeps its flops, traced from its ``scan_in`` port, but visits them
+leaf by leaf of the clock tree, nearest leaf first, and nearest flop first
+within a leaf. A leaf whose registers arrive more than 20 ps after the last
+one costs 2 um a ps more, so that shift steps to a later leaf are few. Neighbours
+that share a leaf need no hold buffer, and at the top the endpoints within
+10 ps of a hold miss fell from 6,869 to 2,975. The last flop is never a
+synchronizer's first stage, as at placement.
+
+At the top, ``flow/scripts/cts_blocks.tcl`` then hangs each bank so that its
+clock pin arrives earlier than the top registers' mean arrival (at SS) by the
+bank's internal latency, which the ``max_clock_tree_path`` arc of its Liberty
+view gives. It ranks the tree nets (and the clock port's own net) by how near
+their arrival, with two buffers and the wire to the pin, lands to that target,
+and drives the pin through one ``BUFx12`` beside the first net's driver and
+one beside the pin. A bank that then arrives more than 20 ps from its target
+is tried on the next eight nets of the ranking, each timed, and keeps the one
+that lands nearest. The stage prints each bank's arrival against its target.
+The views must therefore come from the bank's routed database, with its own
+tree (see Timing views below).
 
 After the tree the stage sets ``::clock_tree_built`` and reads the
 constraints again, so that the clocks are propagated and the port budgets
@@ -420,12 +459,14 @@ Routing
 ``flow/scripts/grt.tcl`` routes globally on M2 to M6 in the bank and M2 to M7
 at the top, clocks from M4, with the platform's 0.25 layer adjustment. The
 stage stops with an error on any overflow, because detailed routing would
-not converge from there. It then repairs slew, capacitance, setup (45 ps
-margin) and hold on global-route parasitics, reroutes only the nets that the
-repair changed, and writes ``6_grt.odb``. The repair's legalization allows the
-same 150 by 100 um as the tree's, because long-wire repair at the top drops
-buffers over the banks. Its reports come in two sets:
-``6_grt_initial_*`` before the repair and ``6_grt_*`` after it.
+not converge from there. It then repairs slew and capacitance (with a 10%
+margin on both), setup (45 ps margin) and hold on global-route parasitics,
+legalizes with the same 150 by 100 um as the tree's, routes every net again
+and writes ``6_grt.odb``. The repair runs with no incremental route open,
+because long-wire repair at the top drops buffers over the banks, and the
+legalizer that an incremental route runs keeps to its default displacement,
+too small to leave a bank (``DPL-0036`` at the first pass). Its reports come
+in two sets: ``6_grt_initial_*`` before the repair and ``6_grt_*`` after it.
 
 ``flow/scripts/route.tcl`` runs the detailed router on the global route's
 guides and fails on any violation that it leaves. The kit's technology LEF
@@ -450,12 +491,14 @@ ECO and final database
 parasitics and writes ``final.odb``, ``final.def`` and ``final.v``. When setup,
 hold, slew and capacitance all pass, it takes the routed database as it is.
 Otherwise it removes the fill, starts an incremental global route, repairs
-slew and capacitance, then setup with the set-up's final margin (25 ps) and
-hold, and legalizes with every unchanged cell locked, so that only new and
+slew and capacitance with a 10% margin (routed slews came out a few percent
+above the global route's estimate), then setup with the set-up's final margin
+(25 ps) and hold, and legalizes with every unchanged cell locked, so that only new and
 resized cells move. It destroys the wires of each net whose pins changed or
 moved, ends the incremental route, runs the detailed router and fills again.
 The final database is then extracted once more (``final.spef``), and its
-reports are named ``6_final_*``.
+reports are named ``6_final_*``. A level may replace the repair step with its
+own ``eco_repair`` procedure in ``flow/LEVEL/eco.tcl``.
 
 GDS
 ---
