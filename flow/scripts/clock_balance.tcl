@@ -173,3 +173,49 @@ proc balance_late_branches { root_net tolerance } {
   }
   return $moved
 }
+
+# Move each leaf buffer of the tree that lies far from its registers to their centre
+# A leaf of the bank's CAM at the first pass stood 45 um from its eight registers, whose clock edge then took
+# 63 ps at TT (the limit is 60). The caller legalizes the moved buffers.
+proc centre_leaf_buffers { max_distance } {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if { $net == "NULL" || [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set loads 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { ![$master isSequential] || [$master isBlock] || [[$iterm getInst] findITerm GCLK] != "NULL" } {
+        set loads 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+    if { $loads == 0 } {
+      continue
+    }
+    set centre_x [expr {int($sum_x / $loads)}]
+    set centre_y [expr {int($sum_y / $loads)}]
+    lassign [$inst getLocation] x y
+    if { [ord::dbu_to_microns [expr {abs($centre_x - $x) + abs($centre_y - $y)}]] > $max_distance } {
+      $inst setLocation $centre_x $centre_y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  return $moved
+}

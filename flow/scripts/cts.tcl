@@ -128,8 +128,14 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Move late branches of each clock's tree to earlier tree nets, a few passes at most
+# Move leaf buffers that lie far from their registers to the registers' centre
 source [file join [file dirname [info script]] clock_balance.tcl]
+set moved [centre_leaf_buffers 15.0]
+detailed_placement -max_displacement {150 100}
+estimate_parasitics -placement
+step "$moved leaf buffers moved to the centre of their registers"
+
+# Move late branches of each clock's tree to earlier tree nets, a few passes at most
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { $net == "NULL" || [llength [get_clocks -quiet [$bterm getName]]] == 0 } {

@@ -126,7 +126,15 @@ proc restitch_scan_chains { chains first_stage_pattern report } {
         $iterm disconnect
       }
     }
+    # Start after the scan-in port's buffer, and end on the scan-out port's buffer, where placement put them
     set previous [port_net $scan_in]
+    set port_loads [lmap iterm [$previous getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if { [llength $port_loads] == 1 } {
+      set port_buffer [[lindex $port_loads 0] getInst]
+      if { [string match BUF* [[$port_buffer getMaster] getName]] } {
+        set previous [[$port_buffer findITerm Y] getNet]
+      }
+    }
     set hops 0
     set last {}
     foreach member $order {
@@ -140,7 +148,22 @@ proc restitch_scan_chains { chains first_stage_pattern report } {
     }
     set out_port [$block findBTerm $scan_out]
     set old_out [$out_port getNet]
-    if { $old_out == "NULL" || [$old_out getName] != [$previous getName] } {
+    set out_driver NULL
+    if { $old_out != "NULL" } {
+      foreach iterm [$old_out getITerms] {
+        if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+          set out_driver [$iterm getInst]
+        }
+      }
+    }
+    if { $out_driver != "NULL" } {
+      set buffer_input [$out_driver findITerm A]
+      if { [$buffer_input getNet] != "NULL" } {
+        lappend old_nets [[$buffer_input getNet] getName]
+        $buffer_input disconnect
+      }
+      $buffer_input connect $previous
+    } elseif { $old_out == "NULL" || [$old_out getName] != [$previous getName] } {
       if { $old_out != "NULL" } {
         $out_port disconnect
         lappend old_nets [$old_out getName]
