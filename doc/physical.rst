@@ -408,7 +408,10 @@ The builder starts its H-tree at the centre of the sinks, which the symmetric
 floorplan puts near the die centre, and the stage prints where each clock's
 tree starts. Buffers that the builder leaves over a bank are legalized with a
 larger displacement limit (150 by 100 um), because no row lies near them.
-Legalized that far, a branch can end far from the point the builder chose: at
+A leaf buffer that then stands more than 15 um from the centre of its
+registers is moved there and legalized again: at the first pass a leaf of the
+bank's CAM stood 45 um from its eight registers, whose clock edge took 63 ps at
+TT. Legalized that far, a branch can also end far from the point the builder chose: at
 the top the whole east column hung from the hub through one long wire and
 arrived 110 ps after the mean. ``flow/scripts/clock_balance.tcl`` therefore
 looks, for each clock, for the largest subtrees whose registers all arrive
@@ -419,7 +422,8 @@ further from the buffer than its old one plus 20 um, and the pass is repeated
 up to three times.
 
 The scan chains are then stitched again (``flow/scripts/scan_restitch.tcl``).
-Each chain keeps its flops, traced from its ``scan_in`` port, but visits them
+Each chain keeps its flops and the port buffers that placement inserted,
+traced from its ``scan_in`` port, but visits them
 leaf by leaf of the clock tree, nearest leaf first, and nearest flop first
 within a leaf. A leaf whose registers arrive more than 20 ps after the last
 one costs 2 um a ps more, so that shift steps to a later leaf are few. Neighbours
