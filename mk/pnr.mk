@@ -85,6 +85,7 @@ $(BUILD)/$(1)/5_cts.odb: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scri
 	$(call pnr_stage,$(1),cts,5_cts)
 
 $(BUILD)/$(1)/6_grt.odb: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/grt.tcl \
+  $(wildcard flow/$(1)/grt.tcl) \
   $(BUILD)/$(1)/5_cts.odb $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),grt,6_grt)
 

@@ -85,12 +85,57 @@ if { [dict get $figures wns_ps] >= 0 && [dict get $figures hold_ps] >= 0
       }
     }
   }
+  # Destroy the wires of the nets of every cell beside a new or moved one as well
+  # The detailed router otherwise stopped with DRT-1231 on a neighbour's pin that a new buffer left no access to.
+  set bin [ord::microns_to_dbu 5.0]
+  set margin [ord::microns_to_dbu 1.0]
+  set changed_bins [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if { [dict exists $before $name] && [dict get $before $name] == $now } {
+      continue
+    }
+    set box [$inst getBBox]
+    for { set bx [expr {([$box xMin] - $margin) / $bin - 1}] } { $bx <= ([$box xMax] + $margin) / $bin } { incr bx } {
+      for { set by [expr {([$box yMin] - $margin) / $bin - 1}] } { $by <= ([$box yMax] + $margin) / $bin } { incr by } {
+        dict lappend changed_bins "$bx $by" [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]"
+    if { ![dict exists $changed_bins $key] } {
+      continue
+    }
+    set near 0
+    foreach area [dict get $changed_bins $key] {
+      lassign $area x0 y0 x1 y1
+      if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
+        set near 1
+        break
+      }
+    }
+    if { !$near } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]] } {
+        dict set touched [$net getName] $net
+        incr neighbours
+      }
+    }
+  }
   dict for {name net} $touched {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  step "[dict size $touched] nets touched"
+  step "[dict size $touched] nets touched, $neighbours of them beside new or moved cells"
   global_route -end_incremental -congestion_report_file $work/reports/6_eco_congestion.rpt
 
   # Route the touched nets and fill again

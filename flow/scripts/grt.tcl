@@ -29,6 +29,12 @@ if { $overflow > 0 } {
 estimate_parasitics -global_routing
 set figures [report_stage_timing 6_grt_initial]
 
+# Apply the level's own settings
+set grt_repair_tns 100
+if { [file exists flow/$level/grt.tcl] } {
+  source flow/$level/grt.tcl
+}
+
 # Repair what global routing moved, then legalize and route again
 # The repair runs with no incremental route open: long-wire buffers land at the middle of nets that cross a bank,
 # and the legalizer that an incremental route runs keeps to its default displacement, too little to leave a bank
@@ -38,7 +44,7 @@ if { [dict get $figures wns_ps] < 0 || [dict get $figures hold_ps] < 0
      || [dict get $figures slew_violations] > 0 || [dict get $figures capacitance_violations] > 0 } {
   step "repair after global route"
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $::tech(setup_margin,grt) -repair_tns 100
+  repair_timing -setup -setup_margin $::tech(setup_margin,grt) -repair_tns $grt_repair_tns
   free_test_controls
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   hold_test_controls
