@@ -464,7 +464,9 @@ Routing
 at the top, clocks from M4, with the platform's 0.25 layer adjustment. The
 stage stops with an error on any overflow, because detailed routing would
 not converge from there. It then repairs slew and capacitance (with a 10%
-margin on both), setup (45 ps margin) and hold on global-route parasitics,
+margin on both), setup (45 ps margin; at the top on the worst tenth of the
+failing endpoints, set in ``flow/fss_top/grt.tcl``, because the whole set had
+not finished one iteration in 20 minutes) and hold on global-route parasitics,
 legalizes with the same 150 by 100 um as the tree's, routes every net again
 and writes ``6_grt.odb``. The repair runs with no incremental route open,
 because long-wire repair at the top drops buffers over the banks, and the
@@ -502,7 +504,12 @@ resized cells move. It destroys the wires of each net whose pins changed or
 moved, ends the incremental route, runs the detailed router and fills again.
 The final database is then extracted once more (``final.spef``), and its
 reports are named ``6_final_*``. A level may replace the repair step with its
-own ``eco_repair`` procedure in ``flow/LEVEL/eco.tcl``.
+own ``eco_repair`` procedure in ``flow/LEVEL/eco.tcl``. Besides the nets whose
+pins changed or moved, the wires of every net of a cell within 1 um of a new
+or moved cell are destroyed and routed again, because the detailed router
+otherwise stopped with ``DRT-1231`` on a neighbour's pin that a new hold buffer
+left without access. In the bank that made about 4,750 nets to route again,
+and the ECO's detailed route took 11 minutes on 8 threads.
 
 GDS
 ---
