@@ -431,16 +431,18 @@ that share a leaf need no hold buffer, and at the top the endpoints within
 10 ps of a hold miss fell from 6,869 to 2,975. The last flop is never a
 synchronizer's first stage, as at placement.
 
-At the top, ``flow/scripts/cts_blocks.tcl`` then hangs each bank so that its
-clock pin arrives earlier than the top registers' mean arrival (at SS) by the
-bank's internal latency, which the ``max_clock_tree_path`` arc of its Liberty
-view gives. It ranks the tree nets (and the clock port's own net) by how near
-their arrival, with two buffers and the wire to the pin, lands to that target,
-and drives the pin through one ``BUFx12`` beside the first net's driver and
-one beside the pin. A bank that then arrives more than 20 ps from its target
-is tried on the next eight nets of the ranking, each timed, and keeps the one
-that lands nearest. The stage prints each bank's arrival against its target.
-The views must therefore come from the bank's routed database, with its own
+At the top, ``flow/scripts/cts_blocks.tcl`` then hangs the banks. A bank's
+registers are clocked with the top's when its clock pin arrives earlier than
+the top registers' mean arrival (at SS) by the bank's internal latency, which
+the ``max_clock_tree_path`` arc of its Liberty view gives. Even the clock
+port's own net reached the north banks' pins 50 to 90 ps after that target, so
+each bank is fed from the port through one ``BUFx12`` beside the port and one
+beside the pin. The top's own tree is then delayed at its root, by a chain of
+``BUFx12`` beside the port, by what the latest bank needs, and a bank that
+still arrives more than 20 ps early gets ``BUFx12`` in series at its pin, in
+up to three timed rounds. On a trial of the top's tree this put all four
+banks within 8 ps of their target. The stage prints each bank's arrival
+against its target. The views must therefore come from the bank's routed database, with its own
 tree (see Timing views below).
 
 After the tree the stage sets ``::clock_tree_built`` and reads the
