@@ -39,9 +39,60 @@ foreach cell $::tech(fill_cells) {
   }
 }
 
+# Find the clock leaf buffers that stand far from their registers, with the tree's dummy loads beside them
+# A leaf of the bank's CAM stood 45 um from its registers, whose clock edge then took 67 ps at TT (the limit is
+# 60). The clock-tree stage left it there because a dummy load shared its net.
+proc far_clock_leaves { max_distance } {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if { $net == "NULL" || [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set registers 0
+    set dummies {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [string match clkload* [$load getName]] } {
+        lappend dummies $load
+        continue
+      }
+      set master [$load getMaster]
+      if { ![$master isSequential] || [$master isBlock] || [$load findITerm GCLK] != "NULL" } {
+        set registers 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr registers
+    }
+    if { $registers == 0 } {
+      continue
+    }
+    set centre_x [expr {int($sum_x / $registers)}]
+    set centre_y [expr {int($sum_y / $registers)}]
+    lassign [$inst getLocation] x y
+    if { [ord::dbu_to_microns [expr {abs($centre_x - $x) + abs($centre_y - $y)}]] > $max_distance } {
+      lappend leaves [list $inst $dummies $centre_x $centre_y]
+    }
+  }
+  return $leaves
+}
+set far_leaves [far_clock_leaves 15.0]
+
 # Take the routed database as it is when nothing misses
 if { [dict get $figures wns_ps] >= 0 && [dict get $figures hold_ps] >= 0
-     && [dict get $figures slew_violations] == 0 && [dict get $figures capacitance_violations] == 0 } {
+     && [dict get $figures slew_violations] == 0 && [dict get $figures capacitance_violations] == 0
+     && [llength $far_leaves] == 0 } {
   step "nothing to fix"
 } else {
   # Note each instance's master and place, to find the nets that the repair touches
@@ -50,17 +101,25 @@ if { [dict get $figures wns_ps] >= 0 && [dict get $figures hold_ps] >= 0
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
 
-  # Repair slew and capacitance, then setup and hold
-  step "repair"
+  # Move the far clock leaves, then repair slew and capacitance, setup and hold
+  step "repair, [llength $far_leaves] clock leaf buffers moved to their registers"
   remove_fillers
   global_route -start_incremental
+  foreach leaf $far_leaves {
+    lassign $leaf inst dummies centre_x centre_y
+    foreach cell [concat [list $inst] $dummies] {
+      $cell setLocation $centre_x $centre_y
+      $cell setPlacementStatus PLACED
+    }
+  }
   eco_repair
 
-  # Move only new and resized cells while legalizing
+  # Move only new, moved and resized cells while legalizing
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
+    if { [dict exists $before $name]
+         && [dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
          && [$inst getPlacementStatus] == "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -79,7 +138,7 @@ if { [dict get $figures wns_ps] >= 0 && [dict get $figures hold_ps] >= 0
     if { ![dict exists $before $name] || [dict get $before $name] != $now } {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+        if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
           dict set touched [$net getName] $net
         }
       }
