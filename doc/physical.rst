@@ -506,7 +506,12 @@ resized cells move. It destroys the wires of each net whose pins changed or
 moved, ends the incremental route, runs the detailed router and fills again.
 The final database is then extracted once more (``final.spef``), and its
 reports are named ``6_final_*``. A level may replace the repair step with its
-own ``eco_repair`` procedure in ``flow/LEVEL/eco.tcl``. Besides the nets whose
+own ``eco_repair`` procedure in ``flow/LEVEL/eco.tcl``. Before the repair, every
+clock leaf buffer that stands more than 15 um from the centre of its registers
+is moved there with the tree's dummy loads on its net (``clkload*``), which the
+clock-tree stage's own move skips: in the bank a CAM leaf with a dummy load
+stood 45 um from its registers, whose clock edge took 67 ps at TT, and the
+ECO moved 37 such leaves. Besides the nets whose
 pins changed or moved, the wires of every net of a cell within 1 um of a new
 or moved cell are destroyed and routed again, because the detailed router
 otherwise stopped with ``DRT-1231`` on a neighbour's pin that a new hold buffer
