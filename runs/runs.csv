@@ -13,3 +13,9 @@ fss_bank-signoff,9a56043,fss_bank,signoff,34.1,0.0,13.7,0,0,4123.9
 fss_bank-clock-slew,1a51b6d,fss_bank,cts,58.3,0.0,13.2,,,
 fss_bank-clock-slew,1a51b6d,fss_bank,route,30.7,0.0,3.2,0,0,
 fss_bank-clock-slew,1a51b6d,fss_bank,signoff,-7.0,-7.0,,0,0,
+fss_bank-second-pass,967bca4,fss_bank,place,85.1,0.0,,0,,3562.1
+fss_bank-second-pass,967bca4,fss_bank,cts,16.1,0.0,13.6,,,3968.7
+fss_bank-second-pass,967bca4,fss_bank,grt,37.3,0.0,4.3,0,,3982.5
+fss_bank-second-pass,967bca4,fss_bank,route,63.9,0.0,-12.3,0,0,3982.5
+fss_bank-second-pass,967bca4,fss_bank,final,64.4,0.0,2.0,0,0,3997.1
+fss_bank-second-pass,967bca4,fss_bank,signoff,53.2,0.0,2.0,0,0,3997.1
