@@ -20,8 +20,8 @@ the row removed, which gave ``SIGNOFF PASS``.
    [07:17:38] repair, 37 clock leaf buffers moved to their registers
    [07:18:15] 6193 nets touched, 5730 of them beside new or moved cells
    [07:30:15] 6_final: WNS 64.4 ps, TNS 0.0 ps, hold 2.0 ps, hold TNS 0.0 ps, slew 0, capacitance 0, fanout 0 misses
-   PASS  clocks       10 of 10 items passed, 415 s
-   PASS  slack        36 of 36 items passed, 189 s
+   PASS  clocks       10 of 10 items passed, 330 s
+   PASS  slack        36 of 36 items passed, 108 s
    PASS  drc          3 of 3 items passed, 475 s
    SIGNOFF PASS fss_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
