@@ -480,6 +480,22 @@ crossings, about 400 wires west of the hub and 530 east of it, and is a
 placement region for their repeaters, about 20 um high. Every other channel
 is plain and at most 12 um wide.
 
+Outline from the routed bank
+----------------------------
+
+The bank's second routed pass (run record "Bank second full pass") holds
+6,979.5 um2 of standard cells, taps, tree and repair buffers and SRAMs over a
+core of 139.104 x 93.960 um, 53.4% of it. At 50% the same content needs a
+core of 13,959 um2, which at 3:2 is 144.7 x 96.5 um. On the bank's grid (core
+width a multiple of 0.432 um, die height 1.08 um plus a multiple of 2.16 um,
+1.08 um core margin) that is a core of 144.720 x 98.280 um and a die of
+146.880 x 100.440 um. The top's outline follows from the same rule as its
+first estimate: two 38 um edge regions, two banks, a 70 um hub and a 20 um
+spine give a core of 439.776 x 221.13 um and a die of about 441.9 x 223.3 um.
+These outlines are for the RTL freeze. The present floorplans still size the
+bank from its synthesized netlist (141.264 x 96.120 um) and the top around
+it (430.704 x 214.650 um).
+
 Clock tree and power
 --------------------
 
