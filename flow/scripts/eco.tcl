@@ -27,6 +27,7 @@ proc eco_repair { } {
   repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations
   hold_test_controls
 }
+set eco_full_reroute 0
 if { [file exists flow/$level/eco.tcl] } {
   source flow/$level/eco.tcl
 }
@@ -186,6 +187,13 @@ if { [dict get $figures wns_ps] >= 0 && [dict get $figures hold_ps] >= 0
       if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]] } {
         dict set touched [$net getName] $net
         incr neighbours
+      }
+    }
+  }
+  if { $eco_full_reroute } {
+    foreach net [$block getNets] {
+      if { [$net getSigType] in {SIGNAL CLOCK} } {
+        dict set touched [$net getName] $net
       }
     }
   }
