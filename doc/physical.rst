@@ -516,7 +516,11 @@ pins changed or moved, the wires of every net of a cell within 1 um of a new
 or moved cell are destroyed and routed again, because the detailed router
 otherwise stopped with ``DRT-1231`` on a neighbour's pin that a new hold buffer
 left without access. In the bank that made about 4,750 nets to route again,
-and the ECO's detailed route took 11 minutes on 8 threads.
+and the ECO's detailed route took 11 minutes on 8 threads. At the top, where
+16,037 nets were to be routed again that way, the router still stopped with
+``DRT-1231`` on a scan pin after 30 minutes, so ``flow/fss_top/eco.tcl``
+destroys every wire after the repair and the whole level is routed again from
+the global route's guides.
 
 GDS
 ---

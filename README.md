@@ -12,47 +12,36 @@ one hardened partition, the directory bank `fss_bank`, placed four times.
 
 ## Targets and results
 
-The design is **not signed off**. The bank has been through one whole
-`signoff run` (SIGNOFF FAIL, with every miss listed in `signoff/pending`), and
-the top's first pass stopped in repair after global routing, so the top has no
-routed database, GDS or sign-off run yet.
+The design is **not signed off**. The bank is: its second full pass gives
+`SIGNOFF PASS` with every check (commit `967bca4` builds its layout; run
+record `runs/fss_bank-second-pass.rst`, figures in `runs/signoff.csv`). The
+top's status is given below with the run that produced each figure, and
+every miss of either level stands in `signoff/pending`. Throughput figures
+come from the testbench, in the CI run of the same commit.
 
-Bank figures are from its sign-off run of commit `9a56043` (the layout was
-built by that commit's stage scripts just before they were committed), whose
-figures stand in `runs/signoff.csv` and whose stages are recorded in
-`runs/fss_bank-route.rst`. A second pass that tried to cure the clock slew is
-recorded in `runs/fss_bank-clock-slew.rst`; it made setup and slew worse and
-was reverted. Top figures name their
-own run in `runs/`. Throughput figures come from the testbench, in the CI run
-of the same commit.
-
-| Target | Limit | `fss_bank` | `fss_top` | State |
+| Target | Limit | `fss_bank` (`fss_bank-second-pass`) | `fss_top` (`fss_top-second-pass`) | State |
 |---|---|---|---|---|
-| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +34.1 ps (sign-off) | +9.4 ps placed, -123.7 ps after the tree (`fss_top-route`) | bank met, top open |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +13.7 ps (sign-off) | -10.0 ps after the tree | bank met, top open |
-| scan shift, 100 MHz | slack >= 0 | +7.63 ns setup, +13.7 ps hold | not timed after placement | bank met, top open |
-| clock slew at TT (sign-off) | 60 ps | 87.8 ps on 30 of 4,103 pins | not built | open |
-| placed WNS before the first full pass | within 50 ps of the period | +89.5 ps (`fss_bank-place`) | +81.2 ps with the bank's view, -139.7 ps flat before the tracker fix (`fss_top-flat-place`), +9.4 ps after it | met |
-| SLVT share | at most 35% | 14.6% routed | 18.9% placed | met so far |
-| outline and utilization | bank 3:2 at 50%, top 2:1 | 141.3 x 96.1 um, 54.4% routed | 430.7 x 214.7 um | bank above 50% |
-| plain channels at the top | at most 12 um | | 0.8 and 1.1 um placed | met so far |
-| static IR drop | bank 1.0%, top 2.0% | 0.42% | not run | bank met, top open |
-| DRC, LVS, router check | clean | clean | not run | bank met, top open |
-| RC fit, nets over 20 um | 5% in total, 15% on nine in ten | -20.6%, 37.3% within 15% | not routed | open |
-| stage WNS against its margin | within margin | every stage within, floorplan stage unreported | not routed | open |
+| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +53.2 ps (sign-off) | TOP_SETUP | bank met, top open |
+| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +2.0 ps (sign-off) | TOP_HOLD | bank met, top open |
+| scan shift, 100 MHz | slack >= 0 | +7.65 ns setup, +2.0 ps hold (sign-off) | TOP_SHIFT | bank met |
+| clock slew at TT | 60 ps | 48.3 ps (sign-off) | TOP_SLEW | bank met |
+| port-register skew | 50 ps | 31 ps (sign-off) | TOP_PORTSKEW | bank met |
+| skew over all registers (own check) | 30 ps | 114.3 ps SS, 83.4 ps FF | TOP_SKEW | open |
+| SLVT share | at most 35% | 14.9% routed | TOP_SLVT | met |
+| outline and utilization | bank 3:2 at 50%, top 2:1 | 141.3 x 96.1 um, 53.4% routed; 146.9 x 100.4 um at 50% (derived, not built) | 430.7 x 214.7 um, 70.8% after global route | bank above 50% |
+| plain channels at the top | at most 12 um | | TOP_CHANNELS | |
+| static IR drop | bank 1.0%, top 2.0% | 0.49% (sign-off) | TOP_IR | bank met |
+| DRC, LVS, router check | clean | clean (sign-off) | TOP_DRC | bank met |
+| RC fit, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.8% total, 61.7% within 15% | TOP_RC | total met, per net open |
+| stage WNS against its margin (own check) | within margin | every stage within | TOP_MARGINS | bank met |
 | `bench_pair_rate` | at least 1980 | | 2000 | met |
 | `bench_bank_rate` | at least 990 | | 1000 | met |
 | `bench_pass_latency` | at most 12 cycles | | 10 | met |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | met |
 | coverage | 90% of lines and branches | 100%, 100% | 98.9%, 98.5% | met |
-| cells at first synthesis | plan 23,000 and 17,000 | 23,750 | 32,808 of its own | top 1.9 times its plan |
-| sign-off | SIGNOFF PASS | FAIL on clock slew (pending); the `test_mode` allowance and the record row came after the run | not run | not signed off |
-
-Closed: the specification, the protocol models, the RTL and its testbench
-(every run passes, with coverage and mutants in CI), the constraints and the
-technology set-up, synthesis and placement of both levels, and the bank's
-routing, GDS and hand-off views. Open: the bank's clock slew, the RC fit and
-the stage margins, and everything of the top after global routing.
+| cells at synthesis | plan 23,000 and 17,000 | 23,750 | 32,806 of its own | top 1.9 times its plan, under the limits' ceiling |
+| power at TT | | 33.9 mW | TOP_POWER | |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | TOP_VERDICT | bank signed off, top not |
 
 Known weaknesses: a bank releases at most one held descriptor every five
 cycles, because its single release credit makes a round trip through the
