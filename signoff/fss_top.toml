@@ -41,18 +41,36 @@ lef = "build/fss_bank/fss_bank.lef"
 gds = "build/fss_bank/final.gds"
 lib = { slow = "build/fss_bank/fss_bank_slow.lib", typical = "build/fss_bank/fss_bank_typical.lib", fast = "build/fss_bank/fss_bank_fast.lib" }
 
+# Inputs that the design does not read, and outputs that it holds constant, as the interface specifies
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
+  "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]",
+  "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+  "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]",
+  "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "the slave decodes one 4 KB window from haddr[11:0], ignores hburst and hprot, and tells IDLE and BUSY apart from a transfer by htrans[1] alone"
+
+[[allow]]
+what = "unread_input"
+names = ["ins_data[110]", "ins_data[111]", "ins_data[112]", "ins_data[113]", "ins_data[114]", "ins_data[115]",
+  "ins_data[116]", "ins_data[117]", "ins_data[118]", "ins_data[119]", "ins_data[120]", "ins_data[121]",
+  "ins_data[122]", "ins_data[123]", "ins_data[124]", "ins_data[125]", "ins_data[126]", "ins_data[127]",
+  "link_rx_data[120]", "link_rx_data[121]", "link_rx_data[122]", "link_rx_data[123]", "link_rx_data[124]",
+  "link_rx_data[125]"]
+reason = "bits 127:110 of an install message and bits 125:120 of a link response are ignored by the message formats"
+
+[[allow]]
+what = "constant_output"
+names = ["link_tx_data[125]", "link_tx_data[126]", "link_tx_data[127]"]
+reason = "a query's type field (bits 127:126) is always 2'b01, and its attempt field's top bit (125) stays 0 because the attempt count is 3 bits wide"
+
 # Reset pins
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and reach only two-flop synchronizers, rst_n in u_core_reset_sync on clk, hresetn in u_ahb.u_hreset_sync on hclk"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "while shifting, the synchronizers' first stages take scan data, so neither reset pin reaches a register"
 
 # Core reset status into the AHB domain
 [[crossing]]
