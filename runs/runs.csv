@@ -19,3 +19,8 @@ fss_bank-second-pass,967bca4,fss_bank,grt,37.3,0.0,4.3,0,,3982.5
 fss_bank-second-pass,967bca4,fss_bank,route,63.9,0.0,-12.3,0,0,3982.5
 fss_bank-second-pass,967bca4,fss_bank,final,64.4,0.0,2.0,0,0,3997.1
 fss_bank-second-pass,967bca4,fss_bank,signoff,53.2,0.0,2.0,0,0,3997.1
+fss_top-second-pass,de22669,fss_top,place,35.2,0.0,,0,,6246.9
+fss_top-second-pass,de22669,fss_top,cts,-39.0,-1448.9,7.2,,,7281.5
+fss_top-second-pass,de22669,fss_top,grt,-196.2,-52339.6,-9.4,0,,7671.1
+fss_top-second-pass,de22669,fss_top,route,-191.7,-37067.6,-5.4,0,0,
+fss_top-second-pass,d1d1733,fss_top,final,-60.6,-2657.3,7.5,0,0,

@@ -8,7 +8,7 @@ asked, and it holds a flow's descriptors in arrival order while the query is
 open. The block is built on ASAP7 at 1.0 GHz as a top level, `fss_top`, with
 one hardened partition, the directory bank `fss_bank`, placed four times.
 
-![fss_top placed, with the four banks as hardened blocks](runs/fss_top-place.png)
+![fss_top routed, with the four banks as hardened blocks](runs/fss_top-route.png)
 
 ## Targets and results
 
@@ -21,18 +21,18 @@ come from the testbench, in the CI run of the same commit.
 
 | Target | Limit | `fss_bank` (`fss_bank-second-pass`) | `fss_top` (`fss_top-second-pass`) | State |
 |---|---|---|---|---|
-| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +53.2 ps (sign-off) | TOP_SETUP | bank met, top open |
-| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +2.0 ps (sign-off) | TOP_HOLD | bank met, top open |
-| scan shift, 100 MHz | slack >= 0 | +7.65 ns setup, +2.0 ps hold (sign-off) | TOP_SHIFT | bank met |
-| clock slew at TT | 60 ps | 48.3 ps (sign-off) | TOP_SLEW | bank met |
-| port-register skew | 50 ps | 31 ps (sign-off) | TOP_PORTSKEW | bank met |
-| skew over all registers (own check) | 30 ps | 114.3 ps SS, 83.4 ps FF | TOP_SKEW | open |
-| SLVT share | at most 35% | 14.9% routed | TOP_SLVT | met |
+| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +53.2 ps (sign-off) | -60.6 ps on 104 endpoints (sign-off), crossbar queues into the banks; -86.1 ps flat | bank met, top open |
+| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +2.0 ps (sign-off) | met at sign-off; -10.7 ps flat (scan input into the first flop of a chain) | bank met, top open |
+| scan shift, 100 MHz | slack >= 0 | +7.65 ns setup, +2.0 ps hold (sign-off) | met at sign-off; -9.4 ps hold flat | met at sign-off, flat open |
+| clock slew at TT | 60 ps | 48.3 ps (sign-off) | met (sign-off) | met |
+| port-register skew | 50 ps | 31 ps (sign-off) | 52.5 ps at SS on 106 of 1,284 port registers (sign-off) | bank met, top open |
+| skew over all registers (own check) | 30 ps | 114.3 ps SS, 83.4 ps FF | 246.3 ps SS, 166.6 ps FF | open |
+| SLVT share | at most 35% | 14.9% routed | 17.6% routed | met |
 | outline and utilization | bank 3:2 at 50%, top 2:1 | 141.3 x 96.1 um, 53.4% routed; 146.9 x 100.4 um at 50% (derived, not built) | 430.7 x 214.7 um, 70.8% after global route | bank above 50% |
-| plain channels at the top | at most 12 um | | TOP_CHANNELS | |
-| static IR drop | bank 1.0%, top 2.0% | 0.49% (sign-off) | TOP_IR | bank met |
+| plain channels at the top | at most 12 um | | 0.81 and 1.08 um routed | met |
+| static IR drop | bank 1.0%, top 2.0% | 0.49% (sign-off) | 6.0% VDD, 6.1% VSS at the banks (sign-off) | bank met, top open |
 | DRC, LVS, router check | clean | clean (sign-off) | TOP_DRC | bank met |
-| RC fit, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.8% total, 61.7% within 15% | TOP_RC | total met, per net open |
+| RC fit, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.8% total, 61.7% within 15% | +8.3% total, 55.2% within 15% | bank total met, rest open |
 | stage WNS against its margin (own check) | within margin | every stage within | TOP_MARGINS | bank met |
 | `bench_pair_rate` | at least 1980 | | 2000 | met |
 | `bench_bank_rate` | at least 990 | | 1000 | met |
@@ -43,12 +43,27 @@ come from the testbench, in the CI run of the same commit.
 | power at TT | | 33.9 mW | TOP_POWER | |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** | TOP_VERDICT | bank signed off, top not |
 
+Closed: the specification, the protocol models, the RTL and its testbench
+(every run passes, with coverage and mutants in CI), the constraints and the
+technology set-up, and the bank, which is signed off with its GDS and
+hand-off views. The top has a routed database, GDS, hand-off views and one
+whole sign-off run. Open, each in `signoff/pending` with its figure: the
+top's setup on the crossbar-to-bank paths, its static drop at the banks, its
+port-register skew and its slew on cloned clock gates, flat timing, the skew
+over all registers (a target of the project's own) and the RC fit per net.
+The RTL is not frozen yet, because the top's timing may still call for an RTL
+change; the bank and top outlines that 50% gives on the bank's final layout
+are derived in the specification.
+
 Known weaknesses: a bank releases at most one held descriptor every five
 cycles, because its single release credit makes a round trip through the
 merge (the design review's later findings). The top is about twice its
 planned size, mostly in the tracker's 64 records, the hub queues and the
 merge's release buffers. The SRAMs have typical-only views, so every figure
-on an SRAM path is an estimate with a 10% derate.
+on an SRAM path is an estimate with a 10% derate. The bank's hold slack came
+out at +2.0 ps, below the few ps that flat timing is known to lose inside a
+block, and the top carries about 9,300 hold buffers, most from its clock-tree
+stage.
 
 ## Using the repository
 
