@@ -587,10 +587,9 @@ strap under it, 3.5 um apart.
 Results
 -------
 
-Setup is read at SS and hold at FF in functional mode. The bank's figures
-come from its first full pass, and its sign-off run is described in the
-bank's routing record. The top's first pass stopped in the repair after
-global routing, so its later rows are empty.
+Setup is read at SS and hold at FF in functional mode, from each stage's own
+report. The bank's figures come from its second full pass and the top's from
+its second pass, whose run records give the sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -598,39 +597,39 @@ global routing, so its later rows are empty.
    * - Result
      - Bank
      - Top
+   * - placed WNS
+     - +85.1 ps
+     - +35.2 ps
    * - WNS, TNS, hold after the clock tree
-     - +57.5 ps, 0, -0.4 ps
-     - -123.7 ps, -6,291 ps, -10.0 ps
+     - +16.1 ps, 0, +13.6 ps
+     - -39.0 ps, -1,449 ps, +7.2 ps
    * - hold buffers at the clock tree
-     - 5,195
-     - 15,657
+     - 3,173
+     - 8,857
    * - WNS, hold at global route, before repair
-     - -11.0 ps, -13.2 ps
-     - -408.9 ps, -115.7 ps
+     - -39.8 ps, -0.8 ps
+     - -233.8 ps, -87.6 ps
    * - WNS, hold at global route, after repair
-     - +45.7 ps, -7.2 ps
-     -
+     - +37.3 ps, +4.3 ps
+     - -196.2 ps, -9.4 ps
    * - global route overflow
      - 0
      - 0
    * - WNS, hold after detailed route, extracted
-     - +47.5 ps, -7.3 ps
-     -
+     - +63.9 ps, -12.3 ps
+     - -191.7 ps, -5.4 ps
    * - router violations
      - 0
-     -
-   * - ECO
-     - 326 hold and 5 slew buffers
-     -
+     - 0
    * - final WNS, TNS, hold, extracted
-     - +45.7 ps, 0, +2.1 ps
-     -
+     - +64.4 ps, 0, +2.0 ps
+     - -60.6 ps, -2,657 ps, +7.5 ps
    * - cell area without fill, taps included
-     - 4,199 um2
-     -
-   * - run time from placement to GDS on 8 threads
-     - 35 minutes
-     -
+     - 3,997 um2 (sign-off)
+     - 7,719 um2 (sign-off)
+   * - run time from floorplan to GDS on 8 threads
+     - about 45 minutes
+     - about 2 hours 10 minutes
 
 Floorplan and scan check
 ------------------------

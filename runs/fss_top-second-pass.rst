@@ -29,6 +29,24 @@ not signed off.
            fail drop/VDD: 6.0051 % (at most 2), 42 mV at u_bank2 (109.728, 50.403)
            fail drop/VSS: 6.1167 % (at most 2), 42.8 mV at u_bank1 (320.976, 164.133)
 
+The sign-off run passed 23 checks, among them DRC, LVS, routing, equivalence,
+the gate-level bench, hold (+7.5 ps) and clock slew. It failed on setup,
+static drop, port-register skew (52.5 ps at SS on 106 of 1,284 port registers,
+against 50 ps) and slew, which stand in ``signoff/pending``, on 52 unread
+inputs and 3 constant outputs that the interface ignores or fixes and a
+shift-mode reset crossing entry that matched nothing (allowed and removed in
+the configuration, and both checks then passed on a run of their own), and on
+the record, which a second run with ``--record`` wrote. Power at TT is
+178.7 mW with the four banks.
+
+The project's own checks on this layout: the scan shift passes through all
+twenty chains; flat timing with the banks' netlists and parasitics reads
+-86.1 ps setup at SS and -10.7 ps hold at FF; the skew over all registers of
+``clk`` is 246.3 ps at SS; the RC fit is +8.3% in total with 55.2% of nets
+within 15%; the plain channels are 0.81 and 1.08 um and SLVT is 17.6%; and
+the global and detailed route stages lie 135.6 and 131.1 ps from the sign-off
+WNS, outside their margins.
+
 What changed since the first pass
 ---------------------------------
 

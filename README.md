@@ -31,17 +31,17 @@ come from the testbench, in the CI run of the same commit.
 | outline and utilization | bank 3:2 at 50%, top 2:1 | 141.3 x 96.1 um, 53.4% routed; 146.9 x 100.4 um at 50% (derived, not built) | 430.7 x 214.7 um, 70.8% after global route | bank above 50% |
 | plain channels at the top | at most 12 um | | 0.81 and 1.08 um routed | met |
 | static IR drop | bank 1.0%, top 2.0% | 0.49% (sign-off) | 6.0% VDD, 6.1% VSS at the banks (sign-off) | bank met, top open |
-| DRC, LVS, router check | clean | clean (sign-off) | TOP_DRC | bank met |
+| DRC, LVS, router check | clean | clean (sign-off) | clean (sign-off) | met |
 | RC fit, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.8% total, 61.7% within 15% | +8.3% total, 55.2% within 15% | bank total met, rest open |
-| stage WNS against its margin (own check) | within margin | every stage within | TOP_MARGINS | bank met |
+| stage WNS against its margin (own check) | within margin | every stage within | floorplan, placement, global and detailed route outside | bank met, top open |
 | `bench_pair_rate` | at least 1980 | | 2000 | met |
 | `bench_bank_rate` | at least 990 | | 1000 | met |
 | `bench_pass_latency` | at most 12 cycles | | 10 | met |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | met |
 | coverage | 90% of lines and branches | 100%, 100% | 98.9%, 98.5% | met |
 | cells at synthesis | plan 23,000 and 17,000 | 23,750 | 32,806 of its own | top 1.9 times its plan, under the limits' ceiling |
-| power at TT | | 33.9 mW | TOP_POWER | |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | TOP_VERDICT | bank signed off, top not |
+| power at TT | | 33.9 mW | 178.7 mW with the four banks | |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | SIGNOFF FAIL (23 checks passed; slack, IR, clocks and electrical pending; structure and crossings passed on a rerun of those two after their allowances; record written by a second run) | bank signed off, top not |
 
 Closed: the specification, the protocol models, the RTL and its testbench
 (every run passes, with coverage and mutants in CI), the constraints and the
