@@ -629,7 +629,7 @@ its second pass, whose run records give the sign-off runs.
      - 7,719 um2 (sign-off)
    * - run time from floorplan to GDS on 8 threads
      - about 45 minutes
-     - about 2 hours 10 minutes
+     - about 1 hour 50 minutes, besides an ECO attempt that stopped
 
 Floorplan and scan check
 ------------------------
