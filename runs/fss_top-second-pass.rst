@@ -36,7 +36,14 @@ against 50 ps) and slew, which stand in ``signoff/pending``, on 52 unread
 inputs and 3 constant outputs that the interface ignores or fixes and a
 shift-mode reset crossing entry that matched nothing (allowed and removed in
 the configuration, and both checks then passed on a run of their own), and on
-the record, which a second run with ``--record`` wrote. Power at TT is
+the record. A second whole run with ``--record``, with these fixed, wrote the
+record and gave:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1068 s
+   SIGNOFF OPEN fss_top (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+ Power at TT is
 178.7 mW with the four banks.
 
 The project's own checks on this layout: the scan shift passes through all
