@@ -13,7 +13,9 @@ BANK_VIEWS := $(call PNR_VIEWS,fss_bank)
 PNR_VIEWS_fss_bank :=
 PNR_VIEWS_fss_top := $(BANK_VIEWS)
 PNR_CTS_BLOCKS_fss_bank :=
-PNR_CTS_BLOCKS_fss_top := flow/scripts/cts_blocks.tcl
+PNR_CTS_BLOCKS_fss_top := flow/scripts/cts_blocks.tcl flow/scripts/block_latency.tcl
+PNR_PLACE_BLOCKS_fss_bank :=
+PNR_PLACE_BLOCKS_fss_top := flow/scripts/block_latency.tcl
 PNR_BLOCK_GDS_fss_bank :=
 PNR_BLOCK_GDS_fss_top := $(BUILD)/fss_bank/final.gds
 
@@ -70,7 +72,7 @@ $(BUILD)/$(1)/3_scan.odb: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scr
 	$(call pnr_stage,$(1),scan,3_scan)
 
 $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/4_place.def &: $(call pnr_hashes,$(1),flow/scripts/setup.tcl \
-  flow/scripts/place.tcl $(wildcard flow/$(1)/place.tcl) flow/scripts/scan_chains.tcl flow/$(1)/scan.tcl $(BUILD)/$(1)/3_scan.odb \
+  flow/scripts/place.tcl $(wildcard flow/$(1)/place.tcl) $(PNR_PLACE_BLOCKS_$(1)) flow/scripts/scan_chains.tcl flow/$(1)/scan.tcl $(BUILD)/$(1)/3_scan.odb \
   $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),place,4_place)
 

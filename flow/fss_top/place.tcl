@@ -1,20 +1,38 @@
 # Top placement settings
 
-# Gather the install queue and the head logic after it into the middle of the hub, between the four banks' pins
-# Left to the placer, the queue sat beside the install port in the east region, and the path from its read slot
-# through the head's hash to the banks crossed 215 um of die twice (-133 ps after the tree at the first pass). The
-# crossing from the port register to the queue is a whole cycle of its own. A fence did not serve: timing-driven
-# global placement stopped on a driver inside it (RSZ-2008), and diverged (GPL-0305) once the scan flops were in it.
-proc after_global_placement { } {
+# Time each bank's clock pin early by the bank's internal clock latency while clocks are ideal
+# The bank's view gives its inputs' setup and its outputs' delay from its clock pin with its internal tree inside
+# them, and the clock tree stage feeds the pin early by that tree's latency (max_clock_tree_path, 278.5 ps at the
+# slow corner in the second pass) so that the bank's registers are clocked with the top's. With ideal clocks,
+# OpenSTA launches from the pin at the top registers' edge and captures there less the view's min_clock_tree_path
+# (194.2 ps): paths out of a bank were timed 278.5 ps later than the tree makes them, and paths into a bank 84.3 ps
+# more loosely, and more where the tree then fed a bank early (the second pass placed at +35.2 ps, and reached
+# -39.0 ps after the tree and -196.2 ps after global routing, on the crossbar's paths into the banks). The late
+# latency (the launch of setup paths) takes the whole latency, the early one (their capture) the difference.
+source flow/scripts/block_latency.tcl
+set bank_latency [block_clock_latency fss_bank]
+set bank_latency_min [block_clock_latency fss_bank min]
+set_clock_latency -max [expr {-$bank_latency}] [get_pins u_bank*/clk]
+set_clock_latency -min [expr {$bank_latency_min - $bank_latency}] [get_pins u_bank*/clk]
+step [format "bank clock pins timed %.1f ps early, less the view's %.1f ps at capture, while clocks are ideal" \
+  $bank_latency $bank_latency_min]
+
+# Gather a queue and the combinational logic after it into a box of the hub
+# roots: pattern of the queue's instances; cone: pattern of the logic after it that joins the box (buffers that
+# timing-driven placement added join too); taken: dict of instances that an earlier box holds, which this one leaves.
+# The box is as wide as given and as tall as half density needs; it is centred on centre_x, and stands above
+# edge_y (side north) or below it (side south), or is centred on it (side centre). Returns the box's far edge in y
+# and the updated taken dict.
+proc gather_cells { label roots cone centre_x edge_y side width taken } {
   set block [ord::get_db_block]
 
-  # The queue, and the install logic that its outputs reach before a register or a bank pin, through the buffers
-  # that timing-driven placement added
+  # The queue, and the logic that its outputs reach before a register or a bank pin
   set gathered [dict create]
   set nets {}
   foreach inst [$block getInsts] {
-    if { [string match u_install/u_queue/* [$inst getName]] } {
-      dict set gathered [$inst getName] $inst
+    set name [string map {\\ {}} [$inst getName]]
+    if { [string match $roots $name] && ![dict exists $taken $name] } {
+      dict set gathered $name $inst
       foreach iterm [$inst getITerms] {
         if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
           lappend nets [$iterm getNet]
@@ -23,7 +41,7 @@ proc after_global_placement { } {
     }
   }
   if { [dict size $gathered] == 0 } {
-    error "no instance of the install queue to gather"
+    error "no instance of $label to gather"
   }
   while { [llength $nets] > 0 } {
     set net [lindex $nets end]
@@ -34,14 +52,15 @@ proc after_global_placement { } {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if { ![$iterm isInputSignal] || [dict exists $gathered [$inst getName]] || [$master isSequential]
-           || [$master isBlock] } {
+      set name [string map {\\ {}} [$inst getName]]
+      if { ![$iterm isInputSignal] || [dict exists $gathered $name] || [dict exists $taken $name]
+           || [$master isSequential] || [$master isBlock] } {
         continue
       }
-      if { ![string match u_install/* [$inst getName]] && ![string match BUF* [$master getName]] } {
+      if { ![string match $cone $name] && ![string match BUF* [$master getName]] } {
         continue
       }
-      dict set gathered [$inst getName] $inst
+      dict set gathered $name $inst
       foreach out [$inst getITerms] {
         if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
           lappend nets [$out getNet]
@@ -50,7 +69,7 @@ proc after_global_placement { } {
     }
   }
 
-  # Lay them out in rows of a box at half density, in their placed order, and leave the rest to legalization
+  # Lay them out in rows of the box at half density, in their placed order, and leave the rest to legalization
   set area 0.0
   set cells {}
   dict for {name inst} $gathered {
@@ -58,26 +77,73 @@ proc after_global_placement { } {
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     lassign [$inst getLocation] x y
     lappend cells [list $inst $x $y]
+    dict set taken $name $inst
   }
-  set side [expr {sqrt(2.0 * $area)}]
-  set die [$block getDieArea]
-  set left [expr {([$die xMin] + [$die xMax]) / 2 - [ord::microns_to_dbu [expr {$side / 2}]]}]
-  set bottom [expr {([$die yMin] + [$die yMax]) / 2 - [ord::microns_to_dbu [expr {$side / 2}]]}]
-  set right [expr {$left + [ord::microns_to_dbu $side]}]
-  set row_height [[lindex $cells 0 0] getMaster]
-  set row_height [expr {2 * [$row_height getHeight]}]
+  set width [expr {min($width, sqrt(2.0 * $area))}]
+  set height [expr {2.0 * $area / $width}]
+  switch $side {
+    north { set bottom_um $edge_y ; set far [expr {$edge_y + $height}] }
+    south { set bottom_um [expr {$edge_y - $height}] ; set far $bottom_um }
+    centre { set bottom_um [expr {$edge_y - $height / 2}] ; set far [list $bottom_um [expr {$bottom_um + $height}]] }
+  }
+  set left [ord::microns_to_dbu [expr {$centre_x - $width / 2}]]
+  set right [expr {$left + [ord::microns_to_dbu $width]}]
+  set bottom [ord::microns_to_dbu $bottom_um]
+  set row_height [expr {2 * [[[lindex $cells 0 0] getMaster] getHeight]}]
   set x $left
   set y $bottom
   foreach cell [lsort -integer -index 2 [lsort -integer -index 1 $cells]] {
     set inst [lindex $cell 0]
-    set width [[$inst getMaster] getWidth]
-    if { $x + 2 * $width > $right } {
+    set cell_width [[$inst getMaster] getWidth]
+    if { $x + 2 * $cell_width > $right } {
       set x $left
       incr y $row_height
     }
     $inst setLocation $x $y
-    incr x [expr {2 * $width}]
+    incr x [expr {2 * $cell_width}]
   }
-  step [format "install queue and head: %d cells gathered in %.1f um square at the die centre" \
-    [dict size $gathered] $side]
+  step [format "%s: %d cells gathered in %.1f x %.1f um at (%.1f, %.1f)" $label [dict size $gathered] \
+    $width $height $centre_x [expr {$bottom_um + $height / 2}]]
+  return [list $far $taken]
+}
+
+# Gather the install queue and its head logic at the die centre, and each crossbar queue just north and south of
+# it, all in the hub between the four banks' pins, then place the rest again around them
+# Left to the placer, the install queue sat beside the install port in the east region, and the path from its read
+# slot through the head's hash to the banks crossed 215 um of die twice (-133 ps after the tree at the first pass).
+# Gathered with its head logic, that path met timing after placement. The second pass then failed setup by
+# 60.6 ps at sign-off from the stream 0 crossbar queue's read slots through the head's hash and the bank select to
+# the banks' inputs: the placer had pulled that queue's 1,188 entry registers into the west channel beside the
+# stream 0 ingress (their centre at x = 133 um), since their 1,140 write nets outnumber the 190 read nets, so the
+# read path crossed 50 to 80 um more than stream 1's, which stood in the hub. The crossbar's bank pins lie between
+# y = 71 and 143 um on both sides of the hub. Only the queues are gathered: with the crossbar's select and hash
+# gathered too, north of the install queue, the placed WNS was -39.6 ps against +19.6 ps with the queues alone
+# and the rest placed again around them (and +17.8 ps with neither crossbar queue gathered), in trials on the
+# second pass's global placement with the banks' latency as below. The crossing from an ingress into a crossbar
+# queue, and from the port register into the install queue, is a whole cycle of its own.
+# A fence did not serve: timing-driven global placement stopped on a driver inside it (RSZ-2008), and diverged
+# (GPL-0305) once the scan flops were in it.
+proc after_global_placement { } {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set centre_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+  set centre_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+  lassign [gather_cells "install queue and head" {u_install/u_queue/*} {u_install/*} $centre_x $centre_y centre \
+    30.0 [dict create]] install taken
+  lassign $install install_bottom install_top
+  lassign [gather_cells "stream 0 crossbar queue" {u_crossbar/g_stream\[0\].u_queue/*} \
+    {u_crossbar/g_stream\[0\].u_queue/*} $centre_x $install_top north 50.0 $taken] far taken
+  lassign [gather_cells "stream 1 crossbar queue" {u_crossbar/g_stream\[1\].u_queue/*} \
+    {u_crossbar/g_stream\[1\].u_queue/*} $centre_x $install_bottom south 50.0 $taken] far taken
+
+  # Place the rest again around the gathered cells, held in place meanwhile
+  dict for {name inst} $taken {
+    $inst setPlacementStatus FIRM
+  }
+  step "global placement around the gathered cells"
+  global_placement -incremental -timing_driven -routability_driven -density $::place_density \
+    -pad_left 1 -pad_right 1
+  dict for {name inst} $taken {
+    $inst setPlacementStatus PLACED
+  }
 }

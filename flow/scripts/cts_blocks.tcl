@@ -7,17 +7,7 @@
 # fed from the port, the top's own tree is delayed at its root by what the latest block needs, and a block that
 # then arrives early gets buffers in series at its pin.
 
-# A block's internal clock latency at the slow corner, from its view
-proc block_clock_latency { master } {
-  set stream [open $::build/$master/${master}_slow.lib]
-  set liberty [read $stream]
-  close $stream
-  if { ![regexp -start [string first {pin("clk")} $liberty] \
-         {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $liberty -> latency] } {
-    error "the view of $master gives no clock latency"
-  }
-  return $latency
-}
+source [file join [file dirname [info script]] block_latency.tcl]
 
 # Put a buffer between a pin and its net, at a place; returns the new net
 proc buffer_before_pin { pin master name x y } {
