@@ -265,18 +265,29 @@ supply pins. M5 straps cross every SRAM, and a macro grid joins them to the
 SRAMs' M4 supply bars.
 
 The top repeats the bank's rails and M5 and M6 straps for its own cells, and
-adds M7 straps (0.544 um, pairs every 10.8 um) across the whole die, which a
-macro grid joins to the banks' M6 straps. The M8 and M9 mesh has 1.6 um
-straps, each rail's straps 50 um apart and the two rails staggered by 25 um,
-under the flip-chip bumps on M9. The M9 straps are the top's supply pins. The
-M6 to M7 cuts are spaced 0.078 um and the M8 to M9 cuts 0.114 um, because
-the kit's default via arrays break its spacing rules there.
+adds M7 straps (0.544 um, pairs every 5.4 um) across the whole die, which a
+macro grid joins to the banks' M6 straps. M8 carries 1.6 um straps of either
+rail every 3 um across the core. M9 carries, under each column of bumps of a
+rail, three 1.6 um straps of that rail 6 um apart, within the 16 um pad; each
+rail's columns stand 50 um apart and the two rails' are staggered by 25 um.
+The M9 straps are the top's supply pins. No signal routes above M7, and the
+kit allows M8 and M9 straps up to 2 um wide with 1 um between them. The M6 to
+M7 cuts are spaced 0.078 um and the M8 to M9 cuts 0.114 um, because the kit's
+default via arrays break its spacing rules there.
+
+The top's second pass had M7 pairs every 10.8 um and a single 1.6 um M8 and M9
+strap for each rail every 50 um; sign-off read 6.0% drop on VDD and 6.1% on
+VSS, worst at the banks. On that pass's placed database, with sign-off's
+resistances and powers, ideal M8 and M9 left 3.4% and ideal M7, M8 and M9
+1.3%; the present grid read 1.7% on VDD and 1.2% on VSS, and the same grid
+with M7 pairs every 10.8 um 2.2% and 2.1%. The top's signal routes used 9.9%
+of M7 in that pass.
 
 An estimate of the bank's static drop on its placed database, fed at its M6
 pins, with the tool's default activity at the typical corner (25.5 mW, the
 SRAMs as their Liberty gives them), reads 2.5 mV on VDD, 0.36% of 0.7 V,
 against the bank's share of 1.0%. The 13 mW that sign-off adds for the five
-SRAMs would bring it to about 0.55%. The top's drop is not estimated yet.
+SRAMs would bring it to about 0.55%.
 
 Scan
 ----
@@ -339,12 +350,34 @@ sources before global placement, and a procedure ``after_global_placement``,
 which it calls after it. The top uses the procedure to gather the install queue
 and the install logic that its outputs reach (through the buffers that
 timing-driven placement added) into a square at the die centre, at half
-density, between the four banks' install pins. Left to the placer, the queue
-sat beside the install port in the east region, and the path from its read
-slot through the head's hash to the banks crossed the die twice. The crossing
-from the install port register to the queue is a cycle of its own. A fence
-did not serve: timing-driven placement stopped on a driver inside it
-(``RSZ-2008``), and diverged (``GPL-0305``) once the scan flops were in it.
+density, between the four banks' install pins, and each crossbar queue into a
+square just north (stream 0) or south (stream 1) of it, and leaves the rest
+to repair and legalization. Left to the placer, the install queue sat beside the install port
+in the east region, and the path from its read slot through the head's hash to
+the banks crossed the die twice. The stream 0 crossbar queue's 1,188 entry
+registers sat in the west channel beside the stream 0 ingress, pulled there by
+their 1,140 write nets against 190 read nets, and its read path through the
+hash and the bank select to the banks failed setup by 60.6 ps at the second
+pass's sign-off. Gathering the crossbar's select and hash with the queues,
+north of the install queue, placed at -39.6 ps in a trial, against +19.6 ps
+for the queues alone and +17.8 ps with neither crossbar queue gathered. An
+incremental global placement of the rest around the gathered cells did
+nothing: it skips when every instance is placed (``GPL-0156``). The crossings from the ports
+and the ingresses into the queues are cycles of their own. A fence did not
+serve: timing-driven placement stopped on a driver inside it (``RSZ-2008``),
+and diverged (``GPL-0305``) once the scan flops were in it.
+
+While clocks are ideal, the top's settings also time each bank's clock pin
+early by the bank's internal clock latency, the ``max_clock_tree_path`` of its
+slow view (278.5 ps), which the clock tree stage later gives the pin. OpenSTA
+launches from a block's clock pin at the clock's edge and captures at it less
+the view's ``min_clock_tree_path`` (194.2 ps), so without this the placement
+timed paths out of a bank 278.5 ps too tightly and paths into a bank 84.3 ps
+too loosely: the second pass placed at +35.2 ps and fell to -196.2 ps after
+global routing, on paths into the banks. The pin's late latency (the launch of
+a setup path) is the whole latency, and its early latency (the capture) the
+difference of the two. ``flow/scripts/block_latency.tcl`` reads both from the
+view, for this and for the clock tree stage.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +553,11 @@ and the ECO's detailed route took 11 minutes on 8 threads. At the top, where
 16,037 nets were to be routed again that way, the router still stopped with
 ``DRT-1231`` on a scan pin after 30 minutes, so ``flow/fss_top/eco.tcl``
 destroys every wire after the repair and the whole level is routed again from
-the global route's guides.
+the global route's guides. The top's ``eco_repair`` also repairs hold with the
+banks' arcs 10% early instead of the constraints' 5%: flat timing of the
+second pass, with the banks' netlists and parasitics, read hold on paths from
+bank output registers into the top 10.3 ps worse than the banks' views did
+(-1.3 against +9.0 ps), and the views' clock-to-output at FF is about 216 ps.
 
 GDS
 ---
@@ -580,9 +617,9 @@ project's own checks (``make own-checks``). Every level is judged even when
 one fails, and the target fails at the end if any did.
 
 The top's supplies are fed at the flip-chip bumps, given to sign-off as
-``[power]`` sources: each 16 um pad sits where an M9 strap of its rail
-crosses an M8 strap of the same rail, and feeds five points along the M9
-strap under it, 3.5 um apart.
+``[power]`` sources: each 16 um pad sits over the three M9 straps of its rail
+and feeds five points along each, 3.5 um apart. ``scripts/bump_sources.py``
+writes these points into ``signoff/fss_top.toml`` from the die size.
 
 Results
 -------

@@ -108,7 +108,7 @@ proc gather_cells { label roots cone centre_x edge_y side width taken } {
 }
 
 # Gather the install queue and its head logic at the die centre, and each crossbar queue just north and south of
-# it, all in the hub between the four banks' pins, then place the rest again around them
+# it, all in the hub between the four banks' pins, and leave the rest to repair and legalization
 # Left to the placer, the install queue sat beside the install port in the east region, and the path from its read
 # slot through the head's hash to the banks crossed 215 um of die twice (-133 ps after the tree at the first pass).
 # Gathered with its head logic, that path met timing after placement. The second pass then failed setup by
@@ -118,8 +118,9 @@ proc gather_cells { label roots cone centre_x edge_y side width taken } {
 # read path crossed 50 to 80 um more than stream 1's, which stood in the hub. The crossbar's bank pins lie between
 # y = 71 and 143 um on both sides of the hub. Only the queues are gathered: with the crossbar's select and hash
 # gathered too, north of the install queue, the placed WNS was -39.6 ps against +19.6 ps with the queues alone
-# and the rest placed again around them (and +17.8 ps with neither crossbar queue gathered), in trials on the
-# second pass's global placement with the banks' latency as below. The crossing from an ingress into a crossbar
+# (and +17.8 ps with neither crossbar queue gathered), in trials on the second pass's global placement with the
+# banks' latency as above. An incremental global placement of the rest around the gathered cells does nothing
+# here: it skips when every instance is placed (GPL-0156). The crossing from an ingress into a crossbar
 # queue, and from the port register into the install queue, is a whole cycle of its own.
 # A fence did not serve: timing-driven global placement stopped on a driver inside it (RSZ-2008), and diverged
 # (GPL-0305) once the scan flops were in it.
@@ -135,15 +136,4 @@ proc after_global_placement { } {
     {u_crossbar/g_stream\[0\].u_queue/*} $centre_x $install_top north 50.0 $taken] far taken
   lassign [gather_cells "stream 1 crossbar queue" {u_crossbar/g_stream\[1\].u_queue/*} \
     {u_crossbar/g_stream\[1\].u_queue/*} $centre_x $install_bottom south 50.0 $taken] far taken
-
-  # Place the rest again around the gathered cells, held in place meanwhile
-  dict for {name inst} $taken {
-    $inst setPlacementStatus FIRM
-  }
-  step "global placement around the gathered cells"
-  global_placement -incremental -timing_driven -routability_driven -density $::place_density \
-    -pad_left 1 -pad_right 1
-  dict for {name inst} $taken {
-    $inst setPlacementStatus PLACED
-  }
 }
