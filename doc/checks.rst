@@ -92,7 +92,38 @@ views. Every SRAM gets the 10% derate, because each level's SDC names only
 its own SRAMs. The check reports setup and hold WNS and TNS for each mode and
 corner and fails on any negative slack. It also fails when the drivers
 without parasitics outnumber 2% of the instances, which catches a SPEF that
-does not match its netlist. Each session takes about 40 s at 150,000 cells.
+does not match its netlist.
+
+The port budgets of the top's SDC are set with ``at_mean_arrival``, which
+takes as reference pin the register nearest the mean clock arrival over the
+registers that the session holds. Read in the flat session, the SDC would
+average over the banks' registers too, which the clock reaches earlier than
+the top's own, so every port budget would start from an earlier edge than in
+sign-off. The check therefore resolves the constraints first, as sign-off
+does: for each mode and corner, an OpenROAD session reads the technology,
+cell, SRAM and bank LEFs, links the top's netlist with the bank's Liberty
+view, reads the top's SPEF and the mode's SDC, and writes the result with
+``write_sdc`` to ``MODE_CORNER.sdc`` in the work folder. The LEFs make the
+SRAMs and the banks block masters, whose clock pins the mean leaves out. The
+flat session then reads that file in place of the mode's SDC, and the check
+prints the reference pin that each clock was given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Make variable or path
+   * - bank Liberty view, one for each corner
+     - ``CHECKS_BLOCK_LIBS_fss_top``
+   * - bank LEF
+     - ``CHECKS_BLOCK_LEF_fss_top``
+   * - work folder
+     - ``build/checks/fss_top/flat_timing``
+
+A missing input, a constraints session that fails or writes nothing, and a
+flat session that cannot run all fail the check. On the final views of the
+top (about 171,000 instances with its banks), each constraints session takes
+about 45 s and each flat session about 2 minutes with four running at once.
 
 Clock insertion delay and skew
 ------------------------------
@@ -213,8 +244,9 @@ passes only when the check fails with the expected lines.
      - chain 1 loses bits and chains 0 and 2 lose none
    * - ``flat-timing-fails``
      - ``checks_flat_top.v`` with ``checks_flat_block.v`` as its block,
-       ``checks_flat_fast_clock.sdc`` (a 60 ps clock) and parasitics from
-       ``checks_flat_spef.py``
+       ``checks_flat_block.lib`` and ``.lef`` as the block's views for the
+       constraints, ``checks_flat_fast_clock.sdc`` (a 60 ps clock) and
+       parasitics from ``checks_flat_spef.py``
      - negative setup slack at the slow corner
    * - ``clock-tree-fails``
      - ``checks_clock_skewed.v`` and ``.sdc``, a tree with one branch four

@@ -60,11 +60,17 @@ scan-shift-top: $(call checks_views,fss_top) $(call checks_views,fss_bank)
 	$(CHECKS_PYTHON) scripts/checks/scan_shift.py $(call checks_netlist,fss_top) $(call checks_netlist,fss_bank) \
 	  --tech $(CHECKS_TECH) --out $(CHECKS_DIR)/fss_top/scan_shift --threads $(THREADS)
 
-# Flat timing of the top in both modes and at both corners
-flat-timing: $(call checks_views,fss_top) $(call checks_views,fss_bank)
+# Flat timing of the top in both modes and at both corners, on constraints resolved with the banks' views
+CHECKS_FLAT_SCRIPTS := scripts/checks/flat_timing.py scripts/checks/sessions.py scripts/checks/timing_session.tcl \
+  scripts/checks/resolve_constraints.tcl
+CHECKS_BLOCK_LEF_fss_top := $(BUILD)/fss_bank/fss_bank.lef
+flat-timing: $(call checks_views,fss_top) $(call checks_views,fss_bank) \
+  $(call checks_hashes,$(CHECKS_FLAT_SCRIPTS) $(CHECKS_BLOCK_LIBS_fss_top) $(CHECKS_BLOCK_LEF_fss_top))
 	$(CHECKS_PYTHON) scripts/checks/flat_timing.py --netlist $(call checks_netlist,fss_top) \
 	  --block-netlist $(call checks_netlist,fss_bank) --spef '$(call checks_spef,fss_top)' \
-	  --block-spef '$(call checks_spef,fss_bank)' --sdc func=flow/fss_top/func.sdc --sdc shift=flow/fss_top/shift.sdc \
+	  --block-spef '$(call checks_spef,fss_bank)' --block-lib slow=$(word 1,$(CHECKS_BLOCK_LIBS_fss_top)) \
+	  --block-lib fast=$(word 2,$(CHECKS_BLOCK_LIBS_fss_top)) --block-lef $(CHECKS_BLOCK_LEF_fss_top) \
+	  --sdc func=flow/fss_top/func.sdc --sdc shift=flow/fss_top/shift.sdc \
 	  $(checks_placed) --tech $(CHECKS_TECH) --out $(CHECKS_DIR)/fss_top/flat_timing --threads $(THREADS)
 
 # Clock insertion delay and skew, the top flat
@@ -141,11 +147,13 @@ scan-shift-fails:
 	  '^SCAN SHIFT FAIL')
 
 # A clock that no path across the block's edge meets
-flat-timing-fails:
+flat-timing-fails: $(call checks_hashes,$(CHECKS_FLAT_SCRIPTS))
 	@$(CHECKS_PYTHON) tests/cases/checks_flat_spef.py $(CHECKS_DIR)/fails
 	$(call checks_expect_failure,flat-timing-fails,$(CHECKS_PYTHON) scripts/checks/flat_timing.py \
 	  --netlist tests/cases/checks_flat_top.v --block-netlist tests/cases/checks_flat_block.v \
 	  --spef $(CHECKS_DIR)/fails/flat_top.spef --block-spef $(CHECKS_DIR)/fails/flat_block.spef \
+	  --block-lib slow=tests/cases/checks_flat_block.lib --block-lib fast=tests/cases/checks_flat_block.lib \
+	  --block-lef tests/cases/checks_flat_block.lef \
 	  --sdc func=tests/cases/checks_flat_fast_clock.sdc --top flat_top --block flat_block --tech $(CHECKS_TECH) \
 	  --out $(CHECKS_DIR)/fails/flat_timing --threads $(THREADS),'FAIL func_slow: setup slack' '^FLAT TIMING FAIL')
 

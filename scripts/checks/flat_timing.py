@@ -2,11 +2,15 @@
 
 import argparse
 import os
+import re
 import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from sessions import Session, bank_instances, run_sessions  # noqa: E402
+
+RESOLVE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "resolve_constraints.tcl")
+REFERENCE = re.compile(r"-clock \[get_clocks \{([^}]+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]")
 
 started = time.time()
 
@@ -27,6 +31,9 @@ def main():
     parser.add_argument("--block-netlist", required=True, help="the bank's netlist")
     parser.add_argument("--spef", required=True, help="the top's SPEF, with {corner} for the corner")
     parser.add_argument("--block-spef", required=True, help="the bank's SPEF, with {corner} for the corner")
+    parser.add_argument("--block-lib", action="append", required=True, metavar="CORNER=FILE",
+                        help="the bank's Liberty view at a corner")
+    parser.add_argument("--block-lef", required=True, help="the bank's LEF")
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE=FILE")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--top", default="fss_top")
@@ -41,9 +48,13 @@ def main():
 
     # Check the inputs
     modes = dict(item.split("=", 1) for item in options.sdc)
-    files = [options.netlist, options.block_netlist, options.tech] + list(modes.values())
+    block_libs = dict(item.split("=", 1) for item in options.block_lib)
+    unviewed = [corner for corner in options.corners if corner not in block_libs]
+    if unviewed:
+        fail(f"no Liberty view of {options.block} at {', '.join(unviewed)}")
+    files = [options.netlist, options.block_netlist, options.block_lef, options.tech] + list(modes.values())
     for corner in options.corners:
-        files += [options.spef.format(corner=corner), options.block_spef.format(corner=corner)]
+        files += [options.spef.format(corner=corner), options.block_spef.format(corner=corner), block_libs[corner]]
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
         fail(f"missing {', '.join(missing)}")
@@ -54,21 +65,57 @@ def main():
     if options.placed:
         say("parasitics are estimated from placement and clocks are ideal: these figures are no sign-off")
 
-    # One session for each mode and corner
-    sessions = []
+    # Resolve each mode's constraints with the banks as their Liberty views and LEF, as sign-off times the top.
+    # The flat session must not resolve them itself, because at_mean_arrival would then average over the banks'
+    # registers too and pick a reference pin that arrives earlier than sign-off's.
+    clocks = "ideal" if options.placed else "propagated"
+    resolving = []
     for mode, sdc in modes.items():
         for corner in options.corners:
-            spefs = [options.spef.format(corner=corner), "-"]
-            for instance in instances:
-                spefs += [options.block_spef.format(corner=corner), instance]
             environment = {
                 "CORNER": corner, "MODE": mode, "TECH": options.tech, "TOP": options.top, "SDC": sdc,
-                "NETLISTS": f"{options.block_netlist} {options.netlist}", "SPEFS": " ".join(spefs),
-                "CLOCKS": "ideal" if options.placed else "propagated", "TASKS": "slack",
+                "NETLIST": options.netlist, "SPEF": options.spef.format(corner=corner),
+                "BLOCK_LIBS": block_libs[corner], "BLOCK_LEFS": options.block_lef,
+                "RESOLVED": os.path.join(options.out, f"{mode}_{corner}.sdc"), "CLOCKS": clocks,
             }
-            required = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "unannotated_drivers"]
-            sessions.append(Session(f"{mode}_{corner}", environment, required))
-    run_sessions(sessions, options.out, options.threads, options.timeout, say)
+            required = ["unannotated_drivers", "resolved_bytes"]
+            command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", RESOLVE]
+            resolving.append(Session(f"{mode}_{corner}_constraints", environment, required, command))
+    for session in resolving:
+        if os.path.exists(session.environment["RESOLVED"]):
+            os.remove(session.environment["RESOLVED"])
+    run_sessions(resolving, options.out, options.threads, options.timeout, say)
+
+    # List the reference pins that each mode resolved to
+    for session in resolving:
+        if not session.problems and session.results["resolved_bytes"] <= 0:
+            session.problems.append(f"{session.environment['RESOLVED']} is empty")
+        if session.problems:
+            continue
+        with open(session.environment["RESOLVED"]) as stream:
+            pins = sorted(set(REFERENCE.findall(stream.read())))
+        for clock, pin in pins:
+            say(f"{session.name}: {clock} measured from {pin}")
+
+    # Time each mode and corner flat, on its resolved constraints
+    sessions = []
+    for constraints in resolving:
+        mode, corner = constraints.environment["MODE"], constraints.environment["CORNER"]
+        spefs = [options.spef.format(corner=corner), "-"]
+        for instance in instances:
+            spefs += [options.block_spef.format(corner=corner), instance]
+        environment = {
+            "CORNER": corner, "MODE": mode, "TECH": options.tech, "TOP": options.top,
+            "SDC": constraints.environment["RESOLVED"],
+            "NETLISTS": f"{options.block_netlist} {options.netlist}", "SPEFS": " ".join(spefs),
+            "CLOCKS": clocks, "TASKS": "slack",
+        }
+        required = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "unannotated_drivers"]
+        session = Session(f"{mode}_{corner}", environment, required)
+        session.problems = [f"constraints not resolved: {problem}" for problem in constraints.problems]
+        sessions.append(session)
+    run_sessions([session for session in sessions if not session.problems], options.out, options.threads,
+                 options.timeout, say)
 
     # Report and judge
     failures = []
