@@ -350,22 +350,24 @@ sources before global placement, and a procedure ``after_global_placement``,
 which it calls after it. The top uses the procedure to gather the install queue
 and the install logic that its outputs reach (through the buffers that
 timing-driven placement added) into a square at the die centre, at half
-density, between the four banks' install pins, and each crossbar queue into a
-square just north (stream 0) or south (stream 1) of it, and leaves the rest
-to repair and legalization. Left to the placer, the install queue sat beside the install port
-in the east region, and the path from its read slot through the head's hash to
-the banks crossed the die twice. The stream 0 crossbar queue's 1,188 entry
-registers sat in the west channel beside the stream 0 ingress, pulled there by
-their 1,140 write nets against 190 read nets, and its read path through the
-hash and the bank select to the banks failed setup by 60.6 ps at the second
-pass's sign-off. Gathering the crossbar's select and hash with the queues,
-north of the install queue, placed at -39.6 ps in a trial, against +19.6 ps
-for the queues alone and +17.8 ps with neither crossbar queue gathered. An
-incremental global placement of the rest around the gathered cells did
-nothing: it skips when every instance is placed (``GPL-0156``). The crossings from the ports
-and the ingresses into the queues are cycles of their own. A fence did not
-serve: timing-driven placement stopped on a driver inside it (``RSZ-2008``),
-and diverged (``GPL-0305``) once the scan flops were in it.
+density, between the four banks' install pins. Left to the placer, the queue
+sat beside the install port in the east region, and the path from its read
+slot through the head's hash to the banks crossed the die twice. The crossing
+from the install port register to the queue is a cycle of its own. A fence
+did not serve: timing-driven placement stopped on a driver inside it
+(``RSZ-2008``), and diverged (``GPL-0305``) once the scan flops were in it.
+
+The crossbar queues are left to the placer, although the second pass failed
+setup by 60.6 ps at sign-off from the stream 0 queue's read slots through the
+head's hash and the bank select to the banks, with that queue's 1,188 entry
+registers spread along the west channel towards the stream 0 ingress (pulled
+there by their 1,140 write nets against 190 read nets). In trials on the third
+pass's global placement, with the banks' latency as below, a global route of
+three rounds after placement left a total overflow of 28,300 with only the install
+queue gathered (placed WNS +35.0 ps), 65,100 with both crossbar queues
+gathered beside it in the hub, mostly on M2, M4 and M6, and 147,000 with the
+stream 0 queue gathered at the hub end of the west channel (placed WNS
+-3.3 ps).
 
 While clocks are ideal, the top's settings also time each bank's clock pin
 early by the bank's internal clock latency, the ``max_clock_tree_path`` of its

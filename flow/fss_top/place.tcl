@@ -107,33 +107,24 @@ proc gather_cells { label roots cone centre_x edge_y side width taken } {
   return [list $far $taken]
 }
 
-# Gather the install queue and its head logic at the die centre, and each crossbar queue just north and south of
-# it, all in the hub between the four banks' pins, and leave the rest to repair and legalization
+# Gather the install queue and its head logic at the die centre, between the four banks' install pins
 # Left to the placer, the install queue sat beside the install port in the east region, and the path from its read
 # slot through the head's hash to the banks crossed 215 um of die twice (-133 ps after the tree at the first pass).
-# Gathered with its head logic, that path met timing after placement. The second pass then failed setup by
-# 60.6 ps at sign-off from the stream 0 crossbar queue's read slots through the head's hash and the bank select to
-# the banks' inputs: the placer had pulled that queue's 1,188 entry registers into the west channel beside the
-# stream 0 ingress (their centre at x = 133 um), since their 1,140 write nets outnumber the 190 read nets, so the
-# read path crossed 50 to 80 um more than stream 1's, which stood in the hub. The crossbar's bank pins lie between
-# y = 71 and 143 um on both sides of the hub. Only the queues are gathered: with the crossbar's select and hash
-# gathered too, north of the install queue, the placed WNS was -39.6 ps against +19.6 ps with the queues alone
-# (and +17.8 ps with neither crossbar queue gathered), in trials on the second pass's global placement with the
-# banks' latency as above. An incremental global placement of the rest around the gathered cells does nothing
-# here: it skips when every instance is placed (GPL-0156). The crossing from an ingress into a crossbar
-# queue, and from the port register into the install queue, is a whole cycle of its own.
-# A fence did not serve: timing-driven global placement stopped on a driver inside it (RSZ-2008), and diverged
-# (GPL-0305) once the scan flops were in it.
+# Gathered with its head logic, that path met timing after placement. The crossing from the port register into the
+# queue is a whole cycle of its own. A fence did not serve: timing-driven global placement stopped on a driver
+# inside it (RSZ-2008), and diverged (GPL-0305) once the scan flops were in it.
+# The crossbar queues are left to the placer. The second pass failed setup by 60.6 ps at sign-off from the stream 0
+# crossbar queue's read slots through the head's hash and the bank select to the banks: the placer had spread that
+# queue's 1,188 entry registers along the west channel towards the stream 0 ingress, pulled by their 1,140 write
+# nets against 190 read nets. In trials on this pass's global placement, with the banks' latency as above, a global
+# route of three rounds after placement left a total overflow of 28,300 with only the install queue gathered (placed
+# WNS +35.0 ps), 65,100 with both crossbar queues gathered beside it in the hub, mostly on M2, M4 and M6 in the
+# hub, and 147,000 with the stream 0 queue gathered at the hub end of the west channel (placed WNS -3.3 ps).
 proc after_global_placement { } {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set centre_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
   set centre_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
-  lassign [gather_cells "install queue and head" {u_install/u_queue/*} {u_install/*} $centre_x $centre_y centre \
-    30.0 [dict create]] install taken
-  lassign $install install_bottom install_top
-  lassign [gather_cells "stream 0 crossbar queue" {u_crossbar/g_stream\[0\].u_queue/*} \
-    {u_crossbar/g_stream\[0\].u_queue/*} $centre_x $install_top north 50.0 $taken] far taken
-  lassign [gather_cells "stream 1 crossbar queue" {u_crossbar/g_stream\[1\].u_queue/*} \
-    {u_crossbar/g_stream\[1\].u_queue/*} $centre_x $install_bottom south 50.0 $taken] far taken
+  gather_cells "install queue and head" {u_install/u_queue/*} {u_install/*} $centre_x $centre_y centre 30.0 \
+    [dict create]
 }
