@@ -5,12 +5,141 @@
 # DRT-1231 on a scan pin that a new cell had left without access.
 set eco_full_reroute 1
 
+# Move the registers at ports whose clock arrives far from the clock's mean onto a nearby leaf net nearer the mean
+# Sign-off holds every register at a port within 50 ps of its clock's mean arrival at SS (port_skew). The second
+# pass missed it on 106 of 1,284 port registers, worst the tracker's link_tx_data registers at +52.5 ps, whose
+# leaves the tree had balanced against other registers. The registers at ports are those that the inputs reach
+# and those that the outputs' fan-in starts from, as sign-off counts them. Each far register is reconnected to the
+# leaf net, among those driven by a clock buffer within max_distance, whose registers' mean arrival lies nearest
+# the clock's mean, when that gains at least 5 ps, the farthest first and at most max_added to a leaf, so that no
+# leaf's slew grows much. Returns the number of registers moved.
+proc balance_port_registers { clock_name corner tolerance max_distance max_added } {
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  if { ![dict exists $means $corner] } {
+    error "no arrival of $clock_name at $corner"
+  }
+  set mean [dict get $means $corner]
+  set scale [sta::time_sta_ui 1.0]
+
+  # Registers at ports
+  set at_ports [dict create]
+  set inputs [lmap port [get_ports *] {
+    expr {[get_property $port direction] == "input" && ![sta::is_clock_src [sta::get_port_pin $port]] ? $port : [continue]}}]
+  foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
+    dict set at_ports [get_name [get_cells -of_objects $pin]] 1
+  }
+  set outputs [lmap port [get_ports *] {expr {[get_property $port direction] == "output" ? $port : [continue]}}]
+  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+    if { [get_property $pin direction] != "input" } {
+      dict set at_ports [get_name [get_cells -of_objects $pin]] 1
+    }
+  }
+
+  # Each leaf net's mean arrival, with its driver's place
+  set latency [dict create]
+  dict for {pin corners} $pins {
+    if { [dict exists $corners $corner] } {
+      dict set latency [sta::get_full_name $pin] [dict get $corners $corner]
+    }
+  }
+  set leaves {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver ""
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } else {
+        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin_name [string map {\\ {}} $pin_name]
+        if { [dict exists $latency $pin_name] } {
+          set sum [expr {$sum + [dict get $latency $pin_name]}]
+          incr count
+        }
+      }
+    }
+    if { $driver == "" || $count == 0 || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    lappend leaves [list $net [expr {$sum / $count}] $x $y]
+  }
+
+  # Move each far register, the farthest first
+  set far {}
+  dict for {pin time} $latency {
+    set inst_name [file dirname $pin]
+    set off [expr {abs($time - $mean)}]
+    if { [dict exists $at_ports $inst_name] && $off * $scale > $tolerance } {
+      lappend far [list $pin $time $off]
+    }
+  }
+  set moved 0
+  set added [dict create]
+  set limit [ord::microns_to_dbu $max_distance]
+  foreach entry [lsort -real -decreasing -index 2 $far] {
+    lassign $entry pin time off
+    set inst_name [file dirname $pin]
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if { $inst == "NULL" } {
+      error "no instance $inst_name"
+    }
+    set clock_iterm [$inst findITerm [file tail $pin]]
+    lassign [$inst getLocation] rx ry
+    set best ""
+    set best_off $off
+    foreach leaf $leaves {
+      lassign $leaf net leaf_time lx ly
+      if { abs($lx - $rx) + abs($ly - $ry) > $limit
+           || ([dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $max_added) } {
+        continue
+      }
+      set leaf_off [expr {abs($leaf_time - $mean)}]
+      if { $leaf_off < $best_off } {
+        set best $net
+        set best_off $leaf_off
+      }
+    }
+    if { $best == "" || ($off - $best_off) * $scale < 5.0 || $best == [$clock_iterm getNet] } {
+      if { $off * $scale > 50.0 } {
+        step [format "port register %s: clock at %+.1f ps from the mean, no leaf nearer the mean within reach" \
+          $inst_name [expr {($time - $mean) * $scale}]]
+      }
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    dict incr added [$best getName]
+    incr moved
+    step [format "port register %s: clock at %+.1f ps from the mean, moved to %s at %+.1f ps" $inst_name \
+      [expr {($time - $mean) * $scale}] [$best getName] [expr {$best_off * $scale}]]
+  }
+  set over 0
+  foreach entry $far {
+    if { [lindex $entry 2] * $scale > 50.0 } {
+      incr over
+    }
+  }
+  step [format "%d registers at ports lay more than 50 ps from the mean, %d were moved" $over $moved]
+  return $moved
+}
+
 # Repair hold with the banks' arcs 10% early rather than the constraints' 5%
 # Flat timing of the second pass, with the banks' netlists and parasitics, read hold on paths from bank output
 # registers into the top (u_bank3 qry_key into the records SRAM, u_bank1 out_data into the merge) 10.3 ps worse
 # than their views gave (-1.3 against +9.0 ps); the views' clock-to-output at FF is about 216 ps, so 5% more early
 # derate on the banks leaves the top that margin on them. Setup is repaired first, with the constraints' derates.
+# The registers at ports are balanced first, on the routed parasitics, so that hold repair sees their new clocks.
 proc eco_repair { } {
+  balance_port_registers clk slow 40.0 40.0 8
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::tech(setup_margin,final) -repair_tns 100
   set banks [get_cells u_bank*]
