@@ -132,20 +132,25 @@ proc balance_port_registers { clock_name corner tolerance max_distance max_added
   return $moved
 }
 
-# Repair hold with the banks' arcs 10% early rather than the constraints' 5%
+# Repair slew with the test controls free, and hold with the banks' arcs 10% early rather than the constraints' 5%
+# The second pass ended with 149 slew misses at sign-off, most on the test enables of clock gates that timing
+# repair had cloned (up to 0.83 ns in shift mode): scan_en's nets were buffered only at placement, where design
+# repair runs with the test controls free, and the later repairs left them alone under case analysis.
 # Flat timing of the second pass, with the banks' netlists and parasitics, read hold on paths from bank output
 # registers into the top (u_bank3 qry_key into the records SRAM, u_bank1 out_data into the merge) 10.3 ps worse
 # than their views gave (-1.3 against +9.0 ps); the views' clock-to-output at FF is about 216 ps, so 5% more early
-# derate on the banks leaves the top that margin on them. Setup is repaired first, with the constraints' derates.
+# derate on the banks leaves the top that margin on them. Setup is repaired with the constraints' derates.
 # The registers at ports are balanced first, on the routed parasitics, so that hold repair sees their new clocks.
 proc eco_repair { } {
   balance_port_registers clk slow 40.0 40.0 8
+  free_test_controls
   repair_design -slew_margin 10 -cap_margin 10
+  hold_test_controls
   repair_timing -setup -setup_margin $::tech(setup_margin,final) -repair_tns 100
+  free_test_controls
   set banks [get_cells u_bank*]
   set_timing_derate -early 0.90 -cell_delay $banks
-  free_test_controls
   repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations
-  hold_test_controls
   set_timing_derate -early 0.95 -cell_delay $banks
+  hold_test_controls
 }
