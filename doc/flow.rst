@@ -296,6 +296,15 @@ about 250 ps (wire, a 4-to-2 select, setup), so they get the same 600 ps.
 hub side is a register and up to 250 um of wire, about 255 ps, so the hub
 gets 400 ps and the bank 570 ps.
 
+The data inputs ``in_*``, ``ins_*`` and ``trk_*`` also have a hold budget:
+the hub holds their data at least 90 ps past the mean clock arrival, and the
+top's hold repair, which sees the bank's hold arcs in its views, keeps it.
+With no hold budget (0 ps), the bank's own hold repair put six delay buffers,
+about 190 ps at SS, between ``in_sig`` and its register, which then
+lengthened the crossbar's setup paths into the bank at the top; the top's
+second pass read 118 ps of hold slack at those pins and missed setup there by
+60.6 ps.
+
 .. list-table::
    :header-rows: 1
 

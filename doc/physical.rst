@@ -555,11 +555,24 @@ and the ECO's detailed route took 11 minutes on 8 threads. At the top, where
 16,037 nets were to be routed again that way, the router still stopped with
 ``DRT-1231`` on a scan pin after 30 minutes, so ``flow/fss_top/eco.tcl``
 destroys every wire after the repair and the whole level is routed again from
-the global route's guides. The top's ``eco_repair`` also repairs hold with the
+the global route's guides. The bank's third pass stopped the same way on a
+scan enable pin of the CAM, 5,260 nets routed again, and
+``flow/fss_bank/eco.tcl`` now does the same; its ECO then took 14 minutes. The top's ``eco_repair`` also repairs hold with the
 banks' arcs 10% early instead of the constraints' 5%: flat timing of the
 second pass, with the banks' netlists and parasitics, read hold on paths from
 bank output registers into the top 10.3 ps worse than the banks' views did
 (-1.3 against +9.0 ps), and the views' clock-to-output at FF is about 216 ps.
+Before that repair, the top's ``eco_repair`` moves each register at a port
+whose clock arrives more than 40 ps from the clock's mean at SS onto the leaf
+net, driven within 40 um, whose registers arrive nearest the mean, the
+farthest register first and at most eight to a leaf, and it repairs slew with
+the test controls free, so that ``scan_en``'s nets to clock gates that timing
+repair cloned get buffers. Sign-off holds every register at a port within
+50 ps of the mean; the second pass missed that on 106 registers (52.5 ps), and
+149 pins missed the slew limit, most of them such test enables, because only
+placement had repaired ``scan_en``'s nets. On the second pass's routed
+database the move counted the same 106 registers as sign-off and moved 96 of
+them, and the slew repair left none of the 149 pins over the limit.
 
 GDS
 ---

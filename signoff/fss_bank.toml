@@ -41,7 +41,7 @@ reason = "the partition keeps the top's test ports; its clock gates use scan_en,
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [0.09, 0.60]
 output_ns = [0.0, 0.60]
 
 [[timing.port]]
@@ -52,13 +52,13 @@ output_ns = [0.0, 0.60]
 [[timing.port]]
 name = "ins_*"
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [0.09, 0.60]
 output_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = "trk_*"
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [0.09, 0.60]
 output_ns = [0.0, 0.60]
 
 # The two handshake inputs that feed control logic inside the bank leave the hub 400 ps.

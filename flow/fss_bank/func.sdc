@@ -43,9 +43,13 @@ set_load 4 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # Descriptor from the crossbar, registered at the bank edge
+# Inputs from the hub's registers hold their data at least 90 ps past the mean clock arrival: the top's hold
+# repair sees the bank's hold arcs and keeps that. With 0 ps, the bank's hold repair had put six delay buffers
+# (about 190 ps at SS) between in_sig and its register, which the crossbar's paths into the bank then lacked at
+# the top; the top read 118 ps of hold slack at the bank's inputs.
 set lookup_in [get_ports {in_valid in_desc* in_stream in_local in_dest* in_set* in_sig*}]
 set_input_delay {*}$outside -max 600 $lookup_in
-set_input_delay {*}$outside -min 0 $lookup_in
+set_input_delay {*}$outside -min 90 $lookup_in
 
 # Lookup output to the merge, and the busy flag to the crossbar
 set lookup_out [get_ports {out_valid out_data* out_stream out_release in_busy}]
@@ -59,14 +63,14 @@ set_input_delay {*}$outside -min 0 [get_ports rel_credit]
 # Installs
 set install_in [get_ports {ins_valid ins_key* ins_set* ins_sig* ins_owner* ins_state*}]
 set_input_delay {*}$outside -max 600 $install_in
-set_input_delay {*}$outside -min 0 $install_in
+set_input_delay {*}$outside -min 90 $install_in
 set_output_delay {*}$outside -max 600 [get_ports ins_ready]
 set_output_delay {*}$outside -min 0 [get_ports ins_ready]
 
 # Tracker updates
 set update_in [get_ports {trk_valid trk_kind trk_entry* trk_gen* trk_owner* trk_state*}]
 set_input_delay {*}$outside -max 600 $update_in
-set_input_delay {*}$outside -min 0 $update_in
+set_input_delay {*}$outside -min 90 $update_in
 set_output_delay {*}$outside -max 600 [get_ports trk_ready]
 set_output_delay {*}$outside -min 0 [get_ports trk_ready]
 
