@@ -5,6 +5,11 @@
 # DRT-1231 on a scan pin that a new cell had left without access.
 set eco_full_reroute 1
 
+# Route globally afresh after the repair, with no incremental route open
+# The third pass's ECO spent more than 50 minutes on one thread in the incremental global route's end, rerouting
+# all 56,101 nets whose wires it had destroyed; a global route of the whole top takes about two minutes.
+set eco_fresh_global_route 1
+
 # Move the registers at ports whose clock arrives far from the clock's mean onto a nearby leaf net nearer the mean
 # Sign-off holds every register at a port within 50 ps of its clock's mean arrival at SS (port_skew). The second
 # pass missed it on 106 of 1,284 port registers, worst the tracker's link_tx_data registers at +52.5 ps, whose

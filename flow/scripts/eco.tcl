@@ -28,6 +28,8 @@ proc eco_repair { } {
   hold_test_controls
 }
 set eco_full_reroute 0
+# With eco_fresh_global_route, a level routes globally afresh after the repair instead of incrementally
+set eco_fresh_global_route 0
 if { [file exists flow/$level/eco.tcl] } {
   source flow/$level/eco.tcl
 }
@@ -105,7 +107,9 @@ if { [dict get $figures wns_ps] >= 0 && [dict get $figures hold_ps] >= 0
   # Move the far clock leaves, then repair slew and capacitance, setup and hold
   step "repair, [llength $far_leaves] clock leaf buffers moved to their registers"
   remove_fillers
-  global_route -start_incremental
+  if { !$eco_fresh_global_route } {
+    global_route -start_incremental
+  }
   foreach leaf $far_leaves {
     lassign $leaf inst dummies centre_x centre_y
     foreach cell [concat [list $inst] $dummies] {
@@ -203,7 +207,15 @@ if { [dict get $figures wns_ps] >= 0 && [dict get $figures hold_ps] >= 0
     }
   }
   step "[dict size $touched] nets touched, $neighbours of them beside new or moved cells"
-  global_route -end_incremental -congestion_report_file $work/reports/6_eco_congestion.rpt
+  if { $eco_fresh_global_route } {
+    # Route on the layers and with the adjustment of the global route stage
+    set top_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    set_global_routing_layer_adjustment M2-$top_layer $layer_adjustment
+    global_route -congestion_report_file $work/reports/6_eco_congestion.rpt
+  } else {
+    global_route -end_incremental -congestion_report_file $work/reports/6_eco_congestion.rpt
+  }
 
   # Route the touched nets and fill again
   set drc_report $work/reports/6_eco_drc.rpt
