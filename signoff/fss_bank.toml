@@ -129,11 +129,12 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.50]
 
-# Every other port at the tester's 20% of the shift period
+# Every other port at the tester's 20% of the shift period; an input may hold its data up to 90 ps, as the data
+# inputs from the hub's registers do in both modes
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.09, 2.0]
 output_ns = [0.0, 2.0]
 
 # A hub repeater drives every pin and loads every output

@@ -32,14 +32,21 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Every port at the tester's 20% of the shift period
+# The data inputs from the hub's registers keep their hold budget of 90 ps, as in the functional mode: the same
+# registers drive them, and the bank's hold repair, which runs on the functional constraints, counts on it.
 set outside [at_mean_arrival clk]
+set data_in [get_ports {in_valid in_desc* in_stream in_local in_dest* in_set* in_sig* ins_valid ins_key* ins_set*
+  ins_sig* ins_owner* ins_state* trk_valid trk_kind trk_entry* trk_gen* trk_owner* trk_state*}]
+set data_names [lmap port $data_in {get_full_name $port}]
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {scan_en test_mode}} {
+  if {[get_full_name $port] ni [concat {scan_en test_mode} $data_names]} {
     lappend inputs $port
   }
 }
 set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -max 2000 $data_in
+set_input_delay {*}$outside -min 90 $data_in
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
