@@ -640,8 +640,8 @@ Results
 -------
 
 Setup is read at SS and hold at FF in functional mode, from each stage's own
-report. The bank's figures come from its second full pass and the top's from
-its second pass, whose run records give the sign-off runs.
+report. The bank's figures come from its third full pass and the top's from
+its fourth pass, whose run records give the sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -651,37 +651,38 @@ its second pass, whose run records give the sign-off runs.
      - Top
    * - placed WNS
      - +85.1 ps
-     - +35.2 ps
+     - +53.4 ps
    * - WNS, TNS, hold after the clock tree
-     - +16.1 ps, 0, +13.6 ps
-     - -39.0 ps, -1,449 ps, +7.2 ps
+     - +16.1 ps, 0, +13.9 ps
+     - +0.5 ps, 0, +7.5 ps
    * - hold buffers at the clock tree
-     - 3,173
-     - 8,857
+     - 1,812
+     - 7,768
    * - WNS, hold at global route, before repair
-     - -39.8 ps, -0.8 ps
-     - -233.8 ps, -87.6 ps
+     - -26.4 ps, +1.5 ps
+     - -146.0 ps, -35.3 ps
    * - WNS, hold at global route, after repair
-     - +37.3 ps, +4.3 ps
-     - -196.2 ps, -9.4 ps
+     - +29.7 ps, +9.5 ps
+     - -72.6 ps, -43.8 ps
    * - global route overflow
      - 0
      - 0
    * - WNS, hold after detailed route, extracted
-     - +63.9 ps, -12.3 ps
-     - -191.7 ps, -5.4 ps
+     - +78.1 ps, +2.8 ps
+     - -19.2 ps, -48.0 ps
    * - router violations
      - 0
      - 0
    * - final WNS, TNS, hold, extracted
-     - +64.4 ps, 0, +2.0 ps
-     - -60.6 ps, -2,657 ps, +7.5 ps
+     - +71.0 ps, 0, +3.1 ps
+     - -33.4 ps, -155 ps, -10.9 ps
    * - cell area without fill, taps included
-     - 3,997 um2 (sign-off)
-     - 7,719 um2 (sign-off)
-   * - run time from floorplan to GDS on 8 threads
-     - about 45 minutes
-     - about 1 hour 50 minutes, besides an ECO attempt that stopped
+     - 3,892 um2 (sign-off)
+     - 7,514 um2 (sign-off)
+   * - run time from synthesis to views on 8 threads
+     - about 1 hour (beside the top's third pass), of which 35 minutes in
+       two ECOs
+     - about 1 hour 40 minutes, partly beside other runs
 
 Floorplan and scan check
 ------------------------

@@ -24,3 +24,17 @@ fss_top-second-pass,de22669,fss_top,cts,-39.0,-1448.9,7.2,,,7281.5
 fss_top-second-pass,de22669,fss_top,grt,-196.2,-52339.6,-9.4,0,,7671.1
 fss_top-second-pass,de22669,fss_top,route,-191.7,-37067.6,-5.4,0,0,
 fss_top-second-pass,d1d1733,fss_top,final,-60.6,-2657.3,7.5,0,0,
+fss_top-third-pass,6d71fba,fss_top,place,31.4,0.0,,,,6339.0
+fss_top-third-pass,6d71fba,fss_top,cts,-144.6,-16379.6,8.0,,,7240.5
+fss_top-third-pass,6d71fba,fss_top,grt,-191.0,-28864.9,-77.9,0,,7532.8
+fss_top-third-pass,6d71fba,fss_top,route,-102.5,-5885.2,-61.6,0,0,
+fss_bank-third-pass,2d98fb3,fss_bank,place,85.1,0.0,,,,3562.1
+fss_bank-third-pass,2d98fb3,fss_bank,cts,16.1,0.0,13.9,,,3869.5
+fss_bank-third-pass,2d98fb3,fss_bank,grt,29.7,0.0,9.5,0,,3883.5
+fss_bank-third-pass,2d98fb3,fss_bank,route,78.1,0.0,2.8,0,0,
+fss_bank-third-pass,2d98fb3,fss_bank,final,71.0,0.0,3.1,0,0,
+fss_top-fourth-pass,2d98fb3,fss_top,place,53.4,0.0,,,,6200.5
+fss_top-fourth-pass,2d98fb3,fss_top,cts,0.5,0.0,7.5,,,7123.7
+fss_top-fourth-pass,2d98fb3,fss_top,grt,-72.6,-1347.8,-43.8,0,,7380.0
+fss_top-fourth-pass,2d98fb3,fss_top,route,-19.2,-48.0,-48.0,0,0,
+fss_top-fourth-pass,1329fff,fss_top,final,-33.4,-154.8,-10.9,0,0,

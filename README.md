@@ -12,48 +12,56 @@ one hardened partition, the directory bank `fss_bank`, placed four times.
 
 ## Targets and results
 
-The design is **not signed off**. The bank is: its second full pass gives
-`SIGNOFF PASS` with every check (commit `967bca4` builds its layout; run
-record `runs/fss_bank-second-pass.rst`, figures in `runs/signoff.csv`). The
-top's status is given below with the run that produced each figure, and
-every miss of either level stands in `signoff/pending`. Throughput figures
-come from the testbench, in the CI run of the same commit.
+The design is **not signed off**. The bank is: its third full pass gives
+`SIGNOFF PASS` with every check (commit `2d98fb3` builds its layout and
+commit `7252588` gives its sign-off constraints; run record
+`runs/fss_bank-third-pass.rst`, figures in `runs/signoff.csv`). The top's
+fourth pass, against that bank, ends `SIGNOFF FAIL` on small misses (run
+record `runs/fss_top-fourth-pass.rst`): every figure below names its run,
+and every miss of either level stands in `signoff/pending`. Throughput
+figures come from the testbench, in the CI run of the same commit.
 
-| Target | Limit | `fss_bank` (`fss_bank-second-pass`) | `fss_top` (`fss_top-second-pass`) | State |
+| Target | Limit | `fss_bank` (`fss_bank-third-pass`) | `fss_top` (`fss_top-fourth-pass`) | State |
 |---|---|---|---|---|
-| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +53.2 ps (sign-off) | -60.6 ps on 104 endpoints (sign-off), crossbar queues into the banks; -86.1 ps flat | bank met, top open |
-| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +2.0 ps (sign-off) | met at sign-off; -10.7 ps flat (scan input into the first flop of a chain) | bank met, top open |
-| scan shift, 100 MHz | slack >= 0 | +7.65 ns setup, +2.0 ps hold (sign-off) | met at sign-off; -9.4 ps hold flat | met at sign-off, flat open |
-| clock slew at TT | 60 ps | 48.3 ps (sign-off) | met (sign-off) | met |
-| port-register skew | 50 ps | 31 ps (sign-off) | 52.5 ps at SS on 106 of 1,284 port registers (sign-off) | bank met, top open |
-| skew over all registers (own check) | 30 ps | 114.3 ps SS, 83.4 ps FF | 246.3 ps SS, 166.6 ps FF | open |
-| SLVT share | at most 35% | 14.9% routed | 17.6% routed | met |
-| outline and utilization | bank 3:2 at 50%, top 2:1 | 141.3 x 96.1 um, 53.4% routed; 146.9 x 100.4 um at 50% (derived, not built) | 430.7 x 214.7 um, 70.8% after global route | bank above 50% |
+| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +70.3 ps (sign-off) | -33.4 ps on 12 endpoints (sign-off and flat), tracker into the records SRAM's write data | bank met, top open |
+| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +3.1 ps (sign-off) | -4.4 ps on 4 endpoints (sign-off), -14.3 ps flat, banks' query keys into the records SRAM | bank met, top open |
+| scan shift, 100 MHz | slack >= 0 | met (sign-off) | hold -4.4 ps at sign-off on the same 4 endpoints; +4.3 ps flat | bank met, top open |
+| clock slew at TT | 60 ps | 53.9 ps (sign-off) | 45.7 ps (sign-off) | met |
+| port-register skew | 50 ps | 20.1 ps (sign-off) | 46.4 ps at FF, 36.7 ps at SS (sign-off) | met |
+| skew over all registers (own check) | 30 ps | 105.6 ps SS, 60.3 ps FF | 252.0 ps SS, 178.1 ps FF | open |
+| SLVT share | at most 35% | 15.6% routed | 17.3% routed | met |
+| outline and utilization | bank 3:2 at 50%, top 2:1 | 141.3 x 96.1 um, 52.6% routed, 50.1% placed | 430.7 x 214.7 um, 70.5% after global route | bank above 50% routed |
 | plain channels at the top | at most 12 um | | 0.81 and 1.08 um routed | met |
-| static IR drop | bank 1.0%, top 2.0% | 0.49% (sign-off) | 6.0% VDD, 6.1% VSS at the banks (sign-off) | bank met, top open |
+| static IR drop | bank 1.0%, top 2.0% | 0.40% VDD, 0.49% VSS (sign-off) | 1.71% VDD, 2.12% VSS at the north edge (sign-off) | bank met, top VSS open |
+| slew, capacitance, fanout | Liberty and SDC limits | met (sign-off) | 22 pins over 320 ps at SS (sign-off) | bank met, top open |
 | DRC, LVS, router check | clean | clean (sign-off) | clean (sign-off) | met |
-| RC fit, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.8% total, 61.7% within 15% | +8.3% total, 55.2% within 15% | bank total met, rest open |
-| stage WNS against its margin (own check) | within margin | every stage within | floorplan, placement, global and detailed route outside | bank met, top open |
+| RC fit, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.9% total, 60.5% within 15% | +7.2% total, 56.1% within 15% | bank total met, rest open |
+| stage WNS against its margin (own check) | within margin | clock tree 4.2 ps outside | floorplan and placement 2.9 and 6.8 ps outside | open |
 | `bench_pair_rate` | at least 1980 | | 2000 | met |
 | `bench_bank_rate` | at least 990 | | 1000 | met |
 | `bench_pass_latency` | at most 12 cycles | | 10 | met |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | met |
 | coverage | 90% of lines and branches | 100%, 100% | 98.9%, 98.5% | met |
 | cells at synthesis | plan 23,000 and 17,000 | 23,750 | 32,806 of its own | top 1.9 times its plan, under the limits' ceiling |
-| power at TT | | 33.9 mW | 178.7 mW with the four banks | |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | SIGNOFF OPEN (25 checks passed; slack, IR drop, clocks and electrical open in `signoff/pending`) | bank signed off, top not |
+| power at TT | | 33.7 mW | 177.0 mW with the four banks | |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | SIGNOFF FAIL (25 checks passed; slack, IR drop on VSS and slew open in `signoff/pending`; the port-skew pending row and the record were renewed after the run) | bank signed off, top not |
 
 Closed: the specification, the protocol models, the RTL and its testbench
 (every run passes, with coverage and mutants in CI), the constraints and the
 technology set-up, and the bank, which is signed off with its GDS and
-hand-off views. The top has a routed database, GDS, hand-off views and one
-whole sign-off run. Open, each in `signoff/pending` with its figure: the
-top's setup on the crossbar-to-bank paths, its static drop at the banks, its
-port-register skew and its slew on cloned clock gates, flat timing, the skew
-over all registers (a target of the project's own) and the RC fit per net.
-The RTL is not frozen yet, because the top's timing may still call for an RTL
-change; the bank and top outlines that 50% gives on the bank's final layout
-are derived in the specification.
+hand-off views. The top has a routed database, GDS and hand-off views from
+its fourth pass, which closed the second pass's crossbar-to-bank setup miss
+(by a 90 ps hold budget on the bank's data inputs, which removed six hold
+buffers from each of their paths inside the bank), its static drop at the
+banks (a stronger M7 to M9 grid: 6.0% to 1.7% on VDD), its port-register skew
+and its slew on cloned clock gates. Open, each in `signoff/pending` with its
+figure: the top's setup (-33.4 ps) and hold (-4.4 ps) at the records SRAM's
+write data, 2.12% drop on VSS at the north edge, 22 slew misses, flat
+timing, the skew over all registers (a target of the project's own), the RC
+fit per net and the stage margins. The RTL is not frozen yet, because the top
+is not closed; no open item calls for an RTL change so far. The bank and top
+outlines that 50% gives on the bank's final layout are derived in the
+specification.
 
 Known weaknesses: a bank releases at most one held descriptor every five
 cycles, because its single release credit makes a round trip through the
@@ -61,9 +69,10 @@ merge (the design review's later findings). The top is about twice its
 planned size, mostly in the tracker's 64 records, the hub queues and the
 merge's release buffers. The SRAMs have typical-only views, so every figure
 on an SRAM path is an estimate with a 10% derate. The bank's hold slack came
-out at +2.0 ps, below the few ps that flat timing is known to lose inside a
-block, and the top carries about 9,300 hold buffers, most from its clock-tree
-stage.
+out at +3.1 ps, below the few ps that flat timing is known to lose inside a
+block, and the top carries about 9,500 hold buffers, most from its clock-tree
+stage. The top's third pass was stopped in its ECO (its record is with the
+fourth pass's); the fourth pass was built in a build folder of its own.
 
 ## Using the repository
 
