@@ -4,33 +4,33 @@ fss_bank,bench_pair_rate,2000
 fss_bank,bench_pass_latency,10
 fss_bank,bench_workload_from_ns,2115
 fss_bank,bench_workload_to_ns,6115
-fss_bank,cell_area_um2,3997.12
+fss_bank,cell_area_um2,3891.56
 fss_bank,core_area_um2,13070.2
 fss_bank,die_area_um2,13578.3
 fss_bank,excepted_endpoints,0
 fss_bank,exceptions,4
-fss_bank,hold_slack_ns,0.001982
+fss_bank,hold_slack_ns,0.003108
 fss_bank,period_ns,1
-fss_bank,power_mw,33.8758
-fss_bank,setup_slack_ns,0.053182
+fss_bank,power_mw,33.6577
+fss_bank,setup_slack_ns,0.070282
 fss_bank,synth_cells,23750
 fss_bank,timed_endpoints,17706
-fss_bank,wire_length_um,305949
+fss_bank,wire_length_um,296940
 fss_top,bench_bank_rate,1000
 fss_top,bench_pair_rate,2000
 fss_top,bench_pass_latency,10
 fss_top,bench_workload_from_ns,2115
 fss_top,bench_workload_to_ns,6115
-fss_top,cell_area_um2,7718.74
+fss_top,cell_area_um2,7513.93
 fss_top,core_area_um2,91061.3
 fss_top,die_area_um2,92450.6
 fss_top,excepted_endpoints,3300
 fss_top,exceptions,16
-fss_top,hold_slack_ns,0.007475
+fss_top,hold_slack_ns,-0.004396
 fss_top,max_delays_ns,1
 fss_top,period_ns,1
-fss_top,power_mw,178.693
-fss_top,setup_slack_ns,-0.060606
+fss_top,power_mw,176.954
+fss_top,setup_slack_ns,-0.033378
 fss_top,synth_cells,32806
 fss_top,timed_endpoints,38918
-fss_top,wire_length_um,792275
+fss_top,wire_length_um,788991
