@@ -44,7 +44,7 @@ figures come from the testbench, in the CI run of the same commit.
 | coverage | 90% of lines and branches | 100%, 100% | 98.9%, 98.5% | met |
 | cells at synthesis | plan 23,000 and 17,000 | 23,750 | 32,806 of its own | top 1.9 times its plan, under the limits' ceiling |
 | power at TT | | 33.7 mW | 177.0 mW with the four banks | |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | SIGNOFF FAIL (25 checks passed; slack, IR drop on VSS and slew open in `signoff/pending`; the port-skew pending row and the record were renewed after the run) | bank signed off, top not |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | SIGNOFF FAIL (25 checks passed; beside slack, VSS drop and slew, open in `signoff/pending`, it failed on a port-skew pending row that the pass had made stale and on the record, both renewed after the run, when clocks passed and slack, IR drop and electrical stayed open) | bank signed off, top not |
 
 Closed: the specification, the protocol models, the RTL and its testbench
 (every run passes, with coverage and mutants in CI), the constraints and the
