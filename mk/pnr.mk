@@ -59,6 +59,26 @@ define pnr_stage
 	@grep -h '^\[[0-9:]*\]' $(BUILD)/$(1)/logs/$(3).log
 endef
 
+# Run a stage that routes a changed database: level, script, log name, extra environment
+# When the detailed router stops on a pin without access, the stage lists the pin's instance in
+# reports/LOG_access.txt and stops; it then runs again in a new session, which routes that instance's
+# neighbours as well, at most four sessions in all. Each stopped session's log is kept as LOG.sessionN.log.
+define pnr_routing_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@rm -f $(BUILD)/$(1)/reports/$(3)_access.txt $(BUILD)/$(1)/logs/$(3).session*.log
+	@for session in 1 2 3 4; do \
+	  echo "pnr: $(1) $(3) session $$$$session, log in $(BUILD)/$(1)/logs/$(3).log"; \
+	  if LEVEL=$(1) BUILD=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) $(4) \
+	    nice $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/scripts/$(2).tcl \
+	    > $(BUILD)/$(1)/logs/$(3).log 2>&1; then break; fi; \
+	  cp $(BUILD)/$(1)/logs/$(3).log $(BUILD)/$(1)/logs/$(3).session$$$$session.log; \
+	  if [ $$$$session = 4 ] || ! grep -q 'pin access lost: run the stage again in a new session' \
+	    $(BUILD)/$(1)/logs/$(3).log; then tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1; fi; \
+	  grep -h '^\[[0-9:]*\]' $(BUILD)/$(1)/logs/$(3).log; \
+	done
+	@grep -h '^\[[0-9:]*\]' $(BUILD)/$(1)/logs/$(3).log
+endef
+
 define pnr_level
 $(call pnr_hash_rule,$(1))
 
@@ -109,7 +129,7 @@ $(BUILD)/$(1)/$(PNR_ECO_OUT_$(1)).odb $(BUILD)/$(1)/$(PNR_ECO_OUT_$(1)).def $(BU
   flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/eco_route.tcl flow/scripts/eco.tcl \
   $(wildcard flow/$(1)/eco.tcl) $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_route.spef \
   $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
-	$(call pnr_stage,$(1),eco,6_eco,OUT=$(PNR_ECO_OUT_$(1)))
+	$(call pnr_routing_stage,$(1),eco,6_eco,OUT=$(PNR_ECO_OUT_$(1)))
 
 ifeq ($(PNR_ECO_OUT_$(1)),6_eco)
 $(BUILD)/$(1)/6_eco.spef: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/extract.tcl \
@@ -122,7 +142,7 @@ $(BUILD)/$(1)/6_close.odb $(BUILD)/$(1)/6_close.def $(BUILD)/$(1)/6_close.v &: $
   flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl \
   flow/scripts/close.tcl $(wildcard flow/$(1)/close.tcl) $(BUILD)/$(1)/6_eco.odb $(BUILD)/$(1)/6_eco.spef \
   $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
-	$(call pnr_stage,$(1),close,6_close)
+	$(call pnr_routing_stage,$(1),close,6_close)
 
 $(BUILD)/$(1)/6_close.spef: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/extract.tcl \
   $(BUILD)/$(1)/6_close.odb $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))

@@ -131,8 +131,33 @@ proc nets_near { box margin } {
 # With fresh_global_route, the whole level is routed globally afresh on the global route stage's layers and
 # adjustment; else the incremental global route that the caller opened is closed. The reports are named
 # STEM_congestion.rpt and STEM_drc.rpt.
+# A pin that loses every access point stops the detailed router before it routes (DRT-1231). Its instance is then
+# added to STEM_access.txt and the stage stops; the make rule runs the stage again in a new session, which routes
+# the nets of every cell within two microns of each listed instance as well. The router runs once a session,
+# because a second run in the same session began with the stopped run's violation markers and counted them as
+# its own.
 proc reroute_nets { touched fresh_global_route fill_cells stem failed_odb } {
   set block [ord::get_db_block]
+  set access_file ${stem}_access.txt
+  if { [file exists $access_file] } {
+    set channel [open $access_file r]
+    set names [split [string trim [read $channel]] "\n"]
+    close $channel
+    set more 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      if { $inst == "NULL" } {
+        error "$access_file names $name, which is not an instance of [$block getName]"
+      }
+      dict for {net_name net} [nets_near [$inst getBBox] 2.0] {
+        if { ![dict exists $touched $net_name] } {
+          dict set touched $net_name $net
+          incr more
+        }
+      }
+    }
+    step "[llength $names] instances lost pin access in an earlier session; $more nets near them are routed again"
+  }
   dict for {name net} $touched {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -148,39 +173,26 @@ proc reroute_nets { touched fresh_global_route fill_cells stem failed_odb } {
   } else {
     global_route -end_incremental -congestion_report_file $congestion
   }
-  # A pin that loses every access point stops the router before it routes (DRT-1231). The nets of the cells
-  # within two microns of its cell are then routed again as well, at most three times.
-  for { set attempt 1 } { 1 } { incr attempt } {
-    utl::teeStringBegin
-    set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
-    set log [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
+  set log [utl::teeStringEnd]
+  if { $failed } {
+    ord::write_db $failed_odb
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if { $message != "DRT-1231" || [llength $pins] == 0 || $attempt > 3 } {
-      ord::write_db $failed_odb
+    if { $message != "DRT-1231" || [llength $pins] == 0 } {
       error "detailed route stopped: $message"
     }
-    global_route -start_incremental
-    set more [dict create]
+    set channel [open $access_file a]
     foreach {line pin} $pins {
-      set inst [$block findInst [file dirname $pin]]
-      if { $inst == "NULL" } {
-        ord::write_db $failed_odb
+      if { [$block findInst [file dirname $pin]] == "NULL" } {
+        close $channel
         error "detailed route stopped on $pin, whose instance is not found"
       }
-      dict for {name net} [nets_near [$inst getBBox] 2.0] {
-        dict set more $name $net
-      }
+      puts $channel [file dirname $pin]
     }
-    dict for {name net} $more {
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    step "detailed route stopped on [expr {[llength $pins] / 2}] pins without access; [dict size $more] nets near them are routed again"
-    global_route -end_incremental -congestion_report_file $congestion
+    close $channel
+    step "detailed route stopped on [expr {[llength $pins] / 2}] pins without access, listed in $access_file"
+    error "pin access lost: run the stage again in a new session"
   }
   set violations [count_markers $drc_report]
   filler_placement $fill_cells
