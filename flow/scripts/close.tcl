@@ -37,6 +37,9 @@ set close_hold_buffers_max 3
 # Nets that miss the slew limit with loads farther than this (um) from their driver get a repeater halfway
 set close_repeater_span 60.0
 set close_repeater_cell BUFx16f_ASAP7_75t_R
+# Such nets within close_slew_margin percent of the kit's slew limit (close_slew_limit, ps, on every pin) get one too
+set close_slew_limit 320.0
+set close_slew_margin 10.0
 # Clock cells farther than this (um) from the nearest strap of a supply that reaches their row are moved to it
 set close_strap_distance 3.0
 if { [file exists flow/$level/close.tcl] } {
@@ -129,11 +132,23 @@ proc outside_macros { x y halo } {
   }
   return [list $x $y]
 }
+# A clean rebuild's trial of this stage left a 166 um net at 337 ps in sign-off's shift mode and 317 ps in its
+# func mode, which this session had read under the limit before the net was routed again: the limit is tightened
+# by close_slew_margin while the nets are chosen. A design limit also binds the pins of the banks and SRAMs, whose
+# views give none, so those pins are left out, and the limit is then lifted to one that no pin reaches, under which
+# the kit's own limits bind as before.
 set repeaters 0
 set crossing_loads [dict create]
-foreach name [slew_violations] {
+set_max_transition [expr {$close_slew_limit * (1.0 - $close_slew_margin / 100.0)}] [current_design]
+set near_limit [slew_violations]
+set_max_transition 1.0e6 [current_design]
+step "[llength $near_limit] pins within $close_slew_margin% of the slew limit, macro pins included"
+foreach name $near_limit {
   set pin [get_pins -quiet $name]
   if { $pin == "" || [get_property $pin direction] != "input" } {
+    continue
+  }
+  if { [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
     continue
   }
   set net [get_nets -of_objects $pin]
