@@ -599,13 +599,19 @@ session with both corners loaded read those up to 11 ps worse than sign-off's
 sessions of one corner each (the fourth pass: ``link_rx_data[14]`` into
 ``rx_port_data[14]`` at -10.9 ps, while sign-off's worst five hold paths were
 all between registers). Each net whose loads miss the slew limit on the
-extraction, more than 60 um from its driver, gets a ``BUFx16f`` repeater
+extraction, or come within 10% of it (288 ps against the kit's 320 ps), more
+than 60 um from its driver, gets a ``BUFx16f`` repeater
 halfway, moved onto the nearest macro edge inside the core: all 16 such nets of
 the fourth pass cross a bank over 150 to 185 um, and their repeaters land in
 the spine between the bank rows. Design repair is not run there: on the
 extraction alone it fell back to wire load models and put a ``BUFx2`` at the
 far end of a 146 um net, and on estimated wires it put a long-wire buffer at a
-bank's edge whose net across the bank then missed by 121 ps. Last, each clock
+bank's edge whose net across the bank then missed by 121 ps. The 10% margin
+came from a rebuild from a clean checkout, where a 166 um crossing that the
+stage had read under the limit was routed again and sign-off read 337 ps on
+it in shift mode (317 ps in func mode). While the nets are chosen the whole
+design carries the tighter limit, which also binds the banks' and SRAMs' pins
+that their views leave without one; those pins are left out. Last, each clock
 cell whose nearest strap of either supply reaching its row lies more than a
 set distance away (4 um at the top, ``flow/fss_top/close.tcl``) is placed on
 the site grid over that strap and held there while the logic cells of its row
@@ -615,13 +621,17 @@ from one side only, and the fourth pass's worst VSS drop lay at a ``BUFx12``
 legalizer, that buffer went back to its own gap.
 New and moved cells are legalized with the rest locked, and their nets and
 their neighbours' are routed again (``flow/scripts/eco_route.tcl``, shared
-with the ECO). When the detailed router stops on a pin without access
-(``DRT-1231``), the nets of every cell within 2 um of that pin's cell are
-routed again too, at most three times. The retry runs in the same session,
-which keeps the stopped route's violation markers: a route that stops after
-it has reported violations leaves them to the retry, which counts them again
-and fails, as in the rebuild from a clean checkout. The stage writes
-``6_close.odb``.
+with the ECO). The detailed router runs once a session. When it stops on a
+pin without access (``DRT-1231``), the stage writes the pin's instance to
+``reports/6_close_access.txt`` (``6_eco_access.txt`` in the ECO) and fails,
+and its make rule runs the stage again in a new session, at most four
+sessions in all, keeping each stopped session's log as
+``logs/6_close.sessionN.log``. That session repeats the same changes and
+routes the nets of every cell within 2 um of each listed instance as well. An
+earlier retry in the same session kept the stopped route's violation markers:
+a route that stopped after it had reported violations left them to the retry,
+which counted them again and failed (1,380 in the rebuild from a clean
+checkout). The stage writes ``6_close.odb``.
 
 The detailed router does not keep the other wires: in a trial on the fourth
 pass's database, 910 nets were destroyed and 34,234 of 53,838 nets came out
@@ -705,10 +715,8 @@ and its views before the top, runs ``signoff run`` on
 ``build/signoff/fss_bank`` and ``build/signoff/fss_top``, and then runs the
 project's own checks (``make own-checks``). Every level is judged even when
 one fails, and the target fails at the end if any did. Note that from a clean
-checkout the top does not yet get through its closing stage: after a
-detailed route that stops on a pin without access, the retry in the same
-session counts the stopped route's violations again (run record "Rebuild
-from a clean checkout").
+checkout the top has not yet been shown to get through its closing stage
+(run record "Rebuild from a clean checkout").
 
 The top's supplies are fed at the flip-chip bumps, given to sign-off as
 ``[power]`` sources: each 16 um pad sits over the three M9 straps of its rail
