@@ -59,6 +59,25 @@ define pnr_stage
 	@grep -h '^\[[0-9:]*\]' $(BUILD)/$(1)/logs/$(3).log
 endef
 
+# The port hold stage on the swapped database: list and apply up to three rounds, until a round swaps nothing,
+# and then check (flow/scripts/port_hold.tcl)
+define pnr_port_hold
+	@mkdir -p $(BUILD)/$(1)/logs
+	@rm -f $(BUILD)/$(1)/logs/6_port_hold_*.log
+	@for round in 1 2 3; do \
+	  for phase in list apply; do \
+	    log=$(BUILD)/$(1)/logs/6_port_hold_$$$${phase}_$$$$round.log; \
+	    echo "pnr: $(1) port hold, $$$$phase round $$$$round, log in $$$$log"; \
+	    LEVEL=$(1) BUILD=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) PHASE=$$$$phase \
+	      nice $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/scripts/port_hold.tcl \
+	      > $$$$log 2>&1 || { tail -30 $$$$log; exit 1; }; \
+	    grep -h '^\[[0-9:]*\]' $$$$log; \
+	  done; \
+	  if grep -q '^\[[0-9:]*\] 0 cells one flavour slower' $(BUILD)/$(1)/logs/6_port_hold_apply_$$$$round.log; then break; fi; \
+	done
+	$(call pnr_stage,$(1),port_hold,6_port_hold_check,PHASE=check)
+endef
+
 # Run a stage that routes a changed database: level, script, log name, extra environment
 # When the detailed router stops on a pin without access, the stage lists the pin's instance in
 # reports/LOG_access.txt and stops; it then runs again in a new session, which routes that instance's
@@ -150,9 +169,10 @@ $(BUILD)/$(1)/6_close.spef: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/s
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(call pnr_hashes,$(1), \
   flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl \
-  flow/scripts/swap.tcl $(wildcard flow/$(1)/swap.tcl) $(BUILD)/$(1)/6_close.odb $(BUILD)/$(1)/6_close.spef \
-  $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
+  flow/scripts/swap.tcl $(wildcard flow/$(1)/swap.tcl) flow/scripts/port_hold.tcl \
+  $(BUILD)/$(1)/6_close.odb $(BUILD)/$(1)/6_close.spef $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),swap,6_swap)
+	$(call pnr_port_hold,$(1))
 endif
 
 $(BUILD)/$(1)/final.spef: $(call pnr_hashes,$(1),flow/scripts/setup.tcl flow/scripts/route_setup.tcl flow/scripts/extract.tcl \
