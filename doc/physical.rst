@@ -580,11 +580,11 @@ placement had repaired ``scan_en``'s nets. On the second pass's routed
 database the move counted the same 106 registers as sign-off and moved 96 of
 them, and the slew repair left none of the 149 pins over the limit.
 
-Closing and swap stages (top)
------------------------------
+Closing, swap and port hold stages (top)
+----------------------------------------
 
 At the top the ECO writes ``6_eco.odb``, which is extracted (``6_eco.spef``)
-and mended by two more stages, so that its last misses cost few changes.
+and mended by three more stages, so that its last misses cost few changes.
 
 ``flow/scripts/close.tcl`` (the closing stage) reads ``6_eco.odb`` with its
 parasitics. It swaps every cell on the worst path of each endpoint below
@@ -650,6 +650,27 @@ or place, and writes ``final.odb``, whose extraction is then that of
 ``6_close.odb`` with the new flavours. A swap reads the timing afresh, so each
 round reads all of its paths before it changes a cell.
 
+Paths from and to ports are mended last, by the port hold stage
+(``flow/scripts/port_hold.tcl``), because the port budgets count from the
+register whose clock arrives nearest the mean arrival at the corners loaded:
+with both corners in one session, as in the closing and swap stages, that is
+another register than in sign-off's sessions of one corner each. The rebuild
+from a clean checkout showed it: its swap stage read every port path at +2 ps
+or more, and sign-off read -0.9 ps of hold at FF from ``link_rx_data[69]``
+into ``u_tracker/rx_port_data[69]``. The stage runs in sessions of one corner:
+with the fast corner it lists each port path below +2 ps of hold and the SL and
+L cells on it; with the slow corner it swaps up to two of them a path one
+flavour slower, those with the most setup slack through them and at least
+15 ps, and takes a swap back where that slack then falls below 10 ps; make
+repeats the two up to three rounds, until a round swaps nothing. A last
+session with the fast corner reports the port paths that still miss and fails
+if one misses by more than 10 ps. Its own reading is about 5 ps worse than
+sign-off's (-6.1 ps against -0.9 ps on that path), because the flow's
+parasitics of the clock nets differ from sign-off's and move the mean
+arrival, so it swaps more cells than sign-off asks for, and leaves to
+sign-off the paths that it reads within that difference below 0 ps. It
+rewrites ``final.odb``.
+
 GDS
 ---
 
@@ -714,9 +735,10 @@ and its views before the top, runs ``signoff run`` on
 ``signoff/fss_bank.toml`` and ``signoff/fss_top.toml`` with their reports in
 ``build/signoff/fss_bank`` and ``build/signoff/fss_top``, and then runs the
 project's own checks (``make own-checks``). Every level is judged even when
-one fails, and the target fails at the end if any did. Note that from a clean
-checkout the top has not yet been shown to get through its closing stage
-(run record "Rebuild from a clean checkout").
+one fails, and the target fails at the end if any did. From a clean
+checkout at commit ``a498f77`` it gave ``SIGNOFF PASS`` at both levels, and
+ended in a failure only for the own checks that stay open (run record
+"Rebuild from a clean checkout").
 
 The top's supplies are fed at the flip-chip bumps, given to sign-off as
 ``[power]`` sources: each 16 um pad sits over the three M9 straps of its rail
@@ -727,9 +749,11 @@ Results
 -------
 
 Setup is read at SS and hold at FF in functional mode, from each stage's own
-report. The bank's figures come from its third full pass and the top's from
-its fourth pass with the closing and swap stages after its ECO (closing
-run 4), whose run records give the sign-off runs.
+report, with both corners loaded. The figures come from the rebuild from a
+clean checkout at commit ``a498f77`` (run record "Rebuild from a clean
+checkout"): the bank's are those of its third full pass, which that rebuild
+repeated byte for byte, and the top's are that rebuild's, with the closing,
+swap and port hold stages after its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -751,33 +775,39 @@ run 4), whose run records give the sign-off runs.
      - -146.0 ps, -35.3 ps
    * - WNS, hold at global route, after repair
      - +29.7 ps, +9.5 ps
-     - -72.6 ps, -43.8 ps
+     - -74.1 ps, -27.4 ps
    * - global route overflow
      - 0
      - 0
    * - WNS, hold after detailed route, extracted
      - +78.1 ps, +2.8 ps
-     - -19.2 ps, -48.0 ps
+     - -33.5 ps, -29.8 ps
    * - router violations
      - 0
      - 0
    * - WNS, TNS, hold after the ECO, extracted
      - (final)
-     - -33.4 ps, -155 ps, -10.9 ps
+     - -41.4 ps, -221 ps, -6.9 ps
    * - WNS, TNS, hold after the closing stage, extracted
      - (no closing stage)
-     - -81.5 ps, -998 ps, -7.6 ps (port paths)
+     - -4.2 ps, -7.1 ps, +2.0 ps
    * - final WNS, TNS, hold, extracted
      - +71.0 ps, 0, +3.1 ps
-     - +5.2 ps, 0, -7.6 ps (port paths; +3.4 ps at sign-off)
+     - +5.8 ps, 0, +2.0 ps (sign-off: +7.5 ps, +1.6 ps)
    * - cell area without fill, taps included
      - 3,892 um2 (sign-off)
-     - 7,525 um2 (sign-off)
-   * - run time from synthesis to views on 8 threads
-     - about 1 hour (beside the top's third pass), of which 35 minutes in
-       two ECOs
-     - about 1 hour 40 minutes to the ECO, partly beside other runs, and
-       35 minutes for the closing and swap stages
+     - 7,534 um2 (sign-off)
+   * - run time on 8 threads
+     - 36 minutes from synthesis to views
+     - 57 minutes from floorplan to the extracted detailed route, then 26
+       minutes of ECO, 12 of closing stage and 4 of swap and port hold
+       stages, besides their extractions and views
+
+Closing run 4 (commit ``ff85834``, run record "Top closing and swap
+stages"), which was built stage by stage, had reached sign-off with setup
++5.2 ps and hold +3.4 ps; its tree and routing differ from the rebuild's
+(run record "Rebuild from a clean checkout", section "Repeatability of the
+top's clock-tree stage").
 
 Floorplan and scan check
 ------------------------

@@ -2,14 +2,24 @@ Rebuild from a clean checkout
 =============================
 
 ``make signoff THREADS=8`` was run in a fresh clone of commit ``6dc23d0``, in
-a build folder of its own. The commits that followed while it ran changed
-only the own checks, the records and the closing stage, and the clone was
-fast-forwarded to ``ff85834`` during the top's ECO, before the closing stage
-started, so every stage ran the scripts of ``ff85834``. The run stopped in the
-top's closing stage, so it did not reach sign-off.
+a build folder of its own (``/var/cache/fss/clean2``). The first rebuild
+stopped in the top's closing stage. The clone was then brought to each later
+commit and ``make signoff THREADS=8`` run again there, so that make reran only
+the stages whose inputs' content had changed. The second rebuild, at commit
+``a498f77``, reached ``SIGNOFF PASS`` at both levels; its layouts are the
+signed-off ones (README, table of targets).
+
+First rebuild (commit ``ff85834``)
+----------------------------------
+
+The commits that followed while it ran changed only the own checks, the
+records and the closing stage, and the clone was fast-forwarded to
+``ff85834`` during the top's ECO, before the closing stage started, so every
+stage ran the scripts of ``ff85834``. The run stopped in the top's closing
+stage, so it did not reach sign-off.
 
 The bank
---------
+~~~~~~~~
 
 The bank took 36 minutes from synthesis to its views. Its synthesized
 netlist, placed DEF, final DEF and netlist, LEF and the slow, typical and
@@ -17,7 +27,7 @@ fast Liberty views came out byte for byte the same as those of the signed-off
 bank; its SPEF differs only in its date line.
 
 The top
--------
+~~~~~~~
 
 The top's netlist and placed database came out the same as those of the
 signed-off top (closing run 4). After the clock-tree stage the two differ in
@@ -100,11 +110,11 @@ The fix that follows is to route once a session: when the router stops on a
 pin without access, the stage writes the pin's instance to a file and fails,
 and the stage's rule runs it again in a new session, which adds the nets near that
 instance before its route. It touches the routing procedures that the ECOs
-of both levels share, so it needs both levels rebuilt and signed off again,
-and was not made here.
+of both levels share, so it needs both levels rebuilt and signed off again;
+the second rebuild below did that.
 
 Sign-off of the trial
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The trial went on through the swap stage (setup +5.7 ps, one pin over the
 slew limit) and ``signoff run signoff/fss_top.toml`` on its layout:
@@ -136,20 +146,159 @@ this same ``port_desc[165]``, every one onto a ``clk_regs`` leaf of the
 ungated tree. ``port_desc[165]`` and ``link_tx_data[4]`` were traced back to
 the ``clk`` port through buffers only before the move, and sign-off's
 equivalence passed on that top, so the corrected step is expected to make the
-same moves there; that build was not run again. The slew miss was not
-followed up.
+same moves there; that build was not run again. The slew miss is followed up
+in the second rebuild.
 
-What it shows
--------------
+What the first rebuild showed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flow does not repeat the top exactly at a fixed thread count: a tie in
 ``optimize_mirroring`` after the tree is enough to give another route. On
 that route the rebuild met two faults of the flow that the signed-off top had
 missed by chance. The closing stage's retry after ``DRT-1231`` counts the
 violations that the stopped route left in the session, so it fails whenever
-the router stops late in its first iteration; that is not fixed. The ECO's
-balancing of port registers could move a register behind another clock
-gate, which changes the function; that is fixed. ``make signoff`` from a
-clean checkout therefore does not yet reach the top's sign-off, and the
-signed-off top remains closing run 4, built stage by stage. The trial's
-sign-off covered the top only; the rebuild's own checks were not run.
+the router stops late in its first iteration; commit ``831f4e8`` fixed that
+for the second rebuild. The ECO's balancing of port registers could move a
+register behind another clock gate, which changes the function; commit
+``db145f7`` fixed that. At ``ff85834``, ``make signoff`` from a clean
+checkout did not reach the top's sign-off. The trial's sign-off covered the
+top only; the rebuild's own checks were not run.
+
+Second rebuild (commit ``a498f77``)
+-----------------------------------
+
+The clone was brought to ``5593406`` and ``make signoff THREADS=8`` run
+again. Against ``ff85834`` that commit changed three things: the ECO's port
+registers stay under their own clock gate (``db145f7``); the routing stages
+route once a session and, after a pin without access, run again in a new
+session with that pin's neighbours (``831f4e8``); and the closing stage gives
+a repeater to every long net within 10% of the slew limit (``5593406``), for
+the trial's slew miss: that net, ``g_ingress[0].u_ingress/net14135``, runs
+166 um from a ``BUFx3`` to one ``INVx1`` and read 322.9 ps at its load in a
+session of the trial's own layout with the shift constraints and the flow's
+parasitics. Make reran the bank's ECO, whose database came out byte for byte
+the same as before, so nothing after it in the bank ran again; at the top it
+reran the ECO and every stage after it. The clock tree and routing of the top
+are those of the first rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (top)
+     - Figures
+   * - ECO, extracted
+     - WNS -41.4 ps, TNS -220.8 ps, hold -6.9 ps, 18 slew misses; 86 port
+       registers moved, all onto ``clk_regs`` leaves of the ungated tree
+   * - closing stage
+     - 72 swaps, 76 hold buffers, 28 repeaters (66 pins within 10% of the
+       limit, macro pins included), 1 clock cell moved; 2,303 nets routed
+       again, in one session, clean after 8 minutes
+   * - closing stage, extracted
+     - WNS -4.2 ps, TNS -7.1 ps, hold +2.0 ps, no slew miss
+   * - swap stage
+     - 13 cells one flavour faster; WNS +7.5 ps, hold +2.0 ps
+
+The closing stage's detailed route met no pin without access:
+
+.. code-block:: text
+
+   [02:50:34] 72 cells swapped, 76 hold buffers, 28 repeaters, 1 clock cells moved; 2303 nets touched, 2062 of them beside new or moved cells
+       Completing 10% with 0 violations.
+   [INFO DRT-0199]   Number of violations = 5892.
+   [INFO DRT-0199]   Number of violations = 184.
+   [INFO DRT-0199]   Number of violations = 80.
+   [INFO DRT-0199]   Number of violations = 0.
+   [03:01:03] 6_close_estimate: WNS -2.9 ps, TNS -2.9 ps, hold -37.6 ps, hold TNS -10874.1 ps, slew 0, capacitance 0, fanout 0 misses
+
+Sign-off passed the bank and failed the top on hold alone, at FF in both
+modes, on two paths from a port:
+
+.. code-block:: text
+
+   SIGNOFF PASS fss_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   FAIL  slack        34 of 36 items passed, 144 s
+           fail hold/func/FF: -0.000855 ns (at least 0), link_rx_data[69] to u_tracker/rx_port_data[69]$_DFF_P_/D; 2 of 18868 endpoints miss, by 0.001116 ns in all
+           fail hold/shift/FF: -0.000855 ns (at least 0), link_rx_data[69] to u_tracker/rx_port_data[69]$_DFF_P_/D; 2 of 18868 endpoints miss, by 0.001116 ns in all
+
+The closing and swap stages leave hold on port paths to the port budgets,
+and the swap stage had read every port path at +2.0 ps or more. The budgets
+count from the register whose clock arrives nearest the mean arrival at the
+corners loaded; those stages load the slow and fast corners together, and
+sign-off loads one a session, so each picks another reference register. In
+sign-off the path started from ``rx_port_data[119]``'s clock at 265.3 ps; in
+a session of the flow with the fast corner alone the reference arrived at
+260.0 ps and the path read -6.1 ps, because the flow's parasitics also lack
+the clock-gate nets that timing repair cloned (``STA-1650``, net not found),
+which moves the mean. Commit ``a498f77`` adds the port hold stage after the
+swap stage (physical design guide, section "Closing, swap and port hold
+stages (top)"), which judges port paths in sessions of one corner and mends
+them by swaps. Make reran the swap stage and what follows:
+
+.. code-block:: text
+
+   [03:41:05] 37 port paths below +2.0 ps at FF, 49 cells listed
+   [03:41:43] 38 cells one flavour slower, 0 of them taken back; setup WNS at SS now 7.5 ps
+   [03:42:17] 21 port paths below +2.0 ps at FF, 3 cells listed
+   [03:42:52] 0 cells one flavour slower, 0 of them taken back; setup WNS at SS now 7.5 ps
+   [03:43:26] port path to u_tracker/rx_port_data[69]$_DFF_P_/D misses hold at FF in this reading: -3.65 ps
+   [03:43:26] 9 port paths miss hold at FF in this reading, none by more than 10.0 ps
+
+32 of the 38 swaps were input buffers (``BUFx2`` L to R), 30 of them on
+``link_rx_data`` into ``u_tracker/rx_port_data``. Sign-off then
+passed both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS fss_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS fss_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   slack setup/func/SS | 0.0075 ns (at least 0), u_tracker/qry_ready[2]$_SDFF_PN0_/QN to u_tracker/u_records_ram/u_ram/wd_in[95]
+   slack hold/func/FF | 0.001602 ns (at least 0), link_rx_data[69] to u_tracker/rx_port_data[69]$_DFF_P_/D
+   ir drop/VDD | 1.7074 % (at most 2), 12 mV at u_bank2 (109.728, 50.403)
+   ir drop/VSS | 1.2979 % (at most 2), 9.08 mV at hold19662 (234.819, 213.3)
+   clocks port_skew/func/SS/clk | 0.049633 ns (at most 0.05), u_tracker/link_tx_data[72]$_DFFE_PP_/CLK at 0.4933, mean 0.4437; 0 of 1284 port registers over
+   clocks slew/func/TT | 43.494 ps (at most 60), u_tracker/link_tx_data[39]$_DFFE_PP_/CLK; 0 of 8444 pins over
+   electrical slew/func/SS | 0 pins over; worst place13644/Y 0.3184 ns (at most 0.32)
+
+The clone has no ``../shared/lock``, so its runs compared no lock; the top's
+run with ``--record`` (``runs/signoff.csv``) was made from the main checkout
+on the same layouts, where the lock was compared. The port-register skew at
+SS, 49.6 ps against 50, is thinner than closing run 4's 39.0 ps.
+
+Repeatability of the top's clock-tree stage
+-------------------------------------------
+
+The first rebuild's top parted from closing run 4's after the clock-tree
+stage, whose inputs were the same content (the placed database byte for byte,
+the same scripts and bank views; the generated technology settings differ only
+in the build folder's path). To tell a path dependence from a run-to-run one,
+the stage was run twice more from the first rebuild's placed database, one
+run after the other in one scratch folder, on 8 threads, with the clock-tree
+scripts of closing run 4 (their content hashes match), the first run beside
+the rebuild's own 8-thread run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``5_cts.odb`` (MD5)
+   * - closing run 4 (``/work/wt_bank``)
+     - ``2fa5891c…``
+   * - first rebuild (``/var/cache/fss/clean2``)
+     - ``2cbd464b…``
+   * - scratch folder, first run
+     - ``42df50c6…``
+   * - scratch folder, second run
+     - ``2cbd464b…``, the first rebuild's
+
+The two scratch runs differ from each other in the orientation of two cells
+alone, ``u_crossbar/_4602_`` and ``u_merge/hold18581`` (R0 against MY), at
+the same places, out of 55,123 instances. So the stage does not repeat from
+run to run: ``optimize_mirroring`` settles ties between equal flips in an
+order that varies. OpenROAD's pull request "dpl: make optimize_mirroring
+deterministic" addresses such ties upstream; the installed OpenROAD (26Q2)
+shows them. The bank, whose stages ran the same scripts, came out byte for
+byte the same in both rebuilds. A clean checkout can therefore give the top
+another tree and route than either rebuild, and such a layout has not been
+through the closing stages or sign-off. Not mended here: leaving
+``optimize_mirroring`` out of the clock-tree and global-route stages would
+change the top's layout from its tree on.

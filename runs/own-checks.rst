@@ -100,6 +100,37 @@ reaches only 90.4% and 84.1%. No estimate that OpenROAD makes before routing
 knows the density term, so the 90% target stays open. The signed-off layouts
 keep the factor of 1.26.
 
+On the clean rebuild
+--------------------
+
+``make signoff THREADS=8`` ran every own check on the layouts of the rebuild
+from a clean checkout (commit ``a498f77``; run record "Rebuild from a clean
+checkout"), whose bank is byte for byte the third pass's and whose top has
+its own tree and routing. The bank's figures are unchanged. At the top:
+
+.. code-block:: text
+
+   mode   corner  setup WNS   setup TNS   hold WNS    hold TNS  (ps)
+   func   slow          4.8         0.0        4.4         0.0
+   func   fast        149.1         0.0        1.6         0.0
+   shift  slow        763.7         0.0        4.4         0.0
+   shift  fast        881.1         0.0        3.1         0.0
+   FLAT TIMING PASS
+   clock  corner  period  insertion min     max    skew  limit  (ps)
+   clk    slow      1000          352.2   503.8   151.6   30.0
+   clk    fast      1000          222.2   337.5   115.4   30.0
+   rc-fit: FAIL slow: total estimate +9.2% off the extraction, at most 5%
+   rc-fit: FAIL slow: 58.5% of nets within 15%, at least 90% needed
+   layout-targets: PASS SLVT 17.2% of 52252 cells, at most 35%
+   stage-margins: FAIL grt: WNS -74.1 ps lies 81.6 ps from the sign-off WNS, margin 45 ps
+   stage-margins: FAIL route: WNS -33.5 ps lies 41.0 ps from the sign-off WNS, margin 30 ps
+
+Scan shift passed at both levels (every chain of the final netlists, 0 bits
+lost). The top's detailed route now lies outside its margin too: the
+rebuild's route read -33.5 ps against closing run 4's -19.2 ps, on the same
+placement with another tree. The causes traced above were not traced again
+on this layout.
+
 Not checked
 -----------
 

@@ -48,3 +48,6 @@ clean-rebuild,ff85834,fss_top,grt,-74.1,-2301.6,-27.4,0,,
 clean-rebuild,ff85834,fss_top,route,-33.5,-138.6,-29.8,,0,
 clean-rebuild,ff85834,fss_top,eco,-32.0,-145.9,-11.6,,0,
 clean-rebuild,ff85834,fss_top,close,,,,,1380,
+clean-rebuild,5593406,fss_top,eco,-41.4,-220.8,-6.9,,0,
+clean-rebuild,5593406,fss_top,close,-4.2,-7.1,2.0,,0,
+clean-rebuild,a498f77,fss_top,final,7.5,0.0,1.6,,0,7534.2
