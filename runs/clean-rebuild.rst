@@ -299,6 +299,10 @@ deterministic" addresses such ties upstream; the installed OpenROAD (26Q2)
 shows them. The bank, whose stages ran the same scripts, came out byte for
 byte the same in both rebuilds. A clean checkout can therefore give the top
 another tree and route than either rebuild, and such a layout has not been
-through the closing stages or sign-off. Not mended here: leaving
-``optimize_mirroring`` out of the clock-tree and global-route stages would
-change the top's layout from its tree on.
+through the closing stages or sign-off.
+
+Two more runs of the stage with ``optimize_mirroring`` left out, one after
+the other in another scratch folder on 8 threads, gave the same database
+byte for byte (``f5f06047…``). Leaving it out of the top's clock-tree and
+global-route stages changes the top's layout from its tree on, so it needs
+the top rebuilt and signed off again; that is not part of the layouts above.
