@@ -304,5 +304,11 @@ through the closing stages or sign-off.
 Two more runs of the stage with ``optimize_mirroring`` left out, one after
 the other in another scratch folder on 8 threads, gave the same database
 byte for byte (``f5f06047…``). Leaving it out of the top's clock-tree and
-global-route stages changes the top's layout from its tree on, so it needs
-the top rebuilt and signed off again; that is not part of the layouts above.
+global-route stages changes the top's layout from its tree on, so it was
+tried on a copy of the clone, with the change on a branch that did not land:
+the tree came out with WNS +0.4 ps and hold +10.0 ps (+0.5 ps and +7.5 ps
+with it), but the global route's first reading was WNS -258.2 ps and hold
+-75.3 ps (-146.0 ps and -35.3 ps with it), on 0.7% more wire
+(869,626 um against 863,799 um), and its repair had not ended after
+24 minutes. That run was stopped there; the signed-off layouts keep
+``optimize_mirroring``, and the top stays unrepeatable from its tree on.
