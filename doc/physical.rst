@@ -562,7 +562,9 @@ and the ECO's detailed route took 11 minutes on 8 threads. At the top, where
 destroys every wire after the repair and the whole level is routed again from
 the global route's guides. The bank's third pass stopped the same way on a
 scan enable pin of the CAM, 5,260 nets routed again, and
-``flow/fss_bank/eco.tcl`` now does the same; its ECO then took 14 minutes. The top's ``eco_repair`` also repairs hold with the
+``flow/fss_bank/eco.tcl`` now does the same; its ECO then took 14 minutes. Should
+the router still stop on a pin without access, the ECO runs again in a new
+session with that pin's neighbours, as the closing stage does (below). The top's ``eco_repair`` also repairs hold with the
 banks' arcs 10% early instead of the constraints' 5%: flat timing of the
 second pass, with the banks' netlists and parasitics, read hold on paths from
 bank output registers into the top 10.3 ps worse than the banks' views did
