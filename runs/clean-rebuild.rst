@@ -310,5 +310,7 @@ the tree came out with WNS +0.4 ps and hold +10.0 ps (+0.5 ps and +7.5 ps
 with it), but the global route's first reading was WNS -258.2 ps and hold
 -75.3 ps (-146.0 ps and -35.3 ps with it), on 0.7% more wire
 (869,626 um against 863,799 um), and its repair had not ended after
-24 minutes. That run was stopped there; the signed-off layouts keep
+24 minutes. Its worst path ran from the records SRAM's read data
+(``rd_out[32]``, the SRAM clocked at 632.6 ps) into
+``u_tracker/u_rx_ready/ready``; the cause of the larger miss was not traced. That run was stopped there; the signed-off layouts keep
 ``optimize_mirroring``, and the top stays unrepeatable from its tree on.
