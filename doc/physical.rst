@@ -671,7 +671,11 @@ sign-off's (-6.1 ps against -0.9 ps on that path), because the flow's
 parasitics of the clock nets differ from sign-off's and move the mean
 arrival, so it swaps more cells than sign-off asks for, and leaves to
 sign-off the paths that it reads within that difference below 0 ps. It
-rewrites ``final.odb``.
+rewrites ``final.odb``. Its last session was seen to fail on a bad input:
+on the rebuild's final database with the link inputs' minimum delay lowered
+from 0 to -20 ps in a copy of the constraints, 86 port paths missed by more
+than 10 ps and the session stopped; with the committed constraints it
+passed, with 9 port paths between 0 and -3.7 ps in its reading.
 
 GDS
 ---
