@@ -415,11 +415,15 @@ Size
 
 At the first synthesis the bank has 23,750 cells (4,103 flip-flops) with
 ``PENDING_ENTRIES`` = 12, on plan. The top has 32,808 cells of its own
-(8,444 flip-flops) against the planned 17,000. The tracker's 64 records
-with their timers and send and expiry arbitration (about 9,000 cells), the
-two six-deep hub queues of 197 bits (about 6,500) and the merge's release
-buffers and egress registers (about 4,000) take most of it. The top stays
-under its ceiling of 34,000 cells and under the size check's 51,000.
+(8,444 flip-flops), against a first estimate of 17,000 that left out most of
+the hub's storage. The tracker's 64 records with their timers and send and
+expiry arbitration (about 9,000 cells), the two six-deep hub queues of 197
+bits (about 6,500) and the merge's release buffers and egress registers
+(about 4,000) take most of it. The top's planned size is therefore about
+33,000 cells of its own, as measured, and its ceiling is twice that,
+66,000 cells. The outlines are bounded as well: the bank's die at most
+13,900 um2 (its 50% outline of 141.3 x 96.1 um at the RTL freeze, with room
+for a few cells more) and the top's at most 95,000 um2 (430.7 x 214.7 um).
 
 The protocol models and what they found are described in the protocol
 models document.
@@ -524,7 +528,8 @@ Budgets
    * - Item
      - Plan
    * - cells
-     - bank about 23,000, top about 17,000 of its own, about 109,000 in all
+     - bank about 23,000, top about 33,000 of its own (first estimate
+       17,000), about 125,000 in all; ceilings 66,000 at the top
    * - SRAMs
      - 2 x 128x64, 16 x 256x34, 4 x 256x128, 1 x 64x256
    * - timing

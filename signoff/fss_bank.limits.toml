@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.030]
 [power]
 macro_mw.fakeram7_256x34 = 2.0
 macro_mw.fakeram_256x128 = 5.0
+
+# Outline at 50% placed utilization: 141.3 x 96.1 um at the RTL freeze, with room for a few cells more.
+[[goal]]
+figure = "die_area_um2"
+max = 13900

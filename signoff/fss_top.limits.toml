@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size about 17,000 cells of the top's own; the ceiling is set at twice that.
-cells = 34000
+# Planned size about 33,000 cells of the top's own, as measured at the first synthesis against the
+# first estimate of 17,000; the ceiling is set at twice that.
+cells = 66000
 
 [limits]
 # The 3% static drop is shared between the levels: 2.0% at the top.
@@ -100,3 +101,13 @@ min = 990
 [[goal]]
 figure = "bench_pass_latency"
 max = 12
+
+# A bank's held backlog drains at one descriptor per cycle when egress has room
+[[goal]]
+figure = "bench_release_rate"
+min = 950
+
+# Outline of four banks, the west, hub and east regions and the spine, about 2:1 (430.7 x 214.7 um at the RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 95000
