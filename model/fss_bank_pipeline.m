@@ -7,6 +7,9 @@ const
   DESCRIPTORS: 4;
   INSTALLS: 2;
   GENERATIONS: 4;
+  -- Release queue slots in the merge, one for each credit (five in the RTL;
+  -- two already let a bank have several releases out at once)
+  RELEASE_SLOTS: 2;
 
   -- Set to true to check the rules exactly as the specification words them.
   -- Cases that it leaves open are then errors.
@@ -19,6 +22,8 @@ type
   serial_t: 0..DESCRIPTORS-1;
   count_t: 0..DESCRIPTORS;
   generation_t: 0..GENERATIONS-1;
+  release_slot_t: 0..RELEASE_SLOTS-1;
+  release_count_t: 0..RELEASE_SLOTS;
 
   entry_state_t: enum { FREE, OPEN, RESOLVED };
   kind_t: enum { BY_RESPONSE, BY_INSTALL, BY_TIMEOUT };
@@ -83,7 +88,8 @@ var
   input_stage: stage_t;
   decide_stage: stage_t;
   output: output_t;
-  merge_buffer: output_t;
+  merge_queue: array [release_slot_t] of output_t;
+  merge_count: release_count_t;
   port: update_t;
   taking: boolean;
   write: write_t;
@@ -246,7 +252,10 @@ begin
   clear_stage(input_stage);
   clear_stage(decide_stage);
   clear_output(output);
-  clear_output(merge_buffer);
+  for i: release_slot_t do
+    clear_output(merge_queue[i]);
+  end;
+  merge_count := 0;
   clear_port();
   taking := false;
   clear_write(write);
@@ -324,6 +333,7 @@ ruleset offer: 0..FLOWS; egress_free: boolean do
     was_allocated: boolean;
     registered: array [entry_t] of pending_t;
     queue_port_used: boolean;
+    release_read: boolean;
     busy_write: boolean;
     e: entry_t;
     s: set_t;
@@ -339,9 +349,15 @@ ruleset offer: 0..FLOWS; egress_free: boolean do
     -- Merge takes the lookup output, a release leaves in a free egress cycle
     if output.valid then
       leave(output.key, output.serial);
-    elsif merge_buffer.valid & egress_free then
-      leave(merge_buffer.key, merge_buffer.serial);
-      clear_output(merge_buffer);
+    elsif merge_count > 0 & egress_free then
+      leave(merge_queue[0].key, merge_queue[0].serial);
+      for i: release_slot_t do
+        if i + 1 < merge_count then
+          merge_queue[i] := merge_queue[i + 1];
+        end;
+      end;
+      merge_count := merge_count - 1;
+      clear_output(merge_queue[merge_count]);
     end;
 
     -- Cycle 6 decision
@@ -506,19 +522,21 @@ ruleset offer: 0..FLOWS; egress_free: boolean do
       end;
     end;
 
-    -- Read one released descriptor into the merge buffer
+    -- Read one released descriptor into the merge queue, while a credit is left
     -- An append in this cycle keeps the single hold-queue port, because the
     -- lookup pipeline cannot stall. The read waits for the next cycle.
+    release_read := false;
     for x: entry_t do
-      if pending[x].state = RESOLVED & pending[x].count > 0 & !merge_buffer.valid then
+      if pending[x].state = RESOLVED & pending[x].count > 0 & merge_count < RELEASE_SLOTS & !release_read then
         if queue_port_used then
           if SPEC_LITERAL then
             error "append and release read in one cycle";
           end;
         else
-          merge_buffer.valid := true;
-          merge_buffer.key := pending[x].key;
-          merge_buffer.serial := pending[x].queue[0];
+          merge_queue[merge_count].valid := true;
+          merge_queue[merge_count].key := pending[x].key;
+          merge_queue[merge_count].serial := pending[x].queue[0];
+          merge_count := merge_count + 1;
           for i: serial_t do
             if i + 1 < pending[x].count then
               pending[x].queue[i] := pending[x].queue[i + 1];
@@ -531,6 +549,7 @@ ruleset offer: 0..FLOWS; egress_free: boolean do
             undefine pending[x].queue[pending[x].count];
           end;
           queue_port_used := true;
+          release_read := true;
         end;
       end;
     end;
@@ -544,12 +563,13 @@ ruleset offer: 0..FLOWS; egress_free: boolean do
       accepted[offer] := accepted[offer] + 1;
     end;
 
-    -- Free resolved entries whose last descriptor has left the merge
+    -- Free one resolved entry a cycle, once every released descriptor has left
+    -- the merge
     freed := false;
     undefine freed_entry;
     for x: entry_t do
-      if pending[x].state = RESOLVED & pending[x].count = 0 then
-        if !(merge_buffer.valid & merge_buffer.key = pending[x].key)
+      if pending[x].state = RESOLVED & pending[x].count = 0 & !freed then
+        if merge_count = 0
            & !(next_input.op = LOOKUP & next_input.key = pending[x].key)
            & !(next_decide.op = LOOKUP & next_decide.key = pending[x].key) then
           free_entry(x);

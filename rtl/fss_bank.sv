@@ -431,7 +431,7 @@ module fss_bank
     .take_two       (take_two),
     .entry_valid    (entry_valid),
     .entry_resolved (entry_resolved),
-    .entry_empty    (entry_empty),
+    .entry_tail     (entry_tail),
     .entry_head     (entry_head),
     .cancel_busy    (cancel_busy),
     .retire_fire    (retire_fire),

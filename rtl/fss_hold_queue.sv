@@ -1,6 +1,8 @@
 // Hold queue, free slots and release engine
 
-module fss_hold_queue #(
+module fss_hold_queue
+  import fss_pkg::*;
+#(
   parameter int ENTRIES = 12
 ) (
   input  logic                         clk,
@@ -21,7 +23,7 @@ module fss_hold_queue #(
   // pending entries
   input  logic [ENTRIES-1:0]           entry_valid,
   input  logic [ENTRIES-1:0]           entry_resolved,
-  input  logic [ENTRIES-1:0]           entry_empty,
+  input  logic [ENTRIES-1:0][7:0]      entry_tail,
   input  logic [ENTRIES-1:0][7:0]      entry_head,
   input  logic [ENTRIES-1:0]           cancel_busy,
   input  logic                         retire_fire,
@@ -65,10 +67,20 @@ module fss_hold_queue #(
   logic [8:0]          free_count_next;
   logic [1:0]          returned;
   logic [ENTRIES-1:0]  releasable;
+  logic [ENTRIES-1:0]  forwarded;
+  logic [ENTRIES-1:0]  others;
+  logic [ENTRIES-1:0]  below_forwarded;
+  logic                forwarded_first;
+  logic [7:0]          forwarded_tail;
+  logic                forwarded_more;
+  logic                read_forwarded;
+  logic [ENTRIES-1:0]  other_pick;
+  logic [7:0]          other_slot;
+  logic                release_any;
   logic [ENTRIES-1:0]  release_pick;
   logic [7:0]          release_slot;
   logic                read_fire;
-  logic                credit_q;
+  logic [2:0]          credits;
   logic [7:0]          read_slot_q;
   logic                ram_enable;
   logic [7:0]          ram_address;
@@ -184,42 +196,67 @@ module fss_hold_queue #(
     end
   end
 
-  // pick the lowest entry with released descriptors waiting
+  // entries with descriptors waiting, by their head registers
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      releasable[entry] = entry_valid[entry] && entry_resolved[entry] && !entry_empty[entry];
+      releasable[entry] = entry_valid[entry] && entry_resolved[entry] && (entry_head[entry] != entry_tail[entry]);
+    end
+  end
+
+  // The entry read in the cycle before has its head register written only at
+  // the end of this cycle, so its new head comes from the RAM output. Pick
+  // among the other entries from registers, and let the late compare only
+  // choose between that pick and the entry just read.
+  assign forwarded = release_valid ? release_entry : '0;
+  assign others = releasable & ~forwarded;
+  assign below_forwarded = forwarded - ENTRIES'(1);
+  assign forwarded_first = release_valid && ((others & below_forwarded) == '0);
+
+  always_comb begin
+    forwarded_tail = 8'd0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      forwarded_tail = forwarded_tail | (forwarded[entry] ? entry_tail[entry] : 8'd0);
     end
   end
 
   always_comb begin
-    release_pick = '0;
-    release_slot = 8'd0;
+    other_pick = '0;
+    other_slot = 8'd0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (releasable[entry]) begin
-        release_pick = '0;
-        release_pick[entry] = 1'b1;
-        release_slot = entry_head[entry];
+      if (others[entry]) begin
+        other_pick = '0;
+        other_pick[entry] = 1'b1;
+        other_slot = entry_head[entry];
       end
     end
   end
 
+  assign forwarded_more = release_valid && (head_value != forwarded_tail);
+  assign read_forwarded = forwarded_more && forwarded_first;
+  assign release_pick = read_forwarded ? release_entry : other_pick;
+  assign release_slot = read_forwarded ? head_value : other_slot;
+  assign release_any = forwarded_more || (|others);
+
   // Stay busy until every ended entry has retired, not only until its queue
   // is read, so a flow offered at full rate cannot refill the queue while
-  // the last credit is out and keep its entry from retiring. An entry that
-  // waits only for its cancel does not count, because the cancel waits for
-  // the tracker to take the query.
+  // credits are out and keep its entry from retiring. An entry that waits
+  // only for its cancel does not count, because the cancel waits for the
+  // tracker to take the query.
   assign release_backlog = (|releasable) || (|(entry_valid & entry_resolved & ~cancel_busy));
 
-  // Read only with the credit, with the port free and with no lookup
+  // Read only with a credit, with the port free and with no lookup
   // descriptor claiming the output register in the read's next cycle.
-  assign read_fire = credit_q && (|releasable) && !append_valid && !output_claimed;
+  assign read_fire = (credits != 3'd0) && release_any && !append_valid && !output_claimed;
 
+  // Each credit covers one descriptor from its read until the merge has sent
+  // it, a round trip of RELEASE_CREDITS cycles, so a backlog drains at one
+  // descriptor per cycle while the egress stream has room.
   always_ff @(posedge clk) begin
     if (reset) begin
-      credit_q <= 1'b1;
+      credits <= 3'(RELEASE_CREDITS);
       release_valid <= 1'b0;
     end else begin
-      credit_q <= (credit_q && !read_fire) || rel_credit;
+      credits <= credits - 3'(read_fire) + 3'(rel_credit);
       release_valid <= read_fire;
     end
   end
@@ -231,7 +268,8 @@ module fss_hold_queue #(
     end
   end
 
-  assign release_idle = credit_q;
+  // idle once every released descriptor has left the merge
+  assign release_idle = (credits == 3'(RELEASE_CREDITS));
 
   // queue RAM, appends first
   assign ram_enable = append_valid || read_fire;

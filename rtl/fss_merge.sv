@@ -27,7 +27,6 @@ module fss_merge (
   logic [3:0]                buffer_stream;
   logic [3:0][EGR_W-1:0]     buffer_data;
   logic [3:0]                buffer_load;
-  logic [3:0]                buffer_clk;
   logic [3:0]                buffer_sent;
 
   logic [1:0][3:0]           lookup_hit;
@@ -45,27 +44,33 @@ module fss_merge (
   logic [1:0][EGR_W-1:0]     merge_data;
   logic [1:0]                merge_clk;
 
-  // release buffers, one per bank; the bank's credit keeps each one from overfilling
+  // Release queues, one per bank, as deep as the bank's credits, so that a
+  // bank with room on its stream releases one descriptor per cycle. The
+  // credits keep each queue from overfilling.
   for (genvar b = 0; b < 4; b++) begin : g_buffer
-    logic [EGR_W-1:0] data;
-    logic             stream;
+    logic [EGR_W:0] head;
 
     assign buffer_load[b] = out_valid[b] & out_release[b];
 
-    fss_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (buffer_load[b]),
-      .test_enable(scan_en),
-      .gated_clk  (buffer_clk[b])
+    fss_queue #(
+      .WIDTH(EGR_W + 1),
+      .DEPTH(RELEASE_CREDITS)
+    ) u_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (buffer_load[b]),
+      .push_data ({out_stream[b], out_data[b]}),
+      .pop       (buffer_sent[b]),
+      .head_valid(buffer_valid[b]),
+      .head_data (head),
+      .slot_valid(),
+      .write_slot(),
+      .read_slot ()
     );
 
-    always_ff @(posedge buffer_clk[b]) begin
-      data <= out_data[b];
-      stream <= out_stream[b];
-    end
-
-    assign buffer_data[b] = data;
-    assign buffer_stream[b] = stream;
+    assign buffer_stream[b] = head[EGR_W];
+    assign buffer_data[b] = head[EGR_W-1:0];
   end
 
   // pick the lookup descriptor, else a waiting release in round-robin order
@@ -128,13 +133,11 @@ module fss_merge (
 
   assign buffer_sent = release_send[0] | release_send[1];
 
-  // buffer state and credits
+  // return one credit for each descriptor sent
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_valid <= '0;
       rel_credit <= '0;
     end else begin
-      buffer_valid <= (buffer_valid & ~buffer_sent) | buffer_load;
       rel_credit <= buffer_sent;
     end
   end

@@ -11,6 +11,9 @@ package fss_pkg;
   localparam int META_W = 64;
   localparam int EGR_W = 200;
 
+  // release credits: the read-to-credit round trip through the merge, in cycles
+  localparam int RELEASE_CREDITS = 5;
+
   // hash fields
   localparam int HASH_W = 34;
   localparam int SET_W = 8;
