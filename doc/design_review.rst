@@ -210,6 +210,75 @@ or stands as a known weakness.
        single release credit makes a round trip through the merge, and the
        bank takes no new descriptor meanwhile.
      - medium
-     - None yet. A deeper release buffer with more credits, or a release
-       path without the round trip, would raise the rate.
-     - test ``r4_full_rate_release``, which bounds the drain time
+     - Five release credits in each bank and a five-deep release queue for
+       each bank in the merge, one for each cycle of the round trip. The
+       entry just read takes its next head from the RAM output, so one list
+       is read in back-to-back cycles. See the review of the release change
+       below.
+     - test ``r4_full_rate_release`` (figure ``release_rate``, at least 950
+       held descriptors a thousand cycles), bank-pipeline model with a
+       two-slot release queue
+
+Release change review
+---------------------
+
+The change for L6 was reviewed before its RTL was committed, with only the
+requirements, the specification and the change in hand. The reviewer worked
+ten cases through it cycle by cycle: a drain of 40 held descriptors with no
+other traffic (one cycle per descriptor, against five before), two entries
+drained back to back (no gap), an append around a release read, a stream
+taken by lookups for 20 cycles and then freed (no gap on restart), streams
+alternating, retirement during another entry's drain, a core reset during a
+drain, the ``RELEASE_WAIT`` bubble with a five-deep queue, a list of one
+descriptor, and the credit count over many cycles (it stays within 0 to 5).
+These held. The rows below are what it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A drain still closes the bank: 40 held descriptors keep it from new
+       descriptors for 45 cycles after the directory write with the stream
+       free, and for about 40 x (``RELEASE_WAIT`` + 1) cycles with the
+       stream full of lookups, so requirement 3 holds only outside drains.
+     - medium
+     - The specification states the drain as the one exception besides
+       directory write cycles, with both figures. The bank's single output
+       register carries lookups and releases together, so no release path
+       can take more.
+     - test ``r4_full_rate_release`` (free stream), test
+       ``r3_release_under_load`` (full stream)
+   * - C2
+     - A backlog whose descriptors alternate between the two streams waits
+       at the release queue's head while the head's stream is full, even
+       with the other stream free.
+     - low
+     - None in the design, because an entry is one flow and its order must
+       hold. The specification says that the rate holds while the stream of
+       the bank's oldest outstanding release has room.
+     - not tested
+   * - C3
+     - The path from the RAM output through the 8-bit compare, a 12-way pick
+       and a 12:1 head mux to the RAM address was estimated at about 860 ps
+       of the 1,000 ps period at SS.
+     - medium
+     - The other entries are picked from registers, and the compare only
+       chooses between that pick and the entry just read.
+     - bank timing at sign-off
+   * - C4
+     - The specification still described one credit, and its size section
+       left out the 3,216 flip-flops of the deeper queues.
+     - low
+     - Both revised.
+     - this document set
+
+The reviewer also noted, outside the change, that a stream whose hub queue
+holds k descriptors at full parser rate gives its first free egress cycle
+only after about k + 1 bubbles, since a bubble at the west edge first drains
+the queue. That stands as a known weakness of the ``RELEASE_WAIT`` scheme.

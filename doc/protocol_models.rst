@@ -106,12 +106,14 @@ next cycle, and written in the cycle after, when the input register is empty.
 An install with no open entry goes down the pipeline: read, decision, then
 write. A time-out takes no bank cycle. Every directory write moves the fill
 way of each open entry to an invalid way, else the oldest. The release engine
-reads one descriptor a cycle into the merge buffer while the bank holds the
-merge credit, and ``in_busy`` stays high while released descriptors wait. In
-each cycle the model chooses whether the egress stream has a free cycle for a
-release, and a descriptor from the lookup path always goes first. An entry
-frees when its queue is empty, its last descriptor has left the merge, and no
-descriptor of its flow is in cycle 5 or 6.
+reads one descriptor a cycle into the merge's release queue while a slot is
+free (two slots in the model, which already lets a bank have several
+releases out at once; five in the RTL, one for each credit), and ``in_busy``
+stays high while released descriptors wait. In each cycle the model chooses
+whether the egress stream has a free cycle for the queue's head, and a
+descriptor from the lookup path always goes first. One entry a cycle frees,
+when its queue is empty, the release queue is empty, and no descriptor of
+its flow is in cycle 5 or 6.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +216,14 @@ design must show.
      - The append takes the port and the release read waits that cycle.
        Because ``in_busy`` stops new descriptors during a release backlog, the
        release waits at most two cycles.
+
+   * - ``model_two_entries_free``
+     - With a release queue of two slots in the merge, two drained entries
+       wait for the same empty queue and free in one cycle, and an install
+       read that matched the first at cycle 5 meets a free entry at cycle 6.
+     - model fault
+     - The model frees one entry a cycle, the lowest, as the bank's retire
+       logic does.
 
 The other six cases come from the pipeline model with one rule removed, and
 show that each rule is needed. Without write forwarding

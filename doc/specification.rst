@@ -174,10 +174,16 @@ Flow control
   lookup pipeline cannot stall, so an append from a descriptor already in
   cycle 6 takes the single-port hold-queue RAM ahead of a release read, and
   the release waits at most two cycles for it. The backlog then drains
-  without competition. A release needs only a
-  free cycle on its egress stream, and the merge requests a one-cycle
-  bubble on that stream's ``prsN_ready`` when it has waited more than
+  without competition, one descriptor per cycle while the stream of the
+  bank's oldest outstanding release has room. A release needs only a free
+  cycle on its egress stream, and the merge requests a one-cycle bubble on
+  that stream's ``prsN_ready`` when it has waited more than
   ``RELEASE_WAIT`` cycles.
+- A drain is the one exception to a bank's rate of one descriptor per cycle
+  besides directory write cycles. A drain of n held descriptors closes the
+  bank for about n + 5 cycles when its stream is free, and for about
+  n x (``RELEASE_WAIT`` + 1) cycles when lookups fill the stream, because the
+  bank's single output register carries lookups and releases together.
 - After a core reset the bank clears its directory (256 cycles) and the
   ingress clears the owner tables (128 cycles). ``prsN_ready`` and
   ``ins_ready`` stay low, and owner-table accesses from the AHB slave wait,
@@ -260,8 +266,9 @@ registers. The pins lie on the bank's east edge, which faces the hub.
    * - ``rel_credit``
      - in
      - 1
-     - the merge's release buffer for this bank has emptied (one credit,
-       held by the bank after reset)
+     - one released descriptor of this bank has left the merge's release
+       queue (one pulse each; the bank holds ``RELEASE_CREDITS`` = 5
+       credits after reset)
    * - ``ins_valid``, ``ins_ready``
      - in, out
      - 1
@@ -316,8 +323,8 @@ registers. The pins lie on the bank's east edge, which faces the hub.
 A lookup-path descriptor always leaves in the cycle after its decision, and
 the merge always takes it, since each stream puts at most one descriptor
 into the banks in a cycle and the lookup pipeline never stalls. A released
-descriptor is sent only while the bank holds the credit, and the merge
-returns the credit once the descriptor has left its buffer.
+descriptor is read only while the bank holds a credit, and the merge
+returns one credit for each descriptor that leaves its release queue.
 
 Implementation
 --------------
@@ -366,9 +373,19 @@ which way holds its signature, and every directory write to the set updates
 both, so the fill way is always current. Queries leave in order of entry
 number, and each open entry holds its request until the tracker takes it.
 The release engine serves ended entries in order of entry number, and reads
-only while the bank holds the merge's credit. A released descriptor leaves
-the bank two cycles after its read. An entry retires when it has ended, its
-queue is empty, the credit is back, its cancel has gone and the descriptor
+only while the bank holds a credit. Each read takes one of the
+``RELEASE_CREDITS`` = 5 credits, which covers the round trip from the read
+to the credit's return: two cycles to the bank's output register, one into
+the merge's queue, one to send, and one for the registered credit. Five
+credits therefore let a bank read in every cycle. The head register of the
+entry just read is written only at the end of the cycle after the read, so
+in that cycle its new head is taken from the RAM output (the ``next``
+field). The other entries are picked from registers, and the late compare
+of ``next`` against the entry's tail only chooses between that pick and
+the entry just read, which keeps the path from the RAM output to its
+address short. A released descriptor leaves the bank two cycles after its
+read. An entry retires when it has ended, its
+queue is empty, every credit is back, its cancel has gone and the descriptor
 in cycle 6 does not match it.
 
 A new entry takes two hold-queue slots (its first descriptor and the spare
@@ -387,8 +404,13 @@ Hub and tracker
 Released descriptors are served in turn for each stream. A wait counter for
 each stream counts the cycles with a release waiting and none sent, and at
 ``RELEASE_WAIT`` it requests a one-cycle bubble and starts again. The merge
-returns a bank's credit as a registered pulse once its buffer has emptied,
-so one bank releases at most one descriptor every five cycles.
+keeps a five-deep release queue for each bank, and only its head is a
+candidate, so a bank's releases leave in the order of its reads. It returns
+a credit as a registered pulse for each descriptor sent, so a bank with a
+backlog releases one descriptor per cycle while its stream has room. A
+backlog whose descriptors alternate between the streams waits at the
+queue's head while the head's stream is taken, because an entry is one flow
+and its order must hold.
 
 The tracker keeps key, destination and generation of each record in the
 64x256, and open, generation, attempt, send request, expiry and a 4-bit

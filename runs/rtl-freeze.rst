@@ -30,3 +30,25 @@ floorplans keep their outlines (bank die 141.264 x 96.120 um, top
 
 Coverage runs in CI through sign-off's ``coverage`` check: 98.9% of lines and
 98.5% of branches at the top, 100% and 100% in the bank, against 90%.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``fa9c6cb``
+     - Five release credits in each bank, a five-deep release queue for each
+       bank in the merge, and the entry just read takes its next head from
+       the hold-queue RAM's output
+     - design review finding L6: a bank released at most one held
+       descriptor every five cycles, against requirement 3's one descriptor
+       per cycle into a bank; the change was reviewed before its RTL was
+       committed (the design review's section "Release change review")
+
+The change adds 3,216 flip-flops in the merge and none in a bank's data
+path. Both levels are laid out again from this RTL; their results stand in
+the README's table with the run that gave them.
