@@ -417,7 +417,9 @@ The tracker keeps key, destination and generation of each record in the
 tick count in flip-flops. It does one RAM operation per cycle, a query
 write first, then a response read, then a send read. A response takes
 three to four cycles (read, key compare, decision), and responses go ahead
-of time-outs on the update path to the banks. A record's timer starts one
+of time-outs on the update path to the banks. The key compare is registered
+and a response whose key differs is dropped at the decision too, so the
+record RAM's output reaches only that register. A record's timer starts one
 cycle after its ``link_tx`` transfer. The link transmits at most one
 message every three cycles.
 

@@ -106,6 +106,7 @@ module fss_tracker #(
   logic [1:0]             rx_type;
   rx_phase_t              rx_phase;
   logic                   key_equal;
+  logic                   key_equal_q;
   logic                   response_match;
   logic                   response_accept;
   logic                   response_stale;
@@ -320,11 +321,17 @@ module fss_tracker #(
     .read_data (ram_read_data)
   );
 
-  // response: read the record, compare the key, then decide
+  // Read the record, compare the key, then decide. The compare result is
+  // registered, because the record RAM's output leaves too little of the
+  // cycle to reach the link's ready through the pop.
   assign key_equal = (ram_read_data[KEY_W-1:0] == rx_key);
-  assign response_match = open[rx_index] && (gen[rx_index] == rx_gen);
+  assign response_match = key_equal_q && open[rx_index] && (gen[rx_index] == rx_gen);
   assign response_accept = (rx_phase == RX_DECIDE) && response_match && slot_free;
-  assign response_stale = ((rx_phase == RX_MATCH) && !key_equal) || ((rx_phase == RX_DECIDE) && !response_match);
+  assign response_stale = (rx_phase == RX_DECIDE) && !response_match;
+
+  always_ff @(posedge clk) begin
+    key_equal_q <= key_equal;
+  end
   assign rx_pop = response_accept | response_stale | malformed_now;
 
   always_ff @(posedge clk) begin
@@ -341,11 +348,7 @@ module fss_tracker #(
           rx_phase <= RX_MATCH;
         end
         RX_MATCH: begin
-          if (key_equal) begin
-            rx_phase <= RX_DECIDE;
-          end else begin
-            rx_phase <= RX_WAIT;
-          end
+          rx_phase <= RX_DECIDE;
         end
         default: begin
           if (rx_pop) begin
