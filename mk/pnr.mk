@@ -189,8 +189,9 @@ $(BUILD)/$(1)/final.gds: $(call pnr_hashes,$(1),flow/scripts/stream.py $(BUILD)/
 	  --out $$@ > $(BUILD)/$(1)/logs/7_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/7_gds.log; exit 1; }
 	@grep '^stream: wrote' $(BUILD)/$(1)/logs/7_gds.log
 
-$(BUILD)/$(1)/final.png: $(call pnr_hashes,$(1),flow/scripts/route_image.py $(BUILD)/$(1)/final.gds)
-	$(PYTHON_EXE) flow/scripts/route_image.py $(BUILD)/$(1)/final.gds $$@ $$(TECH_PLATFORM_DIR)/KLayout/asap7.lyp
+$(BUILD)/$(1)/final.png: $(call pnr_hashes,$(1),flow/scripts/route_image.py flow/scripts/layout_image.py $(BUILD)/$(1)/final.def)
+	$(PYTHON_EXE) flow/scripts/route_image.py $(BUILD)/$(1)/final.def $$@ \
+	  $$(TECH_TECHNOLOGY_LEF) $$(TECH_CELL_LEFS) $$(TECH_SRAM_LEFS) $(filter %.lef,$(PNR_VIEWS_$(1)))
 
 # Timing views and abstract of the routed level, one session a corner
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(call pnr_hashes,$(1),flow/scripts/setup.tcl \

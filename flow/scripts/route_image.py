@@ -1,44 +1,40 @@
-"""Layout picture of a routed GDS"""
+"""Layout picture of a routed DEF"""
 
 import sys
 
+import numpy
 import klayout.db as db
-import klayout.lay as lay
 
-gds_file, png_file, layer_properties = sys.argv[1:4]
-print(f"route image: reading {gds_file}")
+from layout_image import picture, read_lef_entries
 
-# Show the routing layers and the cell outlines, not the cells' insides
-view = lay.LayoutView()
-view.load_layout(gds_file, False)
-view.load_layer_props(layer_properties)
-view.set_config("background-color", "#000000")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-colours = {
-    "20/0": 0x2040A0, "30/0": 0x208040, "40/0": 0xA03030, "50/0": 0xB09020,
-    "60/0": 0x9030B0, "70/0": 0x30A0B0, "80/0": 0xD07020, "90/0": 0xE0E0E0,
-}
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current()
-    source = properties.source.split("@")[0].strip()
-    properties.visible = source in colours or source == "235/0"
-    if source in colours:
-        properties.fill_color = colours[source]
-        properties.frame_color = colours[source]
-        properties.dither_pattern = 0
-        properties.transparent = True
-    if source == "235/0":
-        properties.dither_pattern = 1
-        properties.frame_color = 0xFFFFFF
-    view.set_layer_properties(layer, properties)
-    layer.next()
-view.max_hier()
-view.zoom_fit()
+# Signal wires are drawn at 30% opacity at most, reached where they cover 60% of a pixel
+ROUTING = (150, 225, 255)
+OPACITY = 0.3
+SATURATION = 0.6
+OPACITY_STEPS = 2
 
-# Size the picture to the die's aspect ratio
-box = view.active_cellview().cell.bbox()
-width = 1600
-view.save_image(png_file, width, int(width * box.height() / box.width()))
-print(f"route image: wrote {png_file}")
+def_file, png_file, *lef_files = sys.argv[1:]
+metals = [name for name, kind in read_lef_entries(lef_files, "LAYER", "TYPE").items() if kind[:1] == ["ROUTING"]]
+
+
+def draw_routing(canvas, layout, top):
+    # Add up the signal wires of every metal; the special nets sit on layers of their own and stay out
+    share = numpy.zeros((canvas.height, canvas.width))
+    drawn = []
+    for name in metals:
+        index = layout.find_layer(db.LayerInfo(name))
+        if index is None or top.shapes(index).is_empty():
+            continue
+        share += canvas.coverage(db.Region(top.shapes(index)))
+        drawn.append(name)
+        print(f"route image: {name}, {top.shapes(index).size()} wire shapes")
+    if not drawn:
+        return []
+
+    # Keep the wires faint and in a few steps, so that the density below stays readable and the file small
+    alpha = numpy.ceil(numpy.clip(share / SATURATION, 0.0, 1.0) * OPACITY_STEPS) / OPACITY_STEPS
+    canvas.paint(alpha, ROUTING, OPACITY)
+    return [(f"signal routing {drawn[0]} to {drawn[-1]}", ROUTING)]
+
+
+picture(def_file, png_file, lef_files, "routed", draw_routing)
