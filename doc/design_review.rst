@@ -60,7 +60,7 @@ First round
      - high
      - Release reads have priority and the bank takes no new descriptor
        while it has a release backlog.
-     - test ``r4_full_rate_release`` in run ``test=release_load``
+     - test ``r4_full_rate_release`` in run ``test=workload``
    * - R5
      - An update costs two bank cycles where the requirement allows one
        write cycle, and a time-out costs the same though it writes nothing.

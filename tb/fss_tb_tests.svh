@@ -143,6 +143,8 @@
     if (rate < 1980) model.error($sformatf("two streams over disjoint banks accepted %0d per 1000 cycles", rate));
     stop_sources();
     wait_idle();
+
+    run_full_rate_release();
   endtask
 
   // ------------------------------------------------------------------
@@ -567,6 +569,14 @@
     reg_read(REG_COUNTERS + 4 * CNT_BUBBLES, bubbles);
     if (bubbles == 0) model.error("releases under full load made no bubble");
     reg_write(REG_RELEASE_CFG, 32'd16);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Releases at full rate, run after the workload, whose figures sign-off reads
+  // ------------------------------------------------------------------
+
+  task automatic run_full_rate_release();
+    logic [127:0] query;
 
     // Design review R4
     begin_test("r4_full_rate_release");
@@ -603,6 +613,44 @@
                first_known - respond);
       if (first_known < 0 || first_known > respond + 2 * held_count + 300) begin
         model.error("the pending entry did not retire while its flow was offered at full rate");
+      end
+    end
+
+    // Design review L6: answer a backlog of one flow late, with no other traffic, and time its drain.
+    // The 210 held descriptors and the entry's spare slot leave 45 of the 256 slots free, above the
+    // 40 at which ready falls, so every descriptor is accepted before the response.
+    begin
+      logic [103:0] backlog_key;
+      int serials[$];
+      int backlog;
+      longint first_left;
+      longint last_left;
+      longint rate;
+      backlog = 210;
+      backlog_key = silent_key(3);
+      for (int index = 0; index < backlog; index++) begin
+        serials.push_back(send(index % 2, backlog_key));
+        expect_verdict(serials[index], response_code(backlog_key));
+      end
+      wait_sent();
+      wait_query(backlog_key, query);
+      wait_cycles(20);
+      respond_at(answer_for(query), cycle);
+      wait_idle(4 * backlog + 1000, "idle after the backlog drained");
+      first_left = NEVER;
+      last_left = -1;
+      foreach (serials[index]) begin
+        if (!has_left(serials[index])) continue;
+        if (left_at(serials[index]) < first_left) first_left = left_at(serials[index]);
+        if (left_at(serials[index]) > last_left) last_left = left_at(serials[index]);
+      end
+      if (last_left <= first_left) begin
+        model.error($sformatf("the backlog of %0d descriptors did not drain", backlog));
+      end else begin
+        rate = longint'(backlog - 1) * 1000 / (last_left - first_left);
+        $display("  %0d held descriptors of one bank left in %0d cycles", backlog, last_left - first_left + 1);
+        $display("FIGURE release_rate %0d", rate);
+        if (rate < 950) model.error($sformatf("a held backlog drained at %0d per 1000 cycles, below 950", rate));
       end
     end
   endtask
@@ -2531,18 +2579,22 @@
     // Intervals 1 to 3 must give the lifetime of interval 4
     begin_test("ageing_short_interval");
     for (int interval = 1; interval < 4; interval++) ageing_lifetime(interval);
+
+    // Above four cycles the interval, not the spacing of visits, sets the sweep
+    begin_test("ageing_interval_eight");
+    ageing_lifetime(8);
   endtask
 
   // A way written once lives between 14 and 16 sweeps of 256 sets, lookups or not
   task automatic ageing_lifetime(int interval);
-    logic [103:0] aged;
+    logic [103:0] aged[BANKS];
     logic [103:0] looked_up;
     longint written;
     longint sweep;
     int serial;
-    aged = key_with(0, directed_set(0));
+    for (int bank = 0; bank < BANKS; bank++) aged[bank] = key_with(bank, directed_set(bank));
     looked_up = key_with(1, directed_set(1));
-    make_known('{aged, looked_up});
+    make_known('{aged[0], aged[1], aged[2], aged[3], looked_up});
     written = cycle;
     reg_write(REG_AGE_CFG, interval);
     sweep = 256 * model.age_spacing();
@@ -2553,11 +2605,15 @@
       wait_cycles(int'(sweep) / 2);
     end
     while (cycle < written + 13 * sweep + sweep * 3 / 4) wait_cycles(10);
-    serial = send(0, aged);
-    expect_verdict(serial, known_code(aged));
+    foreach (aged[bank]) begin
+      serial = send(bank % 2, aged[bank]);
+      expect_verdict(serial, known_code(aged[bank]));
+    end
     while (cycle < written + 15 * sweep + sweep / 4) wait_cycles(10);
-    serial = send(0, aged);
-    expect_held(serial);
+    foreach (aged[bank]) begin
+      serial = send(bank % 2, aged[bank]);
+      expect_held(serial);
+    end
     serial = send(1, looked_up);
     expect_held(serial);
     wait_idle();
