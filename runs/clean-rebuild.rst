@@ -259,9 +259,10 @@ passed both levels:
    clocks slew/func/TT | 43.494 ps (at most 60), u_tracker/link_tx_data[39]$_DFFE_PP_/CLK; 0 of 8444 pins over
    electrical slew/func/SS | 0 pins over; worst place13644/Y 0.3184 ns (at most 0.32)
 
-The clone has no ``../shared/lock``, so its runs compared no lock; the top's
-run with ``--record`` (``runs/signoff.csv``) was made from the main checkout
-on the same layouts, where the lock was compared. The port-register skew at
+The clone lies outside the project's working area, where the locked limits
+cannot be reached, so its runs compared no lock; the top's run with
+``--record`` (``runs/signoff.csv``) was made from the main checkout on the
+same layouts, where the lock was compared. The port-register skew at
 SS, 49.6 ps against 50, is thinner than closing run 4's 39.0 ps.
 
 Repeatability of the top's clock-tree stage
