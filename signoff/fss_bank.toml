@@ -15,6 +15,23 @@ sdc = ["flow/fss_bank/func.sdc"]
 name = "shift"
 sdc = ["flow/fss_bank/shift.sdc"]
 
+# Committed hand-off views against the ones that make handoff writes from this build
+[[rebuilt]]
+committed = "handoff/fss_bank/*.lef"
+built = "build/handoff/fss_bank/*.lef"
+
+[[rebuilt]]
+committed = "handoff/fss_bank/*.lib"
+built = "build/handoff/fss_bank/*.lib"
+
+[[rebuilt]]
+committed = "handoff/fss_bank/*.sdc"
+built = "build/handoff/fss_bank/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/fss_bank/manifest.sha256"
+built = "build/handoff/fss_bank/manifest.sha256"
+
 # SRAMs, by their kit names
 [[macro]]
 name = "fakeram7_256x34"

@@ -1,0 +1,792 @@
+Integration notes
+=================
+
+The flow state synchronizer (``fss_top``) sits between the packet parser and
+the local state engine of a firewall node. It takes descriptors on two
+192-bit parser streams at its west edge and decides for each one whether this
+node owns the flow, already knows the remote owner or must ask the cluster.
+Every descriptor then leaves with an 8-bit verdict on one of two 200-bit
+egress streams at the east edge, where installs from the state engine also
+enter. The cluster link is at the north edge. The AHB-Lite register slave,
+the clocks, the resets and the scan ports are at the south edge. The block
+runs at 1.0 GHz on ASAP7. You receive it as one hard macro, ``fss_top``, which
+contains four placements of the hardened directory bank ``fss_bank`` and three
+SRAMs of its own.
+
+The chip carries two copies. Each copy is a complete block with its own
+clock, reset, register, scan and supply pins, and both copies are placed from
+the same views. What the block does at its ports is given in the interface
+specification ("Interface of the flow state synchronizer"), and how it was
+built in the physical design guide.
+
+Both levels were signed off from a clean checkout in the run of run record
+"Rebuild from a clean checkout", at commit ``a498f77``. Every measured figure
+in this guide comes from that run, and the caption of each table names the
+report that it was read from. Each figure stands in one table only, so that a
+later rebuild changes the tables and nothing else.
+
+Views
+-----
+
+``make handoff`` copies the views of both levels into ``build/handoff/fss_top``
+and ``build/handoff/fss_bank``, and writes in each folder a manifest
+(``manifest.sha256``) with the checksum of every view, so that you can confirm
+that what you received is what the build wrote. The abstract, the timing views
+and the constraints of both levels are also committed with their manifest in
+``handoff/fss_top`` and ``handoff/fss_bank`` at the repository's root, where
+you can read them without a build. The netlist, the GDS, the DEF and the
+parasitics come only from ``make handoff``, since the repository holds no
+netlist or layout, and the committed manifest holds their checksums.
+
+.. list-table:: Files of each level in ``build/handoff/LEVEL``
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+   * - ``LEVEL.def``
+     - routed layout as DEF
+   * - ``LEVEL.v``
+     - netlist, without fill and tap cells
+   * - ``LEVEL.spef``
+     - parasitics extracted from the routed level
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of the functional and the scan shift mode
+
+For floorplanning and routing you need only the top's abstract and GDS. The
+top's GDS already holds the bank's layout, which is merged in when the top is
+streamed. The SRAMs are empty cells in both GDS files, because the kit has no
+layout for them: ``fakeram7_128x64`` and ``fakeram7_64x256`` in the top, and
+``fakeram7_256x34`` and ``fakeram_256x128`` in each bank. You must merge their
+layout at the chip level, or treat them as black boxes as sign-off did.
+
+For timing you can use the top's Liberty views alone. For flat timing or a
+gate-level simulation, read both netlists. The top's netlist instantiates the
+module ``fss_bank`` four times (``u_bank0`` to ``u_bank3``), and the bank's
+netlist defines it. Read the top's SPEF on the top and the bank's SPEF on each
+bank instance (``read_spef -path u_bankN``), as the flat timing of the top
+does (checks beside sign-off, section "Flat timing of the top").
+
+Note the following about the views before you time with them:
+
+- Each output of a timing view has one clock-to-output table, taken from the
+  late analysis. A timer that reads the view for hold therefore sees the
+  block's earliest outputs a few ps late. The top gives paths launched in a
+  bank 10 ps more hold target for this reason (physical design guide, section
+  "Timing views and hand-off"). Give paths from the block's outputs the same
+  margin in your hold repair.
+- The views are written without the driving cell that the constraints put on
+  the clock ports. Their clock-tree arcs therefore hold the tree alone.
+- The flow's SPEF lacks the parasitics of a few clock-gate nets that timing
+  repair cloned in the top, whose names hold a hierarchy separator. A timer
+  that reads it times those nets without wires. Sign-off extracted them
+  itself.
+- The constraints source the sign-off command's SDC procedures
+  (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which sets every port
+  budget from the mean clock arrival at the block's registers. Read them where
+  those procedures are installed. The budgets that the chip must meet are
+  given in the section Port budgets below.
+- The paths that touch an SRAM are timed with the SRAMs' typical-only views
+  and a 10% derate. Every figure on them is an estimate.
+
+Outline and pins
+----------------
+
+.. list-table:: Outline (abstract and sign-off report of run record "Rebuild
+   from a clean checkout", commit ``a498f77``)
+   :header-rows: 1
+
+   * - Item
+     - ``fss_top``
+     - ``fss_bank``
+   * - die
+     - 430.704 x 214.650 um
+     - 141.264 x 96.120 um
+   * - die area
+     - 92,450.6 um2
+     - 13,578.3 um2
+   * - core
+     - 428.544 x 212.490 um
+     - 139.104 x 93.960 um
+   * - utilization (cells and macros over the core)
+     - 70.6%
+     - 52.6%
+   * - placed cells
+     - 52,252
+     - 27,909
+   * - signal routing layers
+     - M2 to M7
+     - M2 to M6
+   * - supply pins
+     - M9 straps
+     - M6 straps
+
+The top's signal pins lie on the die edge, two tracks apart or more, and their
+centres lie at 0.012 um plus a multiple of 0.048 um from the block's origin on
+both axes. Place each copy so that they fall on your M4 and M5 tracks.
+
+.. list-table:: Signal pins of ``fss_top`` by edge and layer, with centres in
+   um from the lower-left corner in R0 (abstract of run record "Rebuild from a
+   clean checkout", commit ``a498f77``)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Centres along the edge
+   * - west
+     - M4
+     - 388
+     - ``prs0_*`` (194), ``prs1_*`` (194)
+     - y = 110.364 to 128.892 and 87.708 to 106.236
+   * - east
+     - M4
+     - 532
+     - ``egr0_*`` (201), ``egr1_*`` (201), ``ins_*`` (130)
+     - y = 123.228 to 142.428, 72.156 to 91.356 and 159.420 to 171.804
+   * - north
+     - M5
+     - 260
+     - ``link_tx_*`` (130), ``link_rx_*`` (130)
+     - x = 201.948 to 214.332 and 217.692 to 230.076
+   * - south
+     - M5
+     - 159
+     - ``ahb_*`` (113), ``clk``, then ``hclk``, ``hresetn``, ``rst_n``,
+       ``scan_en``, ``test_mode`` (5), then ``scan_in`` and ``scan_out`` (40)
+     - x = 200.604 to 211.356, 215.340, 218.364 to 218.748 and 223.356 to
+       227.100
+   * - all
+     -
+     - 1,339
+     -
+     -
+
+``VDD`` and ``VSS`` are the M9 straps described under Power.
+
+Orientation
+~~~~~~~~~~~
+
+The block was placed, timed and signed off in R0, and its abstract carries no
+``SYMMETRY`` statement. MX, MY and R180 keep the west and east pins on M4, the
+north and south pins on M5 and the supply straps on M9 in the directions in
+which the kit routes those layers, and a copy can be placed in any of them.
+A mirrored copy moves each interface to the opposite edge and shifts its pin
+and strap positions, and its origin and its bumps must follow. The drop in
+those orientations has not been computed. A rotation by 90 or 270 degrees
+would turn the M4 and M5 pins and the M9 straps across their layers'
+directions, and must not be used.
+
+Clocks
+------
+
+``hclk`` is asynchronous to ``clk``. You can derive the two from unrelated
+sources with any phase. Every path between them passes the AHB bridge, which
+carries one transfer at a time through two-flop synchronizers with its data
+held. Inside the block each such path is bounded to one core period, with no
+hold check (flow guide, section "Exceptions"), and nothing between the two
+clocks needs timing at the chip level.
+
+.. list-table:: Clocks (constraints of both modes)
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Uncertainty, setup and hold
+     - Drives
+   * - ``clk``
+     - 1,000 ps
+     - 10,000 ps
+     - 30 ps, 8 ps
+     - everything but the AHB slave, the four banks included
+   * - ``hclk``
+     - 4,000 ps
+     - 10,000 ps
+     - 30 ps, 8 ps
+     - the AHB slave and its side of the bridge
+
+Both trees start at their pins on the south edge. The root of ``clk`` stands
+near the die centre, and the top's tree is balanced to the banks' internal
+insertion delay. The port budgets below count from the mean clock arrival at
+the block's registers, the first column of the table below. When you
+time the chip with propagated clocks, your timer takes the insertion delay of
+each copy from the views' clock-tree arcs. While your clocks are still ideal,
+set the latency of each copy's ``clk`` and ``hclk`` pins as the top does for
+its banks (physical design guide, section "Placement"), or paths into and out
+of the block are timed against the wrong edge.
+
+.. list-table:: Insertion delay and skew of ``fss_top`` (sign-off report, the
+   own clock-tree check and the timing views of run record "Rebuild from a
+   clean checkout", commit ``a498f77``)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Mean arrival at the registers (sign-off)
+     - Earliest and latest register, flat with the banks (own check)
+     - Skew over all registers (own check)
+     - Skew of the port registers about the mean (sign-off, limit)
+     - Clock-tree path in the view (``max_clock_tree_path``, rise)
+   * - ``clk``, SS
+     - 443.7 ps
+     - 352.2 and 503.8 ps
+     - 151.6 ps
+     - 49.6 ps (50 ps)
+     - 482.1 ps
+   * - ``clk``, TT
+     - 341.4 ps
+     - not measured
+     - not measured
+     - 43.1 ps (50 ps)
+     - 378.5 ps
+   * - ``clk``, FF
+     - 284.6 ps
+     - 222.2 and 337.5 ps
+     - 115.4 ps
+     - 45.1 ps (50 ps)
+     - 327.6 ps
+   * - ``hclk``, SS
+     - 119.9 ps
+     - 112.1 and 126.1 ps
+     - 14.0 ps
+     - 3.0 ps (200 ps)
+     - 105.0 ps
+   * - ``hclk``, TT
+     - 88.2 ps
+     - not measured
+     - not measured
+     - 2.9 ps (200 ps)
+     - 78.8 ps
+   * - ``hclk``, FF
+     - 71.0 ps
+     - 65.9 and 74.4 ps
+     - 8.4 ps
+     - 2.8 ps (200 ps)
+     - 64.9 ps
+
+The own check reads the skew without the on-chip variation derates, at SS
+and FF only. Its limit of 30 ps is the
+project's own and stays open (see Open items). Sign-off's limit applies to the
+registers at the ports, whose spread is what the port budgets depend on.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously at the pin and
+synchronized inside the block in their own domain. You need no synchronizer
+of your own and can release them in either order. A reset takes
+effect within 3 cycles of the pin's fall in its domain's own clock and ends
+within 3 cycles of its rise. Its minimum length is counted in cycles of both
+clocks, and both clocks must run while it is held. The constraints time each
+reset pin only by a bound of one core period from the pin to its
+synchronizer, with no hold check and no port budget. You can drive it from
+any domain.
+
+.. list-table:: Resets (interface specification, section "Resets")
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Applied alone
+   * - ``rst_n``
+     - 32 ``clk`` cycles and 4 ``hclk`` cycles
+     - the whole core domain: registers, counters, pending entries with their
+       held descriptors, open queries, owner tables and directories
+     - Held descriptors and open queries are discarded. ``prsN_ready``,
+       ``ins_ready`` and ``link_rx_ready`` fall, and so do ``egrN_valid`` and
+       ``link_tx_valid``. After the reset the block clears its tables and
+       raises ``prsN_ready`` and ``ins_ready`` within 300 cycles. The AHB
+       slave keeps working, and a transfer that meets the core domain in
+       reset may end with ERROR.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles and 16 ``clk`` cycles
+     - the AHB slave and its side of the bridge
+     - ``ahb_hreadyout`` stays high with OKAY, and a transfer in progress is
+       abandoned. The core domain, its registers and all its traffic go on
+       unchanged.
+
+The interface specification gives the full behaviour of each reset alone and
+of both together.
+
+Port budgets
+------------
+
+A budget is the part of the period that the chip may use outside the block,
+as an input delay on an input and as an output delay on an output. It counts
+from the mean clock arrival at the block's registers, given in the table of
+insertion delays above. The minimum delays are 0 ps in every mode. An input
+must therefore hold its value until that arrival, and an output changes no
+earlier than it. The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every
+input and that every output carries 4 fF. If your drivers are weaker or your
+loads larger, time the block again with your own values.
+
+Every data input goes straight to a register and every data output comes from
+one, with buffers only between pin and register. Two paths are exceptions,
+because their protocols need them. ``link_tx_ready`` selects directly whether
+the ``link_tx`` output registers hold or load, and the AHB address-phase
+inputs feed the logic in front of the ``ahb_hreadyout`` register. Both still
+meet the budgets below.
+
+.. list-table:: Port budgets of ``fss_top``, the largest delay outside the
+   block (constraints of each mode)
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``prs0_valid``, ``prs0_desc``, ``prs1_valid``, ``prs1_desc``
+     - in
+     - ``clk``
+     - 400 ps
+     - 2,000 ps
+   * - ``prs0_ready``, ``prs1_ready``
+     - out
+     - ``clk``
+     - 400 ps
+     - 2,000 ps
+   * - ``ins_valid``, ``ins_data``
+     - in
+     - ``clk``
+     - 450 ps
+     - 2,000 ps
+   * - ``ins_ready``
+     - out
+     - ``clk``
+     - 450 ps
+     - 2,000 ps
+   * - ``egr0_valid``, ``egr0_data``, ``egr1_valid``, ``egr1_data``
+     - out
+     - ``clk``
+     - 450 ps
+     - 2,000 ps
+   * - ``link_tx_ready``, ``link_rx_valid``, ``link_rx_data``
+     - in
+     - ``clk``
+     - 550 ps
+     - 2,000 ps
+   * - ``link_tx_valid``, ``link_tx_data``, ``link_rx_ready``
+     - out
+     - ``clk``
+     - 550 ps
+     - 2,000 ps
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hwdata``,
+       ``ahb_hready``
+     - in
+     - ``hclk``
+     - 2,000 ps
+     - 2,000 ps
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - out
+     - ``hclk``
+     - 2,000 ps
+     - 2,000 ps
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - in, out
+     - ``clk``
+     - 500 ps
+     - 2,000 ps
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - in, out
+     - ``hclk``
+     - 2,000 ps
+     - 2,000 ps
+   * - ``scan_en``, ``test_mode``
+     - in
+     -
+     - held at 0
+     - held at 1
+   * - ``rst_n``, ``hresetn``
+     - in
+     -
+     - at most 1,000 ps from the pin to the synchronizer
+     - at most 1,000 ps from the pin to the synchronizer
+
+The slack that the block leaves against these budgets is given under Timing
+results.
+
+Power
+-----
+
+The top's grid repeats the bank's rails and straps for its own cells and adds
+M7 straps, which join the banks' M6 supply pins, and an M8 and M9 mesh. The
+M9 straps are the block's supply pins, and no signal routes above M7. The
+block is fed from flip-chip bumps on M9. Each 16 um pad sits over the three M9
+straps of its rail.
+
+.. list-table:: Upper supply layers of ``fss_top`` (power grid of the top)
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M7
+     - 0.544 um, a VDD and VSS pair every 5.4 um across the die
+   * - M8
+     - 1.6 um, the two rails alternating every 3 um across the core
+   * - M9
+     - 1.6 um, three of one rail 6 um apart under each bump column, running
+       the full core height. Each rail's columns stand 50 um apart, and the
+       two rails' columns 25 um apart.
+
+.. list-table:: Bumps of one copy in R0, in um from the block's lower-left
+   corner (sign-off configuration of the top, run record "Rebuild from a clean
+   checkout", commit ``a498f77``)
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres
+     - Bumps
+     - M9 straps in the abstract
+   * - ``VDD``
+     - x = 38.58 + 50i (i = 0 to 7), y = 38.58 + 50j (j = 0 to 3)
+     - 32
+     - 24
+   * - ``VSS``
+     - x = 13.58 + 50i (i = 0 to 8), y = 13.58 + 50j (j = 0 to 3)
+     - 36
+     - 27
+
+Your bump map must put a bump of the right rail over each of these positions
+in both copies. With a uniform bump grid of the same pitch, that means placing
+the two copies a whole number of 50 um apart on both axes. A mirrored copy has
+its strap columns at mirrored positions, and its bumps must follow them.
+
+Each rail may drop 3% in static analysis, and the block takes all of it,
+1.0% inside each bank and 2.0% in the top, counted from ideal supplies at its
+bumps (specification, section "Clock tree and power"). The two levels' drops
+add at a bank's supply pins. Any drop in your bumps, redistribution layer or
+package comes on top of the block's.
+
+.. list-table:: Static drop (sign-off reports of run record "Rebuild from a
+   clean checkout", commit ``a498f77``)
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - ``VDD``
+     - ``VSS``
+     - Fed at
+   * - ``fss_top``
+     - 2.0%
+     - 1.71% (12.0 mV, at ``u_bank2``)
+     - 1.30% (9.1 mV, at a hold buffer by the north edge)
+     - the bump positions above
+   * - ``fss_bank``
+     - 1.0%
+     - 0.40% (2.8 mV, at a directory SRAM)
+     - 0.49% (3.4 mV, at an SRAM clock buffer)
+     - its M6 supply pins
+
+.. list-table:: Power of one copy at TT on the testbench's sustained workload,
+   ``clk`` at 1.0 GHz and ``hclk`` at 250 MHz (sign-off reports of run record
+   "Rebuild from a clean checkout", commit ``a498f77``)
+   :header-rows: 1
+
+   * - Figure
+     - ``fss_top``
+     - ``fss_bank``
+   * - total
+     - 177.0 mW, the four banks included
+     - 33.7 mW
+   * - clock network
+     - 7.0 mW
+     - 2.5 mW
+   * - SRAMs, and at the top the four banks
+     - 154.1 mW
+     - 27.1 mW
+   * - leakage of the level's own cells
+     - 0.56 mW
+     - 0.72 mW
+   * - each clock's share (``clk``, ``hclk``)
+     - not measured
+     - not measured
+
+The activity comes from a simulation without cell delays and leaves glitch
+power out, and the SRAMs count at the figures of the specification's section
+"Clock tree and power" (2 mW for each 256x34, 3 mW for each 128x64 and 5 mW
+for each 256x128 or 64x256). Power and drop are therefore estimates.
+
+Scan
+----
+
+The block has full scan with 20 chains, none of which mixes clocks. Chains 0
+to 15 run through the banks, four for each bank in instance order
+(``u_bank0`` holds chains 0 to 3). Chains 16 to 18 are the top's own on
+``clk`` and chain 19 is the top's own on ``hclk``. Every scan flop has only
+an inverted output and inverts the chain at each flop. A chain with an odd
+count of inversions delivers the complement of what entered it.
+
+.. list-table:: Scan chains (chain reports and the scan shift check of run
+   record "Rebuild from a clean checkout", commit ``a498f77``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - ``scan_out`` inverted
+   * - 0, 4, 8, 12 (the first of each bank)
+     - ``clk``
+     - 1,025
+     - yes
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - ``clk``
+     - 1,026
+     - no
+   * - 16, 17, 18
+     - ``clk``
+     - 2,785
+     - yes
+   * - 19
+     - ``hclk``
+     - 89
+     - yes
+
+To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at
+100 MHz. With ``scan_en`` high every register shifts on its chain and every
+clock gate is open. ``test_mode`` reaches the banks and no logic reads it,
+because the clock gates take their test enable from ``scan_en`` and the
+resets have no bypass. The constraints hold it high in ``shift`` and low in
+``func``, and you should drive it the same way. The scan shift simulation
+held both resets inactive and drove ``clk`` and ``hclk`` together. In
+functional use ``scan_en`` and ``test_mode`` must be low.
+
+Keep-outs and halos
+-------------------
+
+The abstract obstructs M1 to M9 over the whole outline, so you can neither
+route nor place over a copy. The repository gives no halo for the chip to
+keep around it. The keep-outs below lie inside the block and need nothing
+from you.
+
+.. list-table:: Keep-outs inside ``fss_top`` (floorplan and power grid of the
+   top)
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - halo around each bank and SRAM, with no rows
+     - 2.0 um
+   * - core margin, between the die edge and the rows
+     - 1.08 um
+   * - soft placement blockage in the spine between the bank rows, beside
+       both bank columns, kept for the repeaters of the two die crossings
+     - 20 um high less a 2.0 um halo on each side
+
+Timing results
+--------------
+
+Sign-off timed the top with the banks' timing views. The project's own flat
+timing then timed it with the banks' netlists and parasitics in their place.
+
+.. list-table:: Timing (sign-off reports and the own flat timing check of run
+   record "Rebuild from a clean checkout", commit ``a498f77``)
+   :header-rows: 1
+
+   * - Result
+     - ``fss_top``
+     - ``fss_bank``
+   * - setup WNS, ``func``, at SS, TT and FF
+     - +7.5, +102.9 and +149.1 ps
+     - +70.3, +152.2 and +197.5 ps
+   * - hold WNS, ``func``, at SS, TT and FF
+     - +4.4, +6.1 and +1.6 ps
+     - +28.3, +13.3 and +3.1 ps
+   * - setup WNS, ``shift``, at SS
+     - +104.2 ps
+     - +7,670.3 ps
+   * - hold WNS, ``shift``, at FF
+     - +1.6 ps
+     - +3.1 ps
+   * - worst setup path, ``func``, SS
+     - into the tracker's records SRAM (an SRAM path and therefore an estimate)
+     - from ``in_valid`` to a clock gate of the lookup
+   * - worst hold path, ``func``, FF
+     - from ``link_rx_data[69]`` to its port register
+     - a scan path inside the pending entries
+   * - output ports, setup at SS and hold at FF
+     - +41.1 ps (``link_tx_data[100]``) and +40.0 ps (``egr0_data[80]``)
+     - +102.1 and +36.5 ps
+   * - flat timing, setup at SS and hold at FF, ``func``
+     - +4.8 and +1.6 ps
+     -
+   * - flat timing, setup at SS and hold at FF, ``shift``
+     - +763.7 and +3.1 ps
+     -
+   * - worst slew of any pin at SS (kit limit 320 ps)
+     - 318.4 ps
+     - 290.3 ps
+   * - worst slew at a clock pin at TT (limit 60 ps)
+     - 43.5 ps
+     - 53.9 ps
+
+Setup at the top is thin on the records SRAM's write-data and read-data
+paths, which follow the route of the one clock net that feeds that SRAM's
+clock buffer (README, known weaknesses). Hold on the input ports is thin too
+(see the worst hold path), so your hold margin on paths into the block
+matters.
+
+What sign-off checked
+---------------------
+
+The ``signoff`` command judged each level on its own. Each row below names
+what it left out or estimated, as its reports state.
+
+.. list-table:: Sign-off of run record "Rebuild from a clean checkout", commit
+   ``a498f77``
+   :header-rows: 1
+
+   * - Check
+     - ``fss_top``
+     - ``fss_bank``
+     - Left out or estimated
+   * - verdict
+     - ``SIGNOFF PASS``, 29 checks passed
+     - ``SIGNOFF PASS``, 27 checks passed
+     -
+   * - testbench, 12 runs, on RTL and on the synthesized and final netlists
+     - pass
+     - pass, through the top
+     -
+   * - coverage of lines and branches
+     - 98.9% and 98.5%
+     - 100% and 100%
+     -
+   * - mutants caught, all and control
+     - 28 of 30 and 19 of 20
+     - 29 of 30 and 20 of 20
+     -
+   * - goals from the testbench (pair rate, bank rate, pass latency)
+     - 2000 and 1000 descriptors per 1,000 cycles, and 10 cycles
+     - none set
+     -
+   * - equivalence of the final netlist with the synthesized one and with the
+       RTL
+     - pass
+     - pass
+     - compared with ``scan_en`` and ``test_mode`` low only, ``scan_out`` not
+       compared
+   * - structure and clock-domain crossings
+     - pass
+     - pass
+     - crossings searched in ``func`` only, by structure, with the data's
+       stability left to the testbench
+   * - setup, hold, slew, capacitance, constraints and exceptions at SS, TT
+       and FF in both modes
+     - pass
+     - pass
+     - SRAM paths are estimates, and the top is timed with the banks' views,
+       not flat
+   * - port-register skew and clock slew
+     - pass
+     - pass
+     -
+   * - placement, macros, grid and routing
+     - pass
+     - pass
+     - the bank's views were compared with its layout, the top's own views
+       were not
+   * - DRC
+     - pass
+     - pass
+     - the deck ran on 194 of the die's 968 windows at the top and 36 of 150
+       in the bank, markers in rules that stock blocks also break were not
+       judged, and the SRAMs are black boxes
+   * - LVS
+     - pass
+     - pass
+     - the kit has no LVS deck, and metal and vias were traced to the cells'
+       pins and no device was extracted, the SRAMs are black boxes, and the
+       top traced the banks to their pins only
+   * - antennas
+     - not applicable
+     - not applicable
+     - the kit has no antenna rules
+   * - power and static drop
+     - pass
+     - pass
+     - zero-delay activity, the SRAMs at their stated power, ideal supplies
+       at the feed points
+
+What was not checked
+--------------------
+
+The SRAMs have typical-only views. Every timing figure on an SRAM path, and
+the power and drop of every SRAM, is therefore an estimate. They have no
+layout, and DRC and LVS stopped at their pins.
+
+The top was judged in R0 only, with its bumps at the positions in the table
+of bumps. Two copies side by side, your bumps, redistribution layer and
+package, and the chip's own timing and test were not part of this work. No
+test patterns were generated or run, and only the shift through every chain
+was simulated. The top's own abstract and timing views were written by the
+flow and were not compared with its layout by sign-off. Only the static drop
+was computed.
+
+The top does not repeat exactly from its clock-tree stage on, because the
+stage's mirroring of cells settles ties in an order that varies from run to
+run (run record "Rebuild from a clean checkout", section "Repeatability of the
+top's clock-tree stage"). A new rebuild can therefore give the top another
+tree and route, which must pass the closing stages and sign-off again before
+its views replace these.
+
+The limits changed after the run. They gained three goals, which the run did
+not judge:
+
+.. list-table:: Goals added to the limits after the signed-off run
+   :header-rows: 1
+
+   * - Goal
+     - Limit
+     - In the signed-off run
+   * - die area of ``fss_top``
+     - at most 95,000 um2
+     - not judged, the outline table gives the area
+   * - die area of ``fss_bank``
+     - at most 13,900 um2
+     - not judged, the outline table gives the area
+   * - ``bench_release_rate``, the rate at which a bank's held backlog drains
+       when egress has room
+     - at least 950
+     - not measured
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` lists the project's own checks that stay open. None of
+them is a check of the ``signoff`` command, and none changes a view.
+
+.. list-table:: Rows of ``signoff/pending`` (own checks of run record "Rebuild
+   from a clean checkout", commit ``a498f77``)
+   :header-rows: 1
+
+   * - Row
+     - Limit
+     - Figure
+     - What it means for you
+   * - ``clock-tree``, skew over all registers at nominal arrival
+     - 30 ps
+     - bank 77.9 ps at SS and 43.6 ps at FF, top as in the table of
+       insertion delays (``hclk`` met)
+     - The port budgets depend on the port registers' skew, which sign-off
+       passed, and not on this figure.
+   * - ``rc-fit``, pre-route capacitance against extraction on nets over
+       20 um
+     - 5% in total, 15% on nine nets in ten
+     - bank +5.7% and 63.2% of nets, top +9.2% and 58.5%
+     - The estimate is the flow's own. The views come from the extraction.
+   * - ``stage-margins``, each stage's WNS against the sign-off WNS
+     - the stage's written margin
+     - bank clock tree 54.2 ps away (margin 50), top global route 81.6 ps
+       (margin 45) and detailed route 41.0 ps (margin 30)
+     - The flow's stages predict the final timing less well than planned.
+       The signed-off timing is unaffected.
