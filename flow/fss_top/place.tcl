@@ -1,5 +1,10 @@
 # Top placement settings
 
+# Let legalization move repair buffers off the banks
+# A long-wire buffer halfway along a net across a bank stands up to 48 um from the nearest row, beyond the
+# legalizer's default reach of 27 um (DPL-0036 at the first top build with the deeper release queues).
+set place_max_displacement {150 100}
+
 # Time each bank's clock pin early by the bank's internal clock latency while clocks are ideal
 # The bank's view gives its inputs' setup and its outputs' delay from its clock pin with its internal tree inside
 # them, and the clock tree stage feeds the pin early by that tree's latency (max_clock_tree_path, 278.5 ps at the

@@ -54,13 +54,20 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
+
+# Legalize within the level's displacement limit, where it gives one
+# A buffer that repair puts halfway along a net across a hardened block stands far from any row.
+set legalize_args {}
+if { [info exists place_max_displacement] } {
+  set legalize_args [list -max_displacement $place_max_displacement]
+}
+detailed_placement {*}$legalize_args
 estimate_parasitics -placement
 
 # Repair setup at the slow corner
 step "repair timing"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
+detailed_placement {*}$legalize_args
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
