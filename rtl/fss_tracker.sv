@@ -329,8 +329,12 @@ module fss_tracker #(
   assign response_accept = (rx_phase == RX_DECIDE) && response_match && slot_free;
   assign response_stale = (rx_phase == RX_DECIDE) && !response_match;
 
+  // Hold the result while the decision waits for the update slot, since later
+  // RAM reads change the output that it came from.
   always_ff @(posedge clk) begin
-    key_equal_q <= key_equal;
+    if (rx_phase == RX_MATCH) begin
+      key_equal_q <= key_equal;
+    end
   end
   assign rx_pop = response_accept | response_stale | malformed_now;
 
