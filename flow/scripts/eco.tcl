@@ -90,10 +90,58 @@ proc far_clock_leaves { max_distance } {
 }
 set far_leaves [far_clock_leaves 15.0]
 
+# Find the registers that hang on a clock net between tree levels, beside the buffers that it drives
+# Such a net spans its buffers' whole area, and a bank output register on one saw a clock edge of 67 ps at TT
+# (the limit is 60). Each goes to the nearest buffer on its net, one level further down with its neighbours.
+proc stray_clock_registers { } {
+  set strays {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if { [string match BUF* [$master getName]] && ![string match clkload* [$load getName]] } {
+        set out [[$load findITerm Y] getNet]
+        if { $out != "NULL" } {
+          lappend buffers $load
+        }
+      } elseif { [$master isSequential] && ![$master isBlock] && [$load findITerm GCLK] == "NULL" } {
+        lappend registers $iterm
+      }
+    }
+    if { [llength $buffers] == 0 || [llength $registers] == 0 } {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      set best_distance 0
+      foreach buffer $buffers {
+        lassign [[$buffer findITerm A] getAvgXY] found bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if { $best == "" || $distance < $best_distance } {
+          set best $buffer
+          set best_distance $distance
+        }
+      }
+      lappend strays [list $iterm $net $best]
+    }
+  }
+  return $strays
+}
+set stray_registers [stray_clock_registers]
+
 # Take the routed database as it is when nothing misses
 if { [dict get $figures wns_ps] >= 0 && [dict get $figures hold_ps] >= 0
      && [dict get $figures slew_violations] == 0 && [dict get $figures capacitance_violations] == 0
-     && [llength $far_leaves] == 0 } {
+     && [llength $far_leaves] == 0 && [llength $stray_registers] == 0 } {
   step "nothing to fix"
 } else {
   # Note each instance's master and place, to find the nets that the repair touches
@@ -112,6 +160,16 @@ if { [dict get $figures wns_ps] >= 0 && [dict get $figures hold_ps] >= 0
       $cell setPlacementStatus PLACED
     }
   }
+  set rehung [dict create]
+  foreach stray $stray_registers {
+    lassign $stray iterm net buffer
+    set leaf_net [[$buffer findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    dict set rehung [$net getName] $net
+    dict set rehung [$leaf_net getName] $leaf_net
+  }
+  step "[llength $stray_registers] registers moved from clock nets between tree levels to a leaf"
   eco_repair
 
   # Move only new, moved and resized cells while legalizing
@@ -119,6 +177,7 @@ if { [dict get $figures wns_ps] >= 0 && [dict get $figures hold_ps] >= 0
 
   # Route again every net whose pins changed or moved, and the nets of every cell beside a new or moved one
   lassign [changed_nets $before 0] touched neighbours
+  set touched [dict merge $touched $rehung]
   if { $eco_full_reroute } {
     foreach net [$block getNets] {
       if { [$net getSigType] in {SIGNAL CLOCK} } {
