@@ -91,6 +91,7 @@ layout-targets-bank layout-targets-top: layout-targets-%:
 	  --level fss_$* --tech $(CHECKS_TECH)
 
 # Pre-route capacitance against extraction, from the routed database only
+# Both the placement and the global-route estimates are listed, and the global-route estimate is judged.
 rc-fit-bank:
 	$(CHECKS_PYTHON) scripts/checks/rc_fit.py --odb $(BUILD)/fss_bank/final.odb \
 	  --spef '$(or $(call checks_extraction,fss_bank),$(BUILD)/fss_bank/final_{corner}.spef)' --sdc flow/fss_bank/func.sdc --tech $(CHECKS_TECH) \
@@ -175,8 +176,10 @@ layout-targets-fails:
 	  --lef tests/cases/checks_layout_bank.lef --tech $(CHECKS_TECH),'FAIL channel u_bank0 north' \
 	  '^LAYOUT TARGETS FAIL')
 
-# An extraction 25% above the estimate, on the placed bank, and a missing extraction
+# An extraction 25% above the placement estimate, on the placed bank, and a missing extraction
+# The judged global-route estimate reads 9 to 22% below that extraction, depending on the layer factors.
 rc-fit-fails: $(CHECKS_DIR)/fss_bank/4_place.v
+	@mkdir -p $(CHECKS_DIR)/fails
 	@for corner in slow fast; do \
 	  $(CHECKS_PYTHON) tests/cases/checks_rc_fit_scaled_spef.py $(CHECKS_DIR)/fss_bank/4_place_$$corner.spef \
 	    $(CHECKS_DIR)/fails/rc_fit_scaled_$$corner.spef 1.25 || exit 1; \
@@ -184,7 +187,7 @@ rc-fit-fails: $(CHECKS_DIR)/fss_bank/4_place.v
 	$(call checks_expect_failure,rc-fit-fails-scaled,$(CHECKS_PYTHON) scripts/checks/rc_fit.py \
 	  --odb $(BUILD)/fss_bank/4_place.odb --spef '$(CHECKS_DIR)/fails/rc_fit_scaled_{corner}.spef' \
 	  --sdc flow/fss_bank/func.sdc --allow-unrouted --tech $(CHECKS_TECH) --out $(CHECKS_DIR)/fails/rc_fit \
-	  --threads $(THREADS),'FAIL slow: total estimate' 'FAIL fast: total estimate' '^RC FIT FAIL')
+	  --threads $(THREADS),'FAIL slow: global route total' 'FAIL fast: global route total' '^RC FIT FAIL')
 	$(call checks_expect_failure,rc-fit-fails-missing,$(CHECKS_PYTHON) scripts/checks/rc_fit.py \
 	  --odb $(BUILD)/fss_bank/4_place.odb --spef '$(CHECKS_DIR)/fails/missing_{corner}.spef' \
 	  --sdc flow/fss_bank/func.sdc --tech $(CHECKS_TECH) --out $(CHECKS_DIR)/fails/rc_fit_missing, \
