@@ -30,6 +30,13 @@ runs in the bank's sign-off run of the same build:
 A decision that waited for the update slot took the compare of a later RAM
 read (a send) and dropped the valid response. Commit ``1b1116a`` loads the
 register only in the compare cycle, and the same gate-level runs then
-passed (24 of 24). The RTL testbench had not caught the fault, which stands
-as a weakness of the testbench until a directed test of a decision waiting
-beside send reads is added.
+passed (24 of 24). The RTL testbench had not caught the fault: its test
+``generation_every_entry`` makes responses wait for the slot, but its
+4-cycle tick hid the dropped response. A directed test,
+``response_behind_timeouts`` in run ``test=timeouts``, now makes responses
+wait for the update slot behind time-outs while new flows keep the record
+RAM busy with query writes and send reads. It passes on the RTL and fails
+on a copy with the fault put back (14 errors, first ``descriptor 444 of
+flow c9386d807270f576b07fd09ddc left with timeout, expected one of
+response``), and passed on the RTL with seeds 1 to 40 and random initial
+values while the faulty copy failed all 40.

@@ -1598,6 +1598,91 @@
       answer_delay_min = 4;
       answer_delay_max = 12;
     end
+
+    // A response whose decision waits for the update slot must keep its own key
+    // compare while the record RAM serves query writes and sends in the meantime.
+    // Installs into bank 0 slow its tracker port, so a burst of bank 0 time-outs
+    // holds the slot for several cycles at a time.
+    begin_test("response_behind_timeouts");
+    begin
+      logic [103:0] silent[$];
+      logic [103:0] answered[$];
+      int silent_serials[$];
+      int answered_serials[$];
+      longint first_sent;
+      longint last_sent;
+      longint burst_from;
+      longint burst_to;
+      int during;
+      set_tracker(32, 2, 0);
+      answer_delay_min = 2;
+      answer_delay_max = 6;
+
+      // open eight unanswered queries in bank 0
+      for (int index = 0; index < 8; index++) begin
+        silent.push_back(silent_key(0));
+        silent_serials.push_back(send(index % 2, silent[index]));
+        expect_verdict(silent_serials[index], VERDICT_TIMEOUT);
+      end
+      foreach (silent[index]) wait_query(silent[index], query);
+      first_sent = NEVER;
+      last_sent = 0;
+      foreach (silent[index]) begin
+        if (query_time(silent[index]) < first_sent) first_sent = query_time(silent[index]);
+        if (query_time(silent[index]) > last_sent) last_sent = query_time(silent[index]);
+      end
+
+      // keep bank 0 busy with installs of new flows across the time-outs
+      for (int index = 0; index < 24; index++) begin
+        logic [103:0] install_key;
+        install_key = invalid_key(0);
+        install_at(install_key, model.flow_of(install_key).answer_owner, model.flow_of(install_key).answer_state,
+                   first_sent + 24);
+      end
+
+      // Query a new flow every other cycle through the burst, so that sends keep
+      // reading the record RAM. Only every second flow is answered, which keeps the
+      // responses well inside their time-out.
+      while (cycle < first_sent + 16) @(posedge clk);
+      for (int step = 0; cycle < last_sent + 100; step++) begin
+        logic [103:0] flow_key;
+        if (step % 2 == 0) begin
+          flow_key = remote_key(step / 2 % BANKS);
+          serial = send(step / 2 % 2, flow_key);
+          answered.push_back(flow_key);
+          answered_serials.push_back(serial);
+          expect_verdict(serial, response_code(flow_key));
+        end else begin
+          flow_key = silent_key(1 + step / 2 % 3);
+          serial = send(step / 2 % 2, flow_key);
+          expect_verdict(serial, VERDICT_TIMEOUT);
+        end
+        wait_cycles(2);
+      end
+      wait_idle(2000);
+
+      // count the responses that came while the bank 0 time-outs held the slot
+      burst_from = NEVER;
+      burst_to = 0;
+      foreach (silent_serials[index]) begin
+        if (left_at(silent_serials[index]) < burst_from) burst_from = left_at(silent_serials[index]);
+        if (left_at(silent_serials[index]) > burst_to) burst_to = left_at(silent_serials[index]);
+      end
+      during = 0;
+      foreach (model.queries[index]) begin
+        foreach (answered[pick]) begin
+          if (model.queries[index].key == answered[pick] && model.queries[index].response_at.size() > 0 &&
+              model.queries[index].response_at[0] >= burst_from - 16 && model.queries[index].response_at[0] <= burst_to) begin
+            during++;
+          end
+        end
+      end
+      $display("  %0d answered flows, %0d responses during the time-outs of cycles %0d to %0d", answered.size(), during,
+               burst_from, burst_to);
+      if (during < 4) model.error($sformatf("only %0d responses came during the time-out burst", during));
+      answer_delay_min = 4;
+      answer_delay_max = 12;
+    end
     set_tracker(256, 4, 2);
   endtask
 
