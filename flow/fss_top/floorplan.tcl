@@ -5,7 +5,10 @@ set macro_halo 2.0
 set tap_distance 25
 set max_routing_layer M7
 set edge_region 38.0
-set hub_width 70.0
+# The hub holds the crossbar, the merge with its release queues, the tracker and the AHB slave. At 70 um, once the
+# release queues had added 3,216 flip-flops, placement pushed the crossbar's queues 53 um further west on average,
+# and their paths to the east banks read -387 ps at global route. 80 um keeps the die under its 95,000 um2.
+set hub_width 80.0
 set spine_height 20.0
 
 # Size the die around the four banks, the hub column and the spine
