@@ -198,7 +198,7 @@ Top floorplan
 -------------
 
 The top's die is built around the four banks. From west to east it holds the
-west region (38 um), a bank column, the hub (70 um), a bank column and the
+west region (38 um), a bank column, the hub (80 um), a bank column and the
 east region. The east region takes the west region's width, so that the
 banks, their clock pins and the clock root are symmetric about the die's
 centre. From south to north it holds a bank row, the spine (20 um) and a bank

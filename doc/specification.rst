@@ -501,7 +501,8 @@ Top, first estimate: die about 430 x 215 um (2:1)::
    +------+--------------+-------+--------------+------+
     south edge: AHB, clocks, resets, test (below the hub)
 
-The four banks face a central hub column of about 70 um, which holds the
+The four banks face a central hub column of about 80 um (70 um before the
+release queues were added), which holds the
 crossbar, the merge, the tracker and its 64x256 at the north end under the
 link pins, and the AHB slave and registers at the south end. The west
 region (about 38 um) holds the parser port registers, the hash and the two
@@ -526,8 +527,9 @@ estimate: two 38 um edge regions, two banks, a 70 um hub and a 20 um spine
 give a core of 438.048 x 216.81 um (a multiple of 0.432 um wide and of the
 0.27 um row high) and a die of about 440.2 x 219.0 um. These are the outlines
 of the RTL freeze. The present floorplans size the bank from its synthesized
-netlist (die 141.264 x 96.120 um) and the top around it (430.704 x
-214.650 um); the second pass's layout (53.4% over the same core) had given a
+netlist (die 141.696 x 96.120 um since the release queues, 141.264 um wide
+before) and the top around it with an 80 um hub (441.558 x 214.650 um, or
+94,780 um2); the second pass's layout (53.4% over the same core) had given a
 die of 146.880 x 100.440 um.
 
 Clock tree and power
