@@ -1,0 +1,82 @@
+Repeatability of the top's stages
+=================================
+
+The top's clock-tree stage gave two cells another orientation in one of two
+runs on the same inputs (run record "Rebuild from a clean checkout"). This
+record traces the cause and the fragile clock route that it uncovered. The
+runs used copies of the clean rebuild's top (commit ``a498f77``) on 3
+threads; nothing here went into a committed layout.
+
+Cause
+-----
+
+``optimize_mirroring`` is the only command of the top's stages that differs
+run to run. The flow calls it in placement, after the tree and after the
+repair at global route. Its candidates are visited in an order that follows
+memory addresses, it sorts them by wirelength with a sort that does not keep
+ties in order, and it keeps a flip that leaves the wirelength unchanged. Nets
+of equal length therefore come in a different order in each run. Without it
+the clock-tree stage gave the same database on 3 and on 8 threads; with it,
+two runs differed:
+
+.. code-block:: text
+
+   5_cts.odb as is, run 1    cfdfd3a0...  16,761 cells mirrored
+   5_cts.odb as is, run 2    07dcba6d...  u_crossbar/_4602_ and u_merge/hold18634 the other way
+   5_cts.odb, no mirroring   f5f06047...  the same on 3 and 8 threads
+
+A procedure that visits the cells in database order and flips a cell only
+when its nets get strictly shorter (nets of a supply or with over 100 pins
+left out, as the tool does) gave the same database in two runs at placement
+and after the tree, and saved about as much wire (4,569.8 against 4,592.6 um
+after the tree; WNS +0.5 ps and hold +8.3 ps, against +0.5 and +7.5 ps). It
+is not yet in the flow, because it changes both levels' layouts.
+
+Why the tree without mirroring read -258 ps
+-------------------------------------------
+
+Mirroring itself is not the cause: the tree and the repair are the same and
+mirroring saves 0.7% of wire. What differs is one clock net's route. The
+first global-route reading of seven orientation sets of the same tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientations
+     - Records SRAM clock (ps, SS)
+     - WNS (ps)
+     - Hold (ps)
+   * - as is, run 1 (the signed-off tree)
+     - 544.9
+     - -146.0
+     - -35.3
+   * - as is, run 2
+     - 616.2
+     - -226.4
+     - -64.4
+   * - no mirroring
+     - 632.6
+     - -258.2
+     - -75.3
+   * - database order, strictly shorter (two runs alike)
+     - 621.8
+     - -198.9
+     - -70.2
+
+Before global route the SRAM's clock arrives at about 578 ps in all of them.
+With the signed-off tree's orientations, the net ``clknet_5_30_0_clk_regs``
+crosses the records SRAM on M6 (108 um of route guides) to the SRAM's clock
+buffer; in the others it runs down M5, under the SRAM's south end on M4 and
+back up (188 um), because the SRAM blocks M1 to M4 and its pins line its west
+edge. That wire alone took 97.8 ps instead of 35.3, and the data wires of the
+worst path (``rd_out[32]`` into ``u_rx_ready/ready``) grew by 148 ps. The
+signed-off tree's early SRAM clock came up in one of seven sets, so the top's
+timing rested on a chance route.
+
+With the clock nets held to M6 and M7 in a trial global route, the SRAM clock
+arrived at 533 to 553 ps in all three trees, and WNS read -142 to -176 ps;
+the tree builder assumes M5 wire, so this is a lead, not a change. The RTL
+since registers the key compare behind the records SRAM (run record "Records
+SRAM read path"), which takes that worst path out, but the clock route over
+the SRAM stays to be fixed by design: a fixed route or layer for the SRAM's
+clock branch, and the deterministic mirroring above, in the next rebuild.
