@@ -92,7 +92,9 @@ platform's ban on them stays.
 The platform's ``config.mk`` overwrites ``DONT_USE_CELLS``, so the synthesis
 targets pass ``TECH_DONT_USE_CELLS`` on ORFS's command line.
 
-The SRAMs (``fakeram7_256x34``, ``fakeram_256x128``, ``fakeram7_128x64``,
+Each level names the SRAMs that it places in its ``flow/LEVEL/block.mk``,
+and the set-up takes each of them once, in the order of the levels. The
+SRAMs (``fakeram7_256x34``, ``fakeram_256x128``, ``fakeram7_128x64``,
 ``fakeram7_64x256``) have a single typical view. It stands in every corner's
 list, and the constraints derate it by 10% instead of 5%, so every figure on
 an SRAM path is an estimate.
@@ -338,8 +340,10 @@ Synthesis
 
 ORFS synthesizes each level in ``build/LEVEL/synth`` from
 ``flow/LEVEL/config.mk``, through ``1_synth`` for the bank and through the
-netlist for the top. A change in the RTL, the level's settings or the
-technology set-up reruns it from scratch.
+netlist for the top. A level that places hardened blocks stops at its
+netlist, because ``1_synth.odb`` would need the blocks' abstracts, which
+change with every layout of a block. A change in the RTL, the level's
+settings or the technology set-up reruns it from scratch.
 
 .. list-table::
    :header-rows: 1
@@ -380,3 +384,125 @@ reject them and the bank is hardened with its defaults.
 ``flow/tech/count_cells.tcl`` counts each netlist by kind and flavour into
 ``build/LEVEL/synth_cells.txt`` and fails the target when SLVT cells exceed
 35% of the cells.
+
+Reusing the flow for a new block
+--------------------------------
+
+The stages in ``flow/scripts`` and the technology set-up in ``flow/tech``
+name no level, instance or SRAM of this design. Everything that belongs to
+one level stands in its own folder, ``flow/LEVEL``. The make files read
+the level's flow settings from ``flow/LEVEL/block.mk`` and write those that
+the Tcl stages need to ``build/LEVEL/block.tcl``. To take a new block
+through the flow, you write its folder, add its name to ``PNR_LEVELS`` in
+``mk/pnr.mk``, and give it a sign-off configuration in ``signoff/`` and its
+targets in the floorplan and scan check (physical design guide, section
+"Floorplan and scan check").
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``flow/LEVEL``
+     - Holds
+   * - ``config.mk``
+     - the ORFS synthesis settings (section "Synthesis")
+   * - ``block.mk``
+     - the level's flow settings (table below)
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints by mode, with the three variables of section
+       "Constraints"
+   * - ``floorplan.tcl``
+     - outline, macro and pin placement, and the values ``macro_halo``,
+       ``tap_distance`` and ``max_routing_layer``
+   * - ``pdn.tcl``
+     - the power grid, for ``pdngen``
+   * - ``scan.tcl``
+     - ``scan_chains`` (clock, scan-in and scan-out port of each chain),
+       ``scan_pin_edge``, ``scan_lane_width`` and ``first_stage_pattern``
+   * - ``place.tcl``, ``grt.tcl``, ``eco.tcl``, ``close.tcl``, ``swap.tcl``,
+       ``extract.tcl``
+     - optional settings of one stage, which that stage sources after its
+       defaults (for example the top's ``after_global_placement`` and
+       ``eco_repair`` procedures, and its M8 and M9 resistance for
+       extraction)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable in ``block.mk``
+     - Meaning
+     - Bank
+     - Top
+   * - ``SYNTH_SOURCES_LEVEL``
+     - RTL files that synthesis reads
+     - its own, from ``sources.mk``
+     - every file in ``rtl/``
+   * - ``SYNTH_FILES_LEVEL``
+     - further files whose change reruns synthesis
+     - ``config.mk``, ``sources.mk``, ``func.sdc``
+     - ``config.mk``, ``func.sdc``, ``blackbox_params.tcl``
+   * - ``SRAMS_LEVEL``
+     - SRAMs by kit name, for the technology set-up
+     - ``fakeram7_256x34``, ``fakeram_256x128``
+     - ``fakeram7_128x64``, ``fakeram7_64x256``
+   * - ``PNR_BLOCKS_LEVEL``
+     - hardened blocks that the level places
+     - none
+     - ``fss_bank``
+   * - ``PNR_HOLD_MARGIN_LEVEL``
+     - hold repair margin in ps, at the clock tree, global route and ECO
+     - 15
+     - 10
+   * - ``PNR_ECO_OUT_LEVEL``
+     - the database that the ECO writes: ``final``, or ``6_eco`` for the
+       closing, swap and port hold stages after it
+     - ``final``
+     - ``6_eco``
+
+A level with hardened blocks reads each block's abstract and timing views
+from ``build/BLOCK``, which make builds first, and merges each block's GDS
+into its own. Its clock tree stage hangs every block's clock pin on the tree
+by the latency in the block's view (physical design guide, section "Clock
+tree").
+
+Besides its floorplan and constraints, a new block decides these figures,
+each derived as it is for this design:
+
+- the share of the cycle on each side of a block's ports (section "Bank
+  port budgets")
+- outline, utilization, macro places, pin edges and routing layers
+  (physical design guide, sections "Bank floorplan" and "Top floorplan")
+- the power grid and each level's share of the IR-drop limit (physical
+  design guide, section "Power grid")
+- the hold margin: a hardened block repairs hold with more margin than the
+  level that places it, because flat timing reads hold inside a block a few
+  ps worse than the block alone (physical design guide, section "Clock
+  tree")
+- the scan chains and their ports (physical design guide, section "Scan")
+
+The stage margins and the RC factors are shared by every level and stand in
+``flow/tech/settings.tcl``. The margins are derived in section "Stage
+margins" from the longest wire on the fixed path, so you recompute their
+wire terms from the new block's own longest wire. The RC factors are derived
+in section "Wire RC before routing" from this design's first routed bank.
+Both are estimates for a new block until its first full run: the checks
+"RC fit" and "Stage margins" in the guide "Checks beside sign-off" compare
+the estimate with the extraction and each stage's WNS with sign-off's, and
+their figures then replace the values in ``flow/tech/settings.tcl``. A
+change there reruns every level.
+
+The stages expect these names, which a new block keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Used by
+   * - ``clk``, the clock pin of a hardened block and of each SRAM
+     - the clock tree stage, and ``block_latency.tcl``, which reads the
+       latency arcs of that pin in the block's view
+   * - ``scan_en`` and ``test_mode``, the test control ports
+     - the scan flop swap, and every repair that releases or holds them
+   * - ``fakeram*``, the kit's SRAM masters
+     - the clock tree stage, which gives each SRAM a leaf of its own
+   * - ``DFFHQN*``, the flip-flops that synthesis maps
+     - the scan flop swap, which replaces them with ``SDFH*``

@@ -6,8 +6,10 @@ The directory bank ``fss_bank`` is hardened once and placed four times in
 floorplan, power grid, scan flop swap, placement, clock tree, global route,
 detailed route and fill, and a timing ECO, and KLayout then streams the GDS.
 The stages are plain Tcl
-in ``flow/scripts``, and each level adds its own floorplan, power grid and
-scan chain plan in ``flow/fss_bank`` and ``flow/fss_top``. Every script finds
+in ``flow/scripts``, and each level adds its own floorplan, power grid,
+scan chain plan and flow settings (``block.mk``) in ``flow/fss_bank`` and
+``flow/fss_top`` (flow guide, section "Reusing the flow for a new block").
+Every script finds
 macros by master name and ports by name pattern, so it reads the netlist as
 synthesis leaves it.
 
@@ -52,6 +54,9 @@ Each level writes to ``build/LEVEL``:
 
    * - File
      - Contents
+   * - ``block.tcl``
+     - the level's hardened blocks and hold margin for the Tcl stages, from
+       ``flow/LEVEL/block.mk``
    * - ``2_floorplan.odb``
      - outline, macros, pins, taps, routing layers
    * - ``3_pdn.odb``
@@ -466,7 +471,10 @@ Each chain keeps its flops and the port buffers that placement inserted,
 traced from its ``scan_in`` port, but visits them
 leaf by leaf of the clock tree, nearest leaf first, and nearest flop first
 within a leaf. A leaf whose registers arrive more than 20 ps after the last
-one costs 2 um a ps more, so that shift steps to a later leaf are few. Neighbours
+one costs 2 um a ps more, so that shift steps to a later leaf are few. The
+top's first pass, which stitched its chains by location alone, hung
+neighbours in shift on leaves up to 80 ps apart, and 4,521 of its 14,804
+hold buffers drove scan inputs. Neighbours
 that share a leaf need no hold buffer, and at the top the endpoints within
 10 ps of a hold miss fell from 6,869 to 2,975. The last flop is never a
 synchronizer's first stage, as at placement.
@@ -491,11 +499,13 @@ count from the registers. Setup is then repaired with the set-up's clock tree
 margin (50 ps), with ``scan_en`` and ``test_mode`` held low as sign-off holds
 them, because ``scan_en`` has no 1 GHz budget to meet. Hold is repaired at both
 corners with the test controls free, so that the shift paths get hold buffers
-too, with a margin of 15 ps in the bank and 10 ps at the top. The bank keeps
+too, with a margin of 15 ps in the bank and 10 ps at the top
+(``PNR_HOLD_MARGIN_LEVEL`` in ``flow/LEVEL/block.mk``). The bank keeps
 the larger margin because hold inside a block reads a few ps worse in flat
-timing than alone. Hold buffers may take up to 40% of the cells, and the stage
-goes on with what hold repair leaves when they run out, because the later
-stages repair hold again. A detailed placement legalizes the new cells, and
+timing than alone. Hold buffers may take up to 40% of the cells, because the
+top's skew between gated and free branches needs more than the default, and
+the stage goes on with what hold repair leaves when they run out, because
+the later stages repair hold again. A detailed placement legalizes the new cells, and
 the supplies of every added cell are connected before the database is
 written.
 
@@ -528,8 +538,9 @@ connected. ``6_droute.odb`` keeps the database from before the fill.
 platform's RC rules and writes its SPEF. It never writes the database back,
 because extraction drops the router's patches. The kit has one set of rules,
 so the same SPEF annotates the slow and the fast corner, each read with
-``read_spef -corner``. At the top, M8 and M9 get the rules' resistance
-(8.4e-3 and 8.9e-3 ohm a square) with ``set_layer_rc``, because the platform
+``read_spef -corner``. At the top, whose power grid has straps on M8 and
+M9, those layers get the rules' resistance (8.4e-3 and 8.9e-3 ohm a square)
+with ``set_layer_rc`` in ``flow/fss_top/extract.tcl``, because the platform
 gives them none.
 
 ECO and final database
@@ -551,7 +562,13 @@ clock leaf buffer that stands more than 15 um from the centre of its registers
 is moved there with the tree's dummy loads on its net (``clkload*``), which the
 clock-tree stage's own move skips: in the bank a CAM leaf with a dummy load
 stood 45 um from its registers, whose clock edge took 67 ps at TT, and the
-ECO moved 37 such leaves. Besides the nets whose
+ECO moved 37 such leaves. A register that the tree builder left on a net
+between tree levels, beside the buffers that it drives, is moved to the
+nearest of those buffers, and both nets are routed again: the bank's output
+register ``u_out/out_data[59]`` hung on the mid-level net of the output
+register's gated branch, whose ten buffers spread over 29 x 34 um, and its
+clock edge took 67.1 ps at TT at sign-off (34.9 ps for the worst pin once
+moved). Besides the nets whose
 pins changed or moved, the wires of every net of a cell within 1 um of a new
 or moved cell are destroyed and routed again, because the detailed router
 otherwise stopped with ``DRT-1231`` on a neighbour's pin that a new hold buffer

@@ -1,6 +1,6 @@
 # A hardened block's internal clock latency
-# Sourced by the top's placement settings, which time the blocks' clock pins early by it while clocks are ideal,
-# and by the clock-tree stage, which hangs the blocks' clock pins on the tree by it.
+# Sourced by the placement settings of a level with blocks, which time the blocks' clock pins early by it while
+# clocks are ideal, and by the clock-tree stage, which hangs the blocks' clock pins on the tree by it.
 
 # A block's internal clock latency at the slow corner, from its view: the late one, or with "min" the early one
 proc block_clock_latency { master { which max } } {

@@ -1,11 +1,10 @@
 # Move late branches of a clock tree to earlier tree nets
 #
-# The tree builder's H-tree for the top's free registers spans the die, and its branch points over the banks
-# end up elsewhere: at the first pass the east column's registers hung from the hub through one long wire and
-# arrived 110 ps after the rest. This finds each largest subtree whose registers all arrive later than the
-# clock's mean by more than the tolerance, and feeds its top buffer from the tree net whose arrival, with the
-# wire to the buffer, lands nearest the buffer's input arrival less the excess, and lies no further from the
-# buffer than its present driver (plus 20 um), so that no branch gets a longer wire than the builder gave it.
+# Branch points that the tree builder puts over macros end up elsewhere once legalized, so a whole branch can hang
+# from far away through one long wire and arrive late. This finds each largest subtree whose registers all arrive
+# later than the clock's mean by more than the tolerance, and feeds its top buffer from the tree net whose arrival,
+# with the wire to the buffer, lands nearest the buffer's input arrival less the excess, and lies no further from
+# the buffer than its present driver (plus 20 um), so that no branch gets a longer wire than the builder gave it.
 
 # Register clock pins of a clock's tree, through its clock gates
 proc tree_register_pins { clock_net } {
@@ -175,8 +174,8 @@ proc balance_late_branches { root_net tolerance } {
 }
 
 # Move each leaf buffer of the tree that lies far from its registers to their centre
-# A leaf of the bank's CAM at the first pass stood 45 um from its eight registers, whose clock edge then took
-# 63 ps at TT (the limit is 60). The caller legalizes the moved buffers.
+# A leaf buffer far from its registers drives a long wire, which can slow their clock edge past the slew limit.
+# The caller legalizes the moved buffers.
 proc centre_leaf_buffers { max_distance } {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {

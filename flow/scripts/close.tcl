@@ -51,9 +51,9 @@ set fill_cells [flavoured_fill_cells]
 set swapped [swap_for_setup $close_setup_target $close_setup_rounds]
 
 # Hold: a delay buffer before each endpoint between registers that misses its target, while setup allows
-# Paths from input ports are left to their budgets: with both corners loaded, this session reads them up to 11 ps
-# worse than sign-off's sessions of one corner each (the fourth pass's link_rx_data into rx_port_data), while
-# paths between registers read the same.
+# Paths from and to ports are left to their budgets and to the port hold stage, because with both corners loaded
+# this session reads them several ps off sign-off's sessions of one corner each, while paths between registers read
+# the same.
 remove_fillers
 global_route -start_incremental
 set before [placement_snapshot 1]
@@ -100,12 +100,10 @@ for { set round 1 } { $round <= $close_hold_buffers_max } { incr round } {
 }
 
 # Long crossings: each net whose loads miss the slew limit on the extraction, more than close_repeater_span from
-# its driver, gets a repeater halfway between them, moved out of any macro onto its nearest edge inside the core.
-# Over a bank no buffer stands, and the top's fourth pass ended with 22 slew misses on 16 nets of 150 to 185 um
-# across a bank, whose halfway points fall in the spine between the bank rows. Design repair is not run here: on
-# the extraction alone it fell back to wire load models and put a BUFx2 at the far end of a 146 um net (583 ps at
-# SS in a trial), and on estimated wires it put a long-wire buffer at a bank's edge, whose 146 um net across the
-# bank then missed by 121 ps.
+# its driver, gets a repeater halfway between them, moved out of any macro onto its nearest edge inside the core,
+# since no buffer stands over a macro. Design repair does not serve here: with the extraction alone it falls back
+# to wire load models, and with estimated wires it puts its long-wire buffer at the edge of the macro that the net
+# crosses, which leaves the crossing to one driver.
 proc outside_macros { x y halo } {
   set core [[ord::get_db_block] getCoreArea]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -132,11 +130,10 @@ proc outside_macros { x y halo } {
   }
   return [list $x $y]
 }
-# A clean rebuild's trial of this stage left a 166 um net at 337 ps in sign-off's shift mode and 317 ps in its
-# func mode, which this session had read under the limit before the net was routed again: the limit is tightened
-# by close_slew_margin while the nets are chosen. A design limit also binds the pins of the banks and SRAMs, whose
-# views give none, so those pins are left out, and the limit is then lifted to one that no pin reaches, under which
-# the kit's own limits bind as before.
+# A net read just under the limit here can miss it once it is routed again, so the limit is tightened by
+# close_slew_margin while the nets are chosen. A design limit also binds the pins of hardened blocks and SRAMs,
+# whose views give none, so those pins are left out, and the limit is then lifted to one that no pin reaches,
+# under which the kit's own limits bind as before.
 set repeaters 0
 set crossing_loads [dict create]
 set_max_transition [expr {$close_slew_limit * (1.0 - $close_slew_margin / 100.0)}] [current_design]
@@ -186,8 +183,8 @@ dict for {net_name loads} $crossing_loads {
 }
 
 # Clock cells at the dead end of a rail: a row that ends at a macro's halo gets its rails' vias from one side only,
-# and a clock buffer at that end dropped 2.12% on VSS in the top's fourth pass (1.71% elsewhere). Each clock cell
-# whose nearest strap of either supply reaching its row lies farther than close_strap_distance is moved beside it.
+# and a clock buffer at that end can see the level's worst static drop. Each clock cell whose nearest strap of
+# either supply reaching its row lies farther than close_strap_distance is moved beside it.
 proc row_straps { net_name layer } {
   set straps {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {

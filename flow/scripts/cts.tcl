@@ -28,8 +28,8 @@ foreach inst [instances_of_master fakeram*] {
 step "took [expr {[llength $sram_clocks] / 2}] SRAM clock pins off the tree"
 
 # Take the hardened blocks off the clock too, and hang each on the tree after it is built (below)
-# Left on the tree, the builder balanced its register tree to the banks with a chain of delay buffers that
-# overshot by about 190 ps, and left the registers behind clock gates 330 ps earlier than the rest.
+# Left on it as macro sinks, they make the builder balance the register tree against their views' latency with
+# chains of delay buffers, which overshoot and leave the registers behind clock gates early.
 set block_clocks {}
 foreach inst [instances_of_class BLOCK] {
   if { [string match fakeram* [[$inst getMaster] getName]] } {
@@ -47,8 +47,7 @@ set clock_buffer [lsearch -inline -regexp $::tech(clock_buffers) {^BUFx12_}]
 set root_buffer [lsearch -inline -regexp $::tech(clock_buffers) {^BUFx16f_}]
 
 # Build the tree from the set-up's LVT clock buffers
-# The banks stay on the tree as macro sinks, and the builder balances them by the latency their Liberty gives.
-# The builder starts its H-tree at the centre of the sinks, which the symmetric floorplan puts at the die centre.
+# The builder starts its H-tree at the centre of the sinks, which a symmetric floorplan puts at the die centre.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $root_buffer \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
@@ -70,8 +69,8 @@ foreach bterm [$block getBTerms] {
 # Give each SRAM a leaf buffer of its own, fed from the net above the nearest leaf of its clock net's register tree
 # The builder puts the plain registers of a net that also feeds clock gates on a tree of its own (NET_regs),
 # whose leaves are the latest, and the leaves of the net's own tree feed only clock gates. An SRAM's clock pin
-# is 25 fF, and hung on a leaf with its registers it slowed the edge at those registers to 80 to 88 ps at TT
-# (the bank's first sign-off run); a sibling of that leaf buffer arrives with the leaf and carries the pin alone.
+# is 25 fF, and hung on a leaf with registers it slows their clock edge past the slew limit; a sibling of that
+# leaf buffer arrives with the leaf and carries the pin alone.
 set leaf_buffer [lsearch -inline -regexp $::tech(clock_buffers) {^BUFx12_}]
 set index 0
 foreach {inst old_net} $sram_clocks {
@@ -118,7 +117,7 @@ foreach {inst old_net} $sram_clocks {
 }
 global_connect
 
-# Legalize the tree's buffers, some of which the builder leaves over a bank, far from any row
+# Legalize the tree's buffers, some of which the builder leaves over a macro, far from any row
 detailed_placement -max_displacement {150 100}
 estimate_parasitics -placement
 
@@ -167,8 +166,8 @@ report_clock_latency -include_internal_latency > $work/reports/5_cts_latency.txt
 # Repair setup, then hold at both corners with the shift paths included
 step "repair timing"
 repair_timing -setup -setup_margin $::tech(setup_margin,cts) -repair_tns 100
-# Allow hold buffers up to 40% of the cells, and go on with what is left when that runs out, because the top's
-# skew between gated and free branches needs more than the default, and the later stages repair the rest
+# Allow hold buffers up to 40% of the cells, and go on with what is left when that runs out, because a large skew
+# between gated and free branches needs more than the default, and the later stages repair the rest
 free_test_controls
 if { [catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40} message] } {
   step "hold repair stopped: $message"

@@ -1,11 +1,11 @@
-# Hang each hardened block's clock pin on the top's tree, after the tree is built
+# Hang each hardened block's clock pin on the level's tree, after the tree is built
 # Sourced by the clock-tree stage of a level with blocks, which took their clock pins off the tree before building it.
 #
-# A block's registers should be clocked with the top's, so its clock pin should arrive earlier than the top
-# registers' mean arrival by the block's internal latency (max_clock_tree_path in its Liberty view). At the first
-# passes even the clock port's own net reached the banks' pins 50 to 90 ps after that target, so each block is
-# fed from the port, the top's own tree is delayed at its root by what the latest block needs, and a block that
-# then arrives early gets buffers in series at its pin.
+# A block's registers should be clocked with the level's own, so its clock pin should arrive earlier than the
+# level's registers' mean arrival by the block's internal latency (max_clock_tree_path in its Liberty view). A
+# block can lie so far from the clock port that even the port's own net reaches its pin after that target, so each
+# block is fed from the port, the level's own tree is delayed at its root by what the latest block needs, and a
+# block that then arrives early gets buffers in series at its pin.
 
 source [file join [file dirname [info script]] block_latency.tcl]
 
@@ -78,7 +78,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Delay the top's own tree at its root by what the latest block needs
+# Delay the level's own tree at its root by what the latest block needs
 foreach clock_net [lsort -unique [lmap entry $hung {lindex $entry 1}]] {
   set mean [mean_clock_arrival $clock_net slow]
   set needed {}

@@ -41,8 +41,8 @@ if { [file exists flow/$level/eco.tcl] } {
 set fill_cells [flavoured_fill_cells]
 
 # Find the clock leaf buffers that stand far from their registers, with the tree's dummy loads beside them
-# A leaf of the bank's CAM stood 45 um from its registers, whose clock edge then took 67 ps at TT (the limit is
-# 60). The clock-tree stage left it there because a dummy load shared its net.
+# The clock-tree stage leaves a far leaf in place when a dummy load shares its net, and the long wire can slow its
+# registers' clock edge past the slew limit.
 proc far_clock_leaves { max_distance } {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -91,8 +91,8 @@ proc far_clock_leaves { max_distance } {
 set far_leaves [far_clock_leaves 15.0]
 
 # Find the registers that hang on a clock net between tree levels, beside the buffers that it drives
-# Such a net spans its buffers' whole area, and a bank output register on one saw a clock edge of 67 ps at TT
-# (the limit is 60). Each goes to the nearest buffer on its net, one level further down with its neighbours.
+# Such a net spans its buffers' whole area, so its registers see a slow clock edge, past the slew limit on a
+# wide branch. Each goes to the nearest buffer on its net, one level further down with its neighbours.
 proc stray_clock_registers { } {
   set strays {}
   foreach net [[ord::get_db_block] getNets] {

@@ -45,7 +45,7 @@ proc legalize_changed { snapshot by_footprint max_displacement { free {} } } {
 }
 
 # The nets to route again: every net of a changed instance, and every net of an instance beside one
-# The detailed router otherwise stopped with DRT-1231 on a neighbour's pin that a new buffer left no access to.
+# Otherwise the detailed router can stop (DRT-1231) on a neighbour's pin that a new buffer leaves without access.
 # Returns a dictionary of the nets by name and the number of them that only neighbours gave.
 proc changed_nets { snapshot by_footprint } {
   set block [ord::get_db_block]

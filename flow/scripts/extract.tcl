@@ -11,10 +11,9 @@ read_db $work/$stage.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# Give M8 and M9 the extraction rules' resistance, which the platform leaves out
-if { $level == "fss_top" } {
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
+# Apply the level's own extraction settings
+if { [file exists flow/$level/extract.tcl] } {
+  source flow/$level/extract.tcl
 }
 
 # Extract once and annotate both corners, since the kit has one set of rules

@@ -36,10 +36,10 @@ if { [file exists flow/$level/grt.tcl] } {
 }
 
 # Repair what global routing moved, then legalize and route again
-# The repair runs with no incremental route open: long-wire buffers land at the middle of nets that cross a bank,
-# and the legalizer that an incremental route runs keeps to its default displacement, too little to leave a bank
-# (DPL-0036 at the top's first pass). Legalizing here with the stage's own limit and routing every net again
-# costs one more global route.
+# The repair runs with no incremental route open: long-wire buffers land at the middle of nets that cross a macro,
+# and the legalizer that an incremental route runs keeps to its default displacement, too little to leave the
+# macro (DPL-0036). Legalizing here with the stage's own limit and routing every net again costs one more global
+# route.
 if { [dict get $figures wns_ps] < 0 || [dict get $figures hold_ps] < 0
      || [dict get $figures slew_violations] > 0 || [dict get $figures capacitance_violations] > 0 } {
   step "repair after global route"

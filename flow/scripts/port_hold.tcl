@@ -2,9 +2,7 @@
 # Port budgets count from the register whose clock arrives nearest the mean clock arrival at the corners loaded
 # (at_mean_arrival in the SDC). The closing and swap stages load the slow and fast corners together, so their
 # reference register is not sign-off's, which loads one corner a session, and they read port paths several ps off
-# in either direction: 11 ps worse in the top's fourth pass, and at least 2.9 ps better in the clean rebuild, whose
-# sign-off read -0.9 ps of hold from link_rx_data[69] into u_tracker/rx_port_data[69] at FF where the swap stage
-# read +2.0 ps or more. Those stages leave port paths alone; this stage mends them on the swapped database by swaps,
+# in either direction. Those stages leave port paths alone; this stage mends them on the swapped database by swaps,
 # in three sessions (PHASE):
 #   list   with the fast corner alone: each path from or to a port below port_hold_target at FF, and the SL and L
 #          cells on it, into reports/6_port_hold.txt
@@ -14,10 +12,10 @@
 #   check  with the fast corner alone: reports each port path that still misses hold at FF, and fails if one misses
 #          by more than port_hold_fail_below
 # The make rule runs list and apply up to three rounds, until a round swaps nothing, and then check.
-# This stage's sessions read port paths about 5 ps worse than sign-off did on the clean rebuild (-6.1 against -0.9 ps
-# for link_rx_data[69]), because the flow's parasitics of the clock nets differ from sign-off's and move the mean
-# arrival; the stage therefore mends more paths than sign-off would ask for, and a path that it can't bring above
-# 0 ps in its own reading is left to sign-off when it lies within that difference.
+# This stage's sessions can still read port paths a few ps worse than sign-off, because the flow's parasitics of the
+# clock nets differ from sign-off's and move the mean arrival; the stage therefore mends more paths than sign-off
+# would ask for, and a path that it can't bring above 0 ps in its own reading is left to sign-off unless it misses
+# by more than port_hold_fail_below.
 # A swap keeps the cell's layout, so no wire moves and the closed database's extraction stays true.
 
 source [file join [file dirname [info script]] setup.tcl]

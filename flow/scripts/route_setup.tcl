@@ -3,8 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # Clock tree and routing settings
-# Hold is repaired with a margin in the bank, because flat timing reads hold inside a block a few ps worse.
-set hold_margin [expr {$level == "fss_bank" ? 15 : 10}]
+set hold_margin $level_hold_margin
 set layer_adjustment 0.25
 # A tree branch whose registers all arrive later than the clock's mean by more than this (ps) is moved earlier,
 # and a block's clock pin further than half of it from its target is hung again

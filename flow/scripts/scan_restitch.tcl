@@ -45,10 +45,10 @@ proc trace_scan_chain { scan_in } {
 }
 
 # Stitch each chain again by clock-tree leaf, so that neighbours in shift share a leaf buffer
-# Stitched by location alone, neighbouring flops hung on different leaves of the tree, up to 80 ps apart at the
-# top, and the shift paths took most of the hold buffers (4,521 of 14,804 at the top's first pass drove scan
-# inputs). Each chain keeps its flops. Its leaves are visited nearest first, a leaf whose registers arrive more
-# than 20 ps after the last one costing 2 um a ps more, and each leaf's flops nearest first.
+# Stitched by location alone, neighbours in shift hang on different leaves of the tree, and the skew between the
+# leaves costs the shift paths hold buffers. Each chain keeps its flops. Its leaves are visited nearest first, a
+# leaf whose registers arrive more than 20 ps after the last one costing 2 um a ps more, and each leaf's flops
+# nearest first.
 proc restitch_scan_chains { chains first_stage_pattern report } {
   set block [ord::get_db_block]
   set stream [open $report w]

@@ -13,12 +13,18 @@ set lef_files [concat [list $::tech(technology_lef)] $::tech(cell_lefs) $::tech(
 foreach corner {slow fast typical} {
   set lib_files($corner) $::tech(${corner}_libs)
 }
-if { $level == "fss_top" } {
-  lappend lef_files $build/fss_bank/fss_bank.lef
+
+# Read the level's own settings, which make writes from flow/LEVEL/block.mk
+source $work/block.tcl
+
+# Add the views of the hardened blocks that the level places
+foreach child $level_blocks {
+  lappend lef_files $build/$child/$child.lef
   foreach corner {slow fast typical} {
-    lappend lib_files($corner) $build/fss_bank/fss_bank_$corner.lib
+    lappend lib_files($corner) $build/$child/${child}_$corner.lib
   }
 }
+
 set dont_use_cells $::tech(dont_use_cells)
 set tap_cell $::tech(tap_cell)
 set tie_low $::tech(tie_low)

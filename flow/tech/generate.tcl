@@ -72,7 +72,8 @@ foreach name $variables {
 }
 puts "tech: platform don't-use list: $platform(DONT_USE_CELLS)"
 
-# Collect libraries by corner
+# Collect libraries by corner, with the SRAMs that the levels name
+set srams $::env(SRAMS)
 set sram_lefs {}
 set sram_libs {}
 foreach sram $srams {

@@ -7,9 +7,6 @@ set flavours {LVT RVT SLVT}
 # Largest share of SLVT cells in a netlist, in percent
 set slvt_max_pct 35
 
-# SRAMs of the design, by kit name
-set srams {fakeram7_256x34 fakeram_256x128 fakeram7_128x64 fakeram7_64x256}
-
 # Cells kept from synthesis and repair beyond the platform's list
 # Flip-flops without a scan twin are found in Liberty and added as well.
 set dont_use_extra {}
@@ -22,10 +19,8 @@ set hold_flavour RVT
 set hold_max_drive 4
 
 # Wire RC before routing, as factors on the platform's values (resistance, capacitance)
-# A factor below 1 would loosen the platform's estimate and is refused.
-# The bank's first routed pass (commit 9a56043) extracted 1.26 times the placement estimate's capacitance on
-# its nets over 20 um, so every capacitance takes that factor. Only the total over all layers was measured;
-# the layers take the same factor, and resistance was not compared.
+# The factors are fitted to a routed level's extraction, as the flow guide's section "Wire RC before routing"
+# derives them. A factor below 1 would loosen the platform's estimate and is refused.
 set rc_factors {
   M2 {1.00 1.26}
   M3 {1.00 1.26}
@@ -37,7 +32,7 @@ set rc_factors {
   clock {1.00 1.26}
 }
 
-# Setup margin of each stage in ps, derived in the flow guide
+# Setup margin of each stage in ps, derived in the flow guide's section "Stage margins"
 set setup_margins {
   floorplan 150
   place 80
