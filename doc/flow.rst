@@ -113,14 +113,20 @@ because it was not compared. The table gives the platform's values, before
 the factors.
 
 That measurement read the constraints with ideal clocks, so the estimate
-left every clock net at 0 fF and the factor came out about 9% too high. With
-the clocks propagated, the RC-fit check reads +5.7% (bank) and +9.4% (top) on
-the signed-off layouts, and 63.2% and 57.3% of the nets within 15%. Net by
-net, most of the error comes from the density of the neighbouring wires,
-which sets the coupling, then from detours and from the mix of layers. No
-estimate that OpenROAD makes before routing knows the first of these. Scored
-offline on the same nets, a factor of 1.16 gives -2.7% and +0.7% in total
-but only 68.0% and 67.8% within 15%. The signed-off layouts keep 1.26.
+left every clock net at 0 fF and the factor came out about 9% too high. The
+RC fit check now judges the global-route estimate, which uses these layer
+values, and prints the placement estimate beside it. Per layer, the clean
+rebuild's extraction (run record "Wire RC by layer", commit ``a498f77``)
+fits capacitance factors of 1.14 on M3, 1.07 on M4, 1.15 on M5, 1.13 on M6
+and 1.27 on M7; M2 fits 4% below the platform and keeps 1.00, and every
+layer's resistance keeps 1.00, as its fit lies at or below the platform's.
+With those values the global-route estimate reads +0.0% (bank) and +1.3%
+(top) in total, against +15.5% and +16.5% with 1.26 on every layer. They go
+into the next full rebuild, since every stage of both levels runs again when
+they change. Net by net no set of layer values reaches 90% within 15% (the
+best fit on each net's own routed lengths gets about 78%), because most of
+the error comes from the density of the neighbouring wires, which sets the
+coupling, then from detours.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +202,40 @@ terms (140 ps at 0.70 ps/um).
 
 These are estimates until the first full run, whose stage-by-stage WNS
 against the sign-off WNS replaces them in ``flow/tech/settings.tcl``.
+
+Correlation with the last full run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage's WNS at SS against the sign-off WNS, and the RC fit of the final
+layout, from the last full run of each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fss_bank``, run ``release-rebuild`` (layout of commit ``f747693``)
+     - ``fss_top``, run ``release-rebuild``
+   * - sign-off WNS
+     - +58.1 ps
+     - not reached
+   * - floorplan, place, tree (difference to sign-off)
+     - +173.5 (+115.4), +81.4 (+23.3), +55.1 (-3.0) ps
+     - +154.3, +11.5, -88.2 ps (no sign-off figure to compare)
+   * - global route, detailed route, final (difference)
+     - +33.0 (-25.1), +63.4 (+5.3), +64.0 (+5.9) ps
+     - -223.8 ps at the first global-route reading; not routed
+   * - RC fit, global-route estimate, nets over 20 um
+     - +16.0% in total, 49.3% within 15%
+     - not measured (not routed)
+   * - RC fit, placement estimate
+     - +5.7% in total, 60.6% within 15%
+     - not measured
+
+The bank lies within every stage margin of the section above. The top of this run did not
+reach sign-off (run record "Rebuild with the one-per-cycle release"); its
+last routed layout, of the RTL before the release change, read -74.1 ps at
+global route and -33.5 ps after detailed routing against +7.5 ps at sign-off
+(run record "Rebuild from a clean checkout").
 
 Constraints
 -----------

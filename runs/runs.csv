@@ -51,3 +51,14 @@ clean-rebuild,ff85834,fss_top,close,,,,,1380,
 clean-rebuild,5593406,fss_top,eco,-41.4,-220.8,-6.9,,0,
 clean-rebuild,5593406,fss_top,close,-4.2,-7.1,2.0,,0,
 clean-rebuild,a498f77,fss_top,final,7.5,0.0,1.6,,0,7534.2
+release-rebuild,f747693,fss_bank,place,81.4,0.0,,,,3609.3
+release-rebuild,f747693,fss_bank,cts,55.1,0.0,-1.4,,,3893.4
+release-rebuild,f747693,fss_bank,grt,33.0,0.0,8.4,0,,3901.6
+release-rebuild,f747693,fss_bank,route,63.4,0.0,2.0,,0,
+release-rebuild,f747693,fss_bank,final,64.0,0.0,9.2,,0,
+release-rebuild,137b750,fss_top,place,64.6,0.0,,,,
+release-rebuild,137b750,fss_top,cts,-31.0,-98.1,5.6,,,
+release-rebuild,137b750,fss_top,grt_initial,-388.8,-113992.3,-91.7,0,,
+release-rebuild,67a6093,fss_top,place,11.5,0.0,,,,7909.8
+release-rebuild,67a6093,fss_top,cts,-88.2,-11146.4,0.6,,,9211.7
+release-rebuild,67a6093,fss_top,grt_initial,-223.8,-35131.4,-87.7,0,,

@@ -1,0 +1,117 @@
+Rebuild with the one-per-cycle release
+======================================
+
+Both levels were laid out again in one clone from the RTL with five release
+credits in each bank and the merge's release queues (run record "Release at
+one descriptor per cycle") and the tracker's registered key compare (run
+record "Records SRAM read path"), with ``make signoff THREADS=8``. The clone
+was brought to each later commit with ``git pull``, so that only the stages
+whose inputs' content changed ran again.
+
+Bank
+----
+
+The bank's layout is that of commit ``f747693``. Its first sign-off run
+failed on one clock pin, an output register hung on a net between tree
+levels (``u_out/out_data[59]``, 67.1 ps at TT against 60), and on two
+gate-level runs that the tracker's first compare register broke. The ECO
+stage now moves such registers to a leaf (one in the bank), and the tracker
+was mended; the ECO, the final extraction and the views then ran again. The
+placement script had gained a displacement limit that only the top sets; a
+second run of the bank's placement stage with it gave the same database
+(``aa4435d3...``), so that stage was not run again.
+
+.. code-block:: text
+
+   [06:16:13] placed WNS 81.4 ps, TNS 0.0 ps at the slow corner
+   [06:17:55] 5_cts: WNS 55.1 ps, TNS 0.0 ps, hold -1.4 ps
+   [06:20:05] 6_grt: WNS 33.0 ps, TNS 0.0 ps, hold 8.4 ps, slew 28
+   [06:36:58] 6_route: WNS 63.4 ps, TNS 0.0 ps, hold 2.0 ps, slew 0
+   [07:13:16] 28322 nets touched, 5093 of them beside new or moved cells
+   SIGNOFF PASS fss_bank: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The recorded run (``runs/signoff.csv``) was made from the main checkout at
+commit ``b0f0e28``, where the lock was compared; its RTL is the clone's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bank third pass (before)
+     - This run
+   * - setup, hold at sign-off
+     - +70.3, +3.1 ps
+     - +58.1, +9.2 ps
+   * - clock slew at TT, worst pin
+     - 53.9 ps
+     - 34.9 ps
+   * - port-register skew at SS
+     - 20.1 ps
+     - 16.4 ps
+   * - skew over all registers, SS and FF (own check)
+     - 77.9, 43.6 ps
+     - 63.9, 49.3 ps
+   * - die
+     - 141.264 x 96.120 um
+     - 141.696 x 96.120 um (13,619.8 um2, goal 13,900)
+   * - IR drop VDD, VSS
+     - 0.40%, 0.49%
+     - 0.40%, 0.49%
+   * - power at TT
+     - 33.7 mW
+     - 33.4 mW
+   * - stage margins (own check)
+     - tree 4.2 ps outside
+     - every stage within
+
+Top
+---
+
+The top's release queues add 3,216 flip-flops to the hub. With the hub at
+70 um the top placed at +64.6 ps, but the crossbar's queues sat 53 um further
+west on average than in the clean rebuild (mean x 118.5 um against 171.5 um,
+the hub starting at 181 um), and global routing read -388.8 ps before repair,
+on paths from the crossbar's read slots to the east banks and from the banks
+into merge registers at the east edge, with 1,000 slew misses. Design repair
+then made it -835.9 ps (long-wire buffers on those paths), and the run was
+stopped. With the hub at 80 um (commit ``67a6093``, die 441.558 x 214.650 um,
+94,780 um2 against the goal of 95,000):
+
+.. code-block:: text
+
+   [08:29:12] placed WNS 11.5 ps, TNS 0.0 ps at the slow corner
+   [08:43:52] 5_cts: WNS -88.2 ps, TNS -11146.4 ps, hold 0.6 ps, slew 239
+   [08:46:19] 6_grt_initial: WNS -223.8 ps, TNS -35131.4 ps, hold -87.7 ps, slew 623
+   (design repair: WNS -121.2 ps; setup repair still running when the run was stopped)
+
+Worst paths at the first global-route reading, by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Path
+     - Cause
+   * - -223.8
+     - ``u_bank3`` into the install queue's credit and slot registers
+     - the install queue is gathered at the die centre; bank 3's ready
+       crosses to it
+   * - -129.9
+     - a release queue's read slot into ``u_merge/g_stream[0].data``
+     - the merge registers sit at the east edge beside the egress registers
+       (mean x 431 um), about 170 um from the queues in the hub
+   * - -127.8
+     - the crossbar queue's read slot into ``u_bank1``
+     - the crossbar's queues still lie west of the hub (mean x 150 um)
+   * - -88.2 (after the tree)
+     - ``u_bank0`` into the merge's clock-gate enable
+     - the same distance as the merge registers
+
+The specification puts the merge register in the hub and the egress
+register at the east edge; the placer moves the merge registers east in
+both floorplans (they sat at x 418 um in the clean rebuild too), which the
+added queue logic in front of them no longer affords. The next pass gathers
+the merge registers and their release queues in the hub, as the install
+queue is gathered, and takes the per-layer RC factors, the deterministic
+mirroring pass and a fixed route for the records SRAM's clock branch (run
+records "Wire RC by layer" and "Repeatability of the top's stages").

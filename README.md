@@ -12,106 +12,88 @@ one hardened partition, the directory bank `fss_bank`, placed four times.
 
 ## Targets and results
 
-Both levels are signed off, from a clean checkout: `make signoff
-THREADS=8` at commit `a498f77` rebuilt both levels and gave `SIGNOFF PASS`
-with every check at both (run `clean-rebuild`, run record "Rebuild from a
-clean checkout"). The bank came out byte for byte the same as its third full
-pass (run record "Bank third full pass" in `runs/`). The top is its fourth
-pass's netlist and floorplan, built again from placement on, mended by the
-closing, swap and port hold stages after its ECO; its flat timing with the
-banks' netlists passes too. Closing run 4 (commit `ff85834`, run record "Top
-closing and swap stages"), built stage by stage, had signed off the top
-before; its figures stay in that record. Figures of both sign-off runs are in
-`runs/signoff.csv`; every figure below names its run. Throughput
-figures come from the testbench, in the CI run of the same commit. The
-project's own checks that stay open are listed in `signoff/pending`.
+The RTL changed after its freeze for two reasons from reviews and reports
+(run record "RTL freeze", section "Changes after the freeze"): a bank now
+releases its held descriptors at one per cycle instead of one every five
+(design review finding L6, run record "Release at one descriptor per
+cycle"), and the tracker registers its key compare behind the records SRAM
+(run record "Records SRAM read path"). Both levels were laid out again from
+that RTL in one clone, run `release-rebuild`:
 
-**The RTL is frozen** as of commit `446f56f`, its last change (run record
-"RTL freeze"); from here an RTL change needs a reason from a report,
-a review or a failing test.
+- `fss_bank` gives **SIGNOFF PASS** (29 checks, lock compared) on its layout
+  of commit `f747693`, signed off from the main checkout at commit
+  `b0f0e28`, whose RTL is the same.
+- `fss_top` is **not signed off** with this RTL. Its release queues add 3,216
+  flip-flops to the hub; with the hub at 70 um the crossbar's queues were
+  pushed west and global routing read -388.8 ps before repair, so the hub
+  was widened to 80 um (commit `67a6093`); that layout placed at +11.5 ps,
+  read -88.2 ps after the tree and -223.8 ps at global route before repair,
+  and its global-route stage was still repairing setup when the run was
+  stopped for this landing (run record "Rebuild with the one-per-cycle
+  release", which names the causes by class and the next changes).
+- The last signed-off top is the RTL before these changes: `SIGNOFF PASS` in
+  run `clean-rebuild` (commit `a498f77`, run record "Rebuild from a clean
+  checkout"), with setup +7.5 ps, hold +1.6 ps and flat timing met. Its
+  figures stand in that record and in the table's last column.
 
-| Target | Limit | `fss_bank` (`fss_bank-third-pass`, rebuilt byte for byte in `clean-rebuild`) | `fss_top` (`clean-rebuild`, commit `a498f77`) | State |
-|---|---|---|---|---|
-| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +70.3 ps (sign-off) | +7.5 ps (sign-off), +4.8 ps flat | met |
-| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +3.1 ps (sign-off) | +1.6 ps (sign-off, a port path); +1.6 ps flat | met |
-| scan shift, 100 MHz | slack >= 0 | met (sign-off) | met (sign-off: setup +104.2 ps, hold +1.6 ps; flat hold +3.1 ps) | met |
-| clock slew at TT | 60 ps | 53.9 ps (sign-off) | 43.5 ps (sign-off) | met |
-| port-register skew | 50 ps | 20.1 ps (sign-off) | 49.6 ps at SS, 45.1 ps at FF (sign-off) | met, 0.4 ps to spare at SS |
-| skew over all registers, nominal arrival (own check) | 30 ps | 77.9 ps SS, 43.6 ps FF | 151.6 ps SS, 115.4 ps FF | open |
-| SLVT share | at most 35% | 15.6% routed | 17.2% routed | met |
-| outline and utilization | bank 3:2 at 50%, top 2:1 | 141.3 x 96.1 um, 52.6% routed, 50.1% placed | 430.7 x 214.7 um, 70.5% at global route (the flow's report, macros included) | bank above 50% routed; the 50% outlines are derived for the freeze |
-| plain channels at the top | at most 12 um | | 0.81 and 1.08 um routed | met |
-| static IR drop | bank 1.0%, top 2.0% | 0.40% VDD, 0.49% VSS (sign-off) | 1.71% VDD, 1.30% VSS (sign-off) | met |
-| slew, capacitance, fanout | Liberty and SDC limits | met (sign-off) | met (sign-off) | met |
-| DRC, LVS, router check | clean | clean (sign-off) | clean (sign-off) | met |
-| RC fit, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +5.7% total, 63.2% within 15% | +9.2% total, 58.5% within 15% | open |
-| stage WNS against its margin (own check) | within margin | clock tree 4.2 ps outside | global route 36.6 ps and detailed route 11.0 ps outside | open |
-| `bench_pair_rate` | at least 1980 | | 2000 | met |
-| `bench_bank_rate` | at least 990 | | 1000 | met |
-| `bench_pass_latency` | at most 12 cycles | | 10 | met |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | met |
-| coverage | 90% of lines and branches | 100%, 100% | 98.9%, 98.5% | met |
-| cells at synthesis | plan 23,000 and 33,000 (ceiling 66,000 at the top) | 23,750 | 32,806 of its own | met |
-| power at TT | | 33.7 mW | 177.0 mW with the four banks | |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** (29 checks passed) | both levels signed off |
-| `make signoff` from a clean checkout (`clean-rebuild`, commit `a498f77`) | rebuilds and signs off | SIGNOFF PASS, byte for byte the third pass's bank | SIGNOFF PASS | met; the own checks above stay open, so the target ends in a failure |
+| Target | Limit | `fss_bank` (`release-rebuild`, layout `f747693`) | `fss_top` at the present RTL (`release-rebuild`) | `fss_top`, RTL before the release change (`clean-rebuild`, `a498f77`) | State |
+|---|---|---|---|---|---|
+| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +58.1 ps (sign-off) | -223.8 ps at the first global-route reading (flow), not routed | +7.5 ps (sign-off), +4.8 ps flat | bank met, top open |
+| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +9.2 ps (sign-off) | -87.7 ps at the first global-route reading (flow) | +1.6 ps (sign-off), +1.6 ps flat | bank met, top open |
+| scan shift, 100 MHz | slack >= 0 | met (sign-off); chains shift end to end (own check) | not run | met (sign-off) | bank met |
+| clock slew at TT | 60 ps | 34.9 ps (sign-off) | not run | 43.5 ps (sign-off) | bank met |
+| port-register skew | 50 ps | 16.4 ps at SS (sign-off) | not run | 49.6 ps at SS (sign-off) | bank met |
+| skew over all registers, nominal arrival (own check) | 30 ps | 63.9 ps SS, 49.3 ps FF | not run | 151.6 ps SS, 115.4 ps FF | open |
+| SLVT share | at most 35% | 17.3% routed | not run | 17.2% routed | bank met |
+| die area (goal) | bank 13,900 um2, top 95,000 um2 | 13,619.8 um2 (141.696 x 96.120 um), 52.6% routed | 94,780 um2 (441.558 x 214.650 um) | 92,450.6 um2 | met |
+| static IR drop | bank 1.0%, top 2.0% | 0.40% VDD, 0.49% VSS (sign-off) | not run | 1.71% VDD, 1.30% VSS (sign-off) | bank met |
+| slew, capacitance, fanout | Liberty and SDC limits | met (sign-off) | not run | met (sign-off) | bank met |
+| DRC, LVS, router check | clean | clean (sign-off) | not run | clean (sign-off) | bank met |
+| RC fit, global-route estimate, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +16.0% total, 49.3% within 15% | not run | +16.5% total, 50.1% within 15% | open |
+| stage WNS against its margin (own check) | within margin | every stage within | not routed | global route 36.6 ps and detailed route 11.0 ps outside | bank met, top open |
+| `bench_release_rate` (goal) | at least 950 | 1000 (sign-off, through the top's bench) | 1000 (testbench, CI) | 200 | met |
+| `bench_pair_rate` | at least 1980 | 2000 | 2000 | 2000 | met |
+| `bench_bank_rate` | at least 990 | 1000 | 1000 | 1000 | met |
+| `bench_pass_latency` | at most 12 cycles | 10 | 10 | 10 | met |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off) | met in CI | 28 of 30, 19 of 20 | met |
+| coverage | 90% of lines and branches | 100%, 100% (sign-off) | met in CI | 98.9%, 98.5% | met |
+| cells at synthesis | plan 23,000 and 33,000 (ceiling 66,000 at the top) | 24,252 | 39,180 of its own | 32,806 of its own | met |
+| power at TT | | 33.4 mW | not run | 177.0 mW with the four banks | |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | not reached | **SIGNOFF PASS** | bank signed off; top open at the present RTL |
 
-Closed: the specification, the protocol models, the RTL (frozen) and its
-testbench (every run passes, with coverage and mutants in CI), the
-constraints and the technology set-up, and both levels, signed off with
-their GDS and hand-off views, and `make signoff` from a clean checkout. The
-closing stage takes the top's ECO database to a pass with flavour swaps on
-the records SRAM's write-data paths, delay buffers before hold endpoints,
-repeaters in the spine for the long nets that cross a bank near or over the
-slew limit, and the clock buffer at a rail's dead end moved onto its strap;
-the swap stage then settles setup on the closing stage's own extraction, and
-the port hold stage mends hold on paths from and to ports, judged with one
-corner loaded as sign-off judges it (physical design guide, section
-"Closing, swap and port hold stages (top)"). Paths launched in a bank get
-10 ps more hold target, because a bank's timing view reads its earliest
-outputs about 9 ps late. Open, each in `signoff/pending` with its figure and
-cause, are only checks of the project's own: the skew over all registers
-against 30 ps, the RC fit per net and the stage margins (run records "Own
-checks on the signed-off layouts" and "Rebuild from a clean checkout").
+Figures of the bank's sign-off run are in `runs/signoff.csv`. Throughput
+figures come from the testbench, which CI runs on every landing. Open items
+of the project's own checks stand in `signoff/pending` with their figures
+and causes.
 
-**`make signoff THREADS=8` from a clean checkout signs off both levels**
-(run record "Rebuild from a clean checkout"). A first rebuild at `ff85834`
-stopped in the top's closing stage, on 1,380 violations that a detailed
-route stopped on a pin without access (`DRT-1231`) had left in the session
-for the retry to count again; the routing stages now route once a session
-and run again in a new one with that pin's neighbours. Its trial sign-off
-also showed the ECO moving a port register behind another unit's clock gate
-(now confined to its own gate) and one slew miss (now a 10% margin in the
-closing stage). The second rebuild, at `a498f77`, with the clone's bank and
-the top's tree and routing kept from the first, missed hold by 0.9 ps on a
-port path that the two-corner swap stage had read above +2 ps, which the
-port hold stage now mends; both levels then gave `SIGNOFF PASS`. The
-target itself ends in a failure, because the own checks above are open.
-The top does not repeat exactly: its clock-tree stage gave two cells another
-orientation in one of two runs on the same inputs (`optimize_mirroring`), so
-a clean checkout can give the top a tree and route that neither rebuild had,
-which would need the closing stages and sign-off again.
+Closed: the specification and its review, the protocol models, the RTL and
+its testbench (every run passes, with coverage and mutants in CI), the
+constraints and the technology set-up, the bank at the present RTL with its
+hand-off views in `handoff/fss_bank` (checked by sign-off's rebuilt check),
+and the flow, whose generic stages now name nothing of this design (flow
+guide, section "Reusing the flow for a new block"). The top's clock-tree
+stage does not repeat run to run because of `optimize_mirroring`; a
+database-order mirroring pass repeated exactly in trials, and the top's
+timing had rested on one clock net's route round the records SRAM (run
+record "Repeatability of the top's stages"). Both wait for the next full
+rebuild, with the per-layer RC factors (run record "Wire RC by layer").
 
-Known weaknesses: a bank releases at most one held descriptor every five
-cycles, because its single release credit makes a round trip through the
-merge (the design review's later findings). The top is about twice its
-planned size, mostly in the tracker's 64 records, the hub queues and the
-merge's release buffers. The SRAMs have typical-only views, so every figure
-on an SRAM path is an estimate with a 10% derate. Setup at the top is thin
-(+7.5 ps), on the records SRAM's write-data and read-data paths, which both
-run close to the cycle and follow the route of the one clock net that feeds
-the SRAM's clock buffer across the SRAM: a reroute moved that clock by 77 ps.
-The top's port-register skew at SS is 49.6 ps against 50 ps on the rebuilt
-layout (39.0 ps on closing run 4's).
-The bank's hold slack came out at +3.1 ps, below the few ps that flat timing
-is known to lose inside a block, and the top carries about 9,500 hold
-buffers, most from its clock-tree stage. The flow's SPEF loses the parasitics
-of the clock-gate nets that timing repair cloned at the top (their names hold
-a hierarchy separator), so the flow times those few nets without wires;
-sign-off extracts them itself. That also moves the mean clock arrival that
-the port budgets count from, so the flow reads hold on port paths about
-5 ps worse than sign-off (the port hold stage mends to that reading). The detailed router reroutes most nets after
-any change to a routed database, so an ECO's routing is never local here.
+Known weaknesses: the top at the present RTL is not signed off, and its
+hub is crowded by the release queues. A drain still closes a bank to new
+descriptors, for about n + 5 cycles for n held descriptors with its stream
+free (the specification states it as the one exception besides directory
+writes), and a backlog alternating between streams waits at its queue's head
+while the head's stream is full (design review C2, not tested). The SRAMs
+have typical-only views, so every figure on an SRAM path is an estimate with
+a 10% derate. The flow's SPEF loses the parasitics of clock-gate nets that
+timing repair cloned at the top (their names hold a hierarchy separator).
+The bank's surviving mutant (its output register's clock gate held open) and
+two of the last top draw's (a tracker state that only a response reads, and
+one free-slot bit that only a near-full hold queue reaches) change nothing
+at the top's ports that a test can see; the RTL testbench had also missed a
+tracker fault that gate-level simulation caught, now covered by
+`response_behind_timeouts`. The detailed router reroutes most nets after any
+change to a routed database, so an ECO's routing is never local here.
 
 ## Using the repository
 
@@ -130,7 +112,8 @@ project does not contain. `make model` also needs `rumur` (Debian package
 | `make check-floorplan` | holds the placed design to its floorplan and scan targets |
 | `make four-state` | the Icarus check that no control output is unknown after reset |
 | `make route` | clock tree, routing, ECO (at the top also the closing, swap and port hold stages), extraction and GDS of both levels |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
+| `make handoff` | GDS, DEF, LEF, Liberty by corner, netlist, SPEF and the SDC of every mode of both levels, with a checksum manifest, in `build/handoff` |
+| `make handoff-update` | copies the text views of a signed-off build into `handoff/`, which sign-off's rebuilt check compares |
 | `make signoff` | rebuilds every level and runs `signoff run` and the project's own checks (`make own-checks`); fails at the end while an own check is open |
 
 Give `make` a `THREADS=N` to set the threads of each run. Results go to
@@ -144,5 +127,6 @@ Give `make` a `THREADS=N` to set the threads of each run. Results go to
 - `doc/protocol_models.rst`: the Murphi models and what they found
 - `doc/design_review.rst`: the review findings with their fixes and tests
 - `doc/flow.rst` and `doc/physical.rst`: the technology set-up, constraints,
-  synthesis and the physical stages
+  synthesis and the physical stages, and how a new block reuses the flow
+- `doc/integration.rst`: the integration notes for the chip team
 - `runs/`: the table of runs and a record of each run that decided something
