@@ -25,6 +25,16 @@ in this guide comes from that run, and the caption of each table names the
 report that it was read from. Each figure stands in one table only, so that a
 later rebuild changes the tables and nothing else.
 
+Since that run the RTL has changed: a bank releases its held descriptors at
+one per cycle, and the tracker registers its key compare (run record "RTL
+freeze", section "Changes after the freeze"). The bank built from the
+present RTL is signed off (run record "Rebuild with the one-per-cycle
+release"), and its views are the ones in ``handoff/fss_bank``; the top built
+from it is not yet signed off, and its die grows to 441.558 x 214.650 um with
+an 80 um hub. Until the top signs off, the figures below describe the
+signed-off block of commit ``a498f77``, which does not have the one-per-cycle
+release; do not take its views for the present RTL.
+
 Views
 -----
 
