@@ -525,14 +525,18 @@ because long-wire repair at the top drops buffers over the banks, and the
 legalizer that an incremental route runs keeps to its default displacement,
 too small to leave a bank (``DPL-0036`` at the first pass). Its reports come
 in two sets: ``6_grt_initial_*`` before the repair and ``6_grt_*`` after it.
+The ECO and the closing stage set the same layers and adjustment before their
+incremental global routes, from one procedure in ``flow/scripts/route_setup.tcl``,
+so that these routes never depend on what the database was last written with.
 
 ``flow/scripts/route.tcl`` runs the detailed router on the global route's
 guides and fails on any violation that it leaves. The kit's technology LEF
 has no antenna rules, so ``check_antennas`` finds nothing, and antenna repair
 with a second detailed route runs only when it does. Every row is then filled
-with the set-up's filler and decap cells in all three flavours, because a row
-keeps the implant of the cells around it, and the fillers' supplies are
-connected. ``6_droute.odb`` keeps the database from before the fill.
+with the set-up's filler and decap cells (``fill_cells``), which list all
+three flavours because a row keeps the implant of the cells around it, and
+the fillers' supplies are connected. The ECO and the later stages fill from
+the same list. ``6_droute.odb`` keeps the database from before the fill.
 
 ``flow/scripts/extract.tcl`` extracts the routed database with the
 platform's RC rules and writes its SPEF. It never writes the database back,
@@ -542,6 +546,20 @@ so the same SPEF annotates the slow and the fast corner, each read with
 M9, those layers get the rules' resistance (8.4e-3 and 8.9e-3 ohm a square)
 with ``set_layer_rc`` in ``flow/fss_top/extract.tcl``, because the platform
 gives them none.
+
+Timing repair names a clone after the flat name of its original
+(``clone_1_u_crossbar/g_stream[0].u_queue/...``) and puts it in the top
+module, and ``read_spef`` walks such a name through the module instances,
+finds none and drops the net (``STA-1650``). Every stage that reads a SPEF
+therefore escapes those dividers first (``flow/scripts/flat_names.tcl``; six
+instances and six nets at the top of the clean rebuild, none in the bank),
+and reads the SPEF ahead of the SDC, because the port budgets' reference
+register is chosen from the clock arrivals seen when the SDC is read. On the
+clean rebuild's top this took the flow's reading of the worst port path
+(``link_rx_data[69]`` at FF) from -3.65 ps to +1.60 ps, the same as
+sign-off's, and its extraction stage's setup WNS from +5.8 ps to +7.5 ps,
+also sign-off's. ``write_verilog`` writes both forms of a name alike, so the
+netlist does not change.
 
 ECO and final database
 ----------------------

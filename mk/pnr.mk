@@ -129,22 +129,22 @@ $(BUILD)/$(1)/4_place.png: $(call pnr_hashes,$(1),flow/scripts/layout_image.py $
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD)/$(1)/4_place.def $$@ \
 	  $$(TECH_TECHNOLOGY_LEF) $$(TECH_CELL_LEFS) $$(TECH_SRAM_LEFS) $(filter %.lef,$(PNR_VIEWS_$(1)))
 
-$(BUILD)/$(1)/5_cts.odb: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/cts.tcl \
+$(BUILD)/$(1)/5_cts.odb: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/flat_names.tcl flow/scripts/cts.tcl \
   flow/scripts/clock_balance.tcl flow/scripts/scan_restitch.tcl flow/scripts/scan_chains.tcl flow/$(1)/scan.tcl \
   $(PNR_CTS_BLOCKS_$(1)) \
   $(BUILD)/$(1)/4_place.odb $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),cts,5_cts)
 
-$(BUILD)/$(1)/6_grt.odb: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/grt.tcl \
+$(BUILD)/$(1)/6_grt.odb: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/flat_names.tcl flow/scripts/grt.tcl \
   $(wildcard flow/$(1)/grt.tcl) \
   $(BUILD)/$(1)/5_cts.odb $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),grt,6_grt)
 
-$(BUILD)/$(1)/6_route.odb: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/route.tcl \
+$(BUILD)/$(1)/6_route.odb: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/flat_names.tcl flow/scripts/route.tcl \
   $(BUILD)/$(1)/6_grt.odb $(PNR_TECH))
 	$(call pnr_stage,$(1),route,6_route)
 
-$(BUILD)/$(1)/6_route.spef: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/extract.tcl \
+$(BUILD)/$(1)/6_route.spef: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/flat_names.tcl flow/scripts/extract.tcl \
   $(wildcard flow/$(1)/extract.tcl) $(BUILD)/$(1)/6_route.odb $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),extract,6_route_extract,STAGE=6_route)
 
@@ -152,37 +152,37 @@ $(BUILD)/$(1)/6_route.spef: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/script
 # Its database is the level's final one, or, where the level has a closing stage, that stage's input.
 $(BUILD)/$(1)/$(PNR_ECO_OUT_$(1)).odb $(BUILD)/$(1)/$(PNR_ECO_OUT_$(1)).def $(BUILD)/$(1)/$(PNR_ECO_OUT_$(1)).v &: \
   $(call pnr_hashes,$(1), \
-  $(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/eco_route.tcl flow/scripts/eco.tcl \
+  $(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/flat_names.tcl flow/scripts/eco_route.tcl flow/scripts/eco.tcl \
   $(wildcard flow/$(1)/eco.tcl) $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_route.spef \
   $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_routing_stage,$(1),eco,6_eco,OUT=$(PNR_ECO_OUT_$(1)))
 
 ifeq ($(PNR_ECO_OUT_$(1)),6_eco)
-$(BUILD)/$(1)/6_eco.spef: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/extract.tcl \
+$(BUILD)/$(1)/6_eco.spef: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/flat_names.tcl flow/scripts/extract.tcl \
   $(wildcard flow/$(1)/extract.tcl) $(BUILD)/$(1)/6_eco.odb $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),extract,6_eco_extract,STAGE=6_eco)
 
 # The closing stage mends the last misses on the repaired database, and the swap stage settles the last
 # picoseconds on the closed database's extraction by threshold-voltage swaps, which move no wire
 $(BUILD)/$(1)/6_close.odb $(BUILD)/$(1)/6_close.def $(BUILD)/$(1)/6_close.v &: $(call pnr_hashes,$(1), \
-  $(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl \
+  $(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/flat_names.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl \
   flow/scripts/close.tcl $(wildcard flow/$(1)/close.tcl) $(BUILD)/$(1)/6_eco.odb $(BUILD)/$(1)/6_eco.spef \
   $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_routing_stage,$(1),close,6_close)
 
-$(BUILD)/$(1)/6_close.spef: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/extract.tcl \
+$(BUILD)/$(1)/6_close.spef: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/flat_names.tcl flow/scripts/extract.tcl \
   $(wildcard flow/$(1)/extract.tcl) $(BUILD)/$(1)/6_close.odb $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),extract,6_close_extract,STAGE=6_close)
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(call pnr_hashes,$(1), \
-  $(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl \
+  $(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/flat_names.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl \
   flow/scripts/swap.tcl $(wildcard flow/$(1)/swap.tcl) flow/scripts/port_hold.tcl \
   $(BUILD)/$(1)/6_close.odb $(BUILD)/$(1)/6_close.spef $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),swap,6_swap)
 	$(call pnr_port_hold,$(1))
 endif
 
-$(BUILD)/$(1)/final.spef: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/extract.tcl \
+$(BUILD)/$(1)/final.spef: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/flat_names.tcl flow/scripts/extract.tcl \
   $(wildcard flow/$(1)/extract.tcl) $(BUILD)/$(1)/final.odb $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),extract,6_final_extract,STAGE=final)
 
@@ -202,10 +202,10 @@ $(BUILD)/$(1)/final.png: $(call pnr_hashes,$(1),flow/scripts/route_image.py flow
 
 # Timing views and abstract of the routed level, one session a corner
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) \
-  flow/scripts/views.tcl $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(SDC_$(1)) $(PNR_TECH))
+  flow/scripts/views.tcl flow/scripts/flat_names.tcl $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(SDC_$(1)) $(PNR_TECH))
 	$(call pnr_stage,$(1),views,7_views_slow,CORNER=slow)
 
-$(BUILD)/$(1)/$(1)_%.lib: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/views.tcl \
+$(BUILD)/$(1)/$(1)_%.lib: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/views.tcl flow/scripts/flat_names.tcl \
   $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(SDC_$(1)) $(PNR_TECH))
 	$(call pnr_stage,$(1),views,7_views_$$*,CORNER=$$*)
 

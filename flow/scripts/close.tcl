@@ -14,13 +14,18 @@ read_libraries {slow fast}
 read_db $work/6_eco.odb
 set block [ord::get_db_block]
 
+# Escape the dividers of clone names outside the module hierarchy, as the extraction did, so the SPEF finds them
+escape_flat_dividers
+
+# Read the parasitics ahead of the constraints, as sign-off does, since the port budgets' reference register is
+# chosen from the clock arrivals seen when the SDC is read
+foreach corner {slow fast} {
+  read_spef -corner $corner $work/6_eco.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_wire_model
 set_dont_use $dont_use_cells
-foreach corner {slow fast} {
-  read_spef -corner $corner $work/6_eco.spef
-}
 set figures [report_stage_timing 6_close_before]
 
 # Targets (ps): endpoints below close_setup_target at the slow corner get faster cells on their worst path, and
@@ -55,6 +60,7 @@ set swapped [swap_for_setup $close_setup_target $close_setup_rounds]
 # this session reads them several ps off sign-off's sessions of one corner each, while paths between registers read
 # the same.
 remove_fillers
+set_global_route_layers
 global_route -start_incremental
 set before [placement_snapshot 1]
 set hold_buffers 0

@@ -11,15 +11,18 @@ read_libraries {slow fast}
 read_db $work/6_route.odb
 set block [ord::get_db_block]
 
+# Escape the dividers of clone names outside the module hierarchy, as the extraction did, so the SPEF finds them
+escape_flat_dividers
+
+# Time on the routed parasitics, read ahead of the constraints, as sign-off does, since the port budgets' reference
+# register is chosen from the clock arrivals seen when the SDC is read
+foreach corner {slow fast} {
+  read_spef -corner $corner $work/6_route.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_wire_model
 set_dont_use $dont_use_cells
-
-# Time on the routed parasitics
-foreach corner {slow fast} {
-  read_spef -corner $corner $work/6_route.spef
-}
 set figures [report_stage_timing 6_final_before]
 
 # Repair slew and capacitance with a 10% margin, because routed slews came out a few percent above the estimate,
@@ -151,6 +154,7 @@ if { [dict get $figures wns_ps] >= 0 && [dict get $figures hold_ps] >= 0
   step "repair, [llength $far_leaves] clock leaf buffers moved to their registers"
   remove_fillers
   if { !$eco_fresh_global_route } {
+    set_global_route_layers
     global_route -start_incremental
   }
   foreach leaf $far_leaves {

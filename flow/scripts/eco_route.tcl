@@ -166,9 +166,7 @@ proc reroute_nets { touched fresh_global_route fill_cells stem failed_odb } {
   set congestion ${stem}_congestion.rpt
   set drc_report ${stem}_drc.rpt
   if { $fresh_global_route } {
-    set top_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
-    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-    set_global_routing_layer_adjustment M2-$top_layer $::layer_adjustment
+    set_global_route_layers
     global_route -congestion_report_file $congestion
   } else {
     global_route -end_incremental -congestion_report_file $congestion
@@ -204,13 +202,7 @@ proc reroute_nets { touched fresh_global_route fill_cells stem failed_odb } {
   }
 }
 
-# The kit's fillers in every flavour, because each row keeps the implant of the cells around it
+# The set-up's fillers, which already hold every flavour
 proc flavoured_fill_cells { } {
-  set fill_cells {}
-  foreach cell $::tech(fill_cells) {
-    foreach flavour $::tech(flavours) {
-      lappend fill_cells [regsub {_[A-Z]+$} $cell _[string map {VT {}} $flavour]]
-    }
-  }
-  return $fill_cells
+  return $::tech(fill_cells)
 }

@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] route_setup.tcl]
 step "global route of $level"
 read_libraries {slow fast}
 read_db $work/5_cts.odb
-set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -13,9 +12,7 @@ set_wire_model
 set_dont_use $dont_use_cells
 
 # Route on the level's layers, clocks from M4 up
-set top_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer $layer_adjustment
+set_global_route_layers
 
 # Route, and stop here on overflow, because detailed routing would not converge
 set congestion $work/reports/6_grt_congestion.rpt

@@ -19,6 +19,7 @@
 # A swap keeps the cell's layout, so no wire moves and the closed database's extraction stays true.
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] flat_names.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 
@@ -34,10 +35,15 @@ step "port hold stage of $level: $phase, with the $corner corner alone"
 read_libraries $corner
 read_db $work/final.odb
 set block [ord::get_db_block]
+
+# Escape the dividers of clone names outside the module hierarchy, as the extraction did, so the SPEF finds them
+escape_flat_dividers
+
+# Read the parasitics ahead of the constraints, as sign-off does
+read_spef $work/6_close.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_dont_use $dont_use_cells
-read_spef $work/6_close.spef
 
 proc port_path { path } {
   return [expr {[get_property [get_property $path startpoint] is_port]

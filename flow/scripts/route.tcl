@@ -25,16 +25,8 @@ if { $antennas > 0 } {
   set antennas [check_antennas -report_file $work/reports/6_route_antennas.txt]
 }
 
-# Take the set-up's fillers in every flavour, because each row keeps the implant of the cells around it
-set fill_cells {}
-foreach cell $::tech(fill_cells) {
-  foreach flavour $::tech(flavours) {
-    lappend fill_cells [regsub {_[A-Z]+$} $cell _[string map {VT {}} $flavour]]
-  }
-}
-
-# Fill every row and connect the fillers' supply pins
-filler_placement $fill_cells
+# Fill every row with the set-up's fillers and connect their supply pins
+filler_placement $::tech(fill_cells)
 global_connect
 check_placement -verbose
 

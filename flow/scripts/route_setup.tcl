@@ -1,6 +1,7 @@
 # Clock tree and routing set-up
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] flat_names.tcl]
 
 # Clock tree and routing settings
 set hold_margin $level_hold_margin
@@ -9,6 +10,16 @@ set layer_adjustment 0.25
 # and a block's clock pin further than half of it from its target is hung again
 set clock_balance_tolerance 40
 set rcx_rules $platform/rcx_patterns.rules
+
+# Set the global route's layers and adjustment, signals from M2 and clocks from M4 up to the level's top layer
+# Every global route calls this, the incremental ones too, because an incremental route in a new session otherwise
+# takes whatever layers and adjustment the database was last written with.
+proc set_global_route_layers { } {
+  set top_layer [[[ord::get_db_tech] findRoutingLayer [[ord::get_db_block] getMaxRoutingLayer]] getName]
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2-$top_layer $::layer_adjustment
+  step "global route layers: signals M2-$top_layer, clocks M4-$top_layer, adjustment $::layer_adjustment"
+}
 
 # Write a stage's worst setup at the slow corner, worst hold at the fast corner and its electrical misses
 proc report_stage_timing { stage } {

@@ -12,12 +12,16 @@ read_libraries {slow fast}
 read_db $work/6_close.odb
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_dont_use $dont_use_cells
+# Escape the dividers of clone names outside the module hierarchy, as the extraction did, so the SPEF finds them
+escape_flat_dividers
+
+# Read the parasitics ahead of the constraints, as sign-off does
 foreach corner {slow fast} {
   read_spef -corner $corner $work/6_close.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_dont_use $dont_use_cells
 report_stage_timing 6_swap_before
 
 # Targets (ps)

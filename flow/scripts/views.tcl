@@ -1,12 +1,16 @@
 # Timing view and abstract of a routed level
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] flat_names.tcl]
 
 # Time one corner in this session, so that each view keeps its own clock-to-output
 set corner $::env(CORNER)
 step "timing view of $level at the $corner corner"
 read_libraries $corner
 read_db $work/final.odb
+
+# Escape the dividers of clone names outside the module hierarchy, as the extraction did, so the SPEF finds them
+escape_flat_dividers
 
 # Leave the clock port's driver out, because write_timing_model counts it into every arc
 set ::writing_views 1

@@ -229,15 +229,20 @@ foreach {cell class} [list $tie_high CORE_TIEHIGH $tie_low CORE_TIELOW $platform
     fail "$cell is no $class in the LEF"
   }
 }
+# Keep the fillers of every flavour, because a row keeps the implant of the cells around it
+# The route stages place exactly this list.
 set fillers {}
 foreach cell $platform(FILL_CELLS) {
-  if {![string match *_$primary_tag $cell]} {
-    continue
-  }
   if {![info exists lef_class($cell)] || $lef_class($cell) ne "CORE_SPACER"} {
     fail "filler $cell is no CORE_SPACER in the LEF"
   }
   lappend fillers $cell
+}
+foreach flavour $flavours {
+  set tag [string map {VT {}} $flavour]
+  if {![llength [lsearch -all -glob $fillers *_$tag]]} {
+    fail "no $flavour filler in the platform's list"
+  }
 }
 puts "tech: ties $tie_high $tie_low, tap $platform(TAP_CELL_NAME), fillers $fillers"
 
