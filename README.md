@@ -71,7 +71,8 @@ its testbench (every run passes, with coverage and mutants in CI), the
 constraints and the technology set-up, the bank at the present RTL with its
 hand-off views in `handoff/fss_bank` (checked by sign-off's rebuilt check),
 and the flow, whose generic stages now name nothing of this design (flow
-guide, section "Reusing the flow for a new block"). The top's clock-tree
+guide, section "Reusing the flow for a new block"); its bank placement came
+out byte for byte the same after that change. The top's clock-tree
 stage does not repeat run to run because of `optimize_mirroring`; a
 database-order mirroring pass repeated exactly in trials, and the top's
 timing had rested on one clock net's route round the records SRAM (run
@@ -85,8 +86,11 @@ free (the specification states it as the one exception besides directory
 writes), and a backlog alternating between streams waits at its queue's head
 while the head's stream is full (design review C2, not tested). The SRAMs
 have typical-only views, so every figure on an SRAM path is an estimate with
-a 10% derate. The flow's SPEF loses the parasitics of clock-gate nets that
-timing repair cloned at the top (their names hold a hierarchy separator).
+a 10% derate. The layouts in the table were built before the flow's stages
+learned to keep the parasitics of clock-gate nets that timing repair cloned
+at the top and to read the SPEF ahead of the SDC as sign-off does (physical
+design guide, section on extraction); the next rebuild takes those, the
+shared global-route layer settings and the three-flavour filler list.
 The bank's surviving mutant (its output register's clock gate held open) and
 two of the last top draw's (a tracker state that only a response reads, and
 one free-slot bit that only a near-full hold queue reaches) change nothing
