@@ -33,6 +33,12 @@ second run of the bank's placement stage with it gave the same database
 The recorded run (``runs/signoff.csv``) was made from the main checkout at
 commit ``b0f0e28``, where the lock was compared; its RTL is the clone's.
 
+A make started later with a second build folder that linked to the bank's
+folder ran the bank's floorplan, power grid and scan stages again in it
+before it was stopped. The three databases came out byte for byte the same
+as a fresh CI build's (``fe28e9b0...``, ``bd4c8cf1...``, ``098fe048...``),
+and their dates were set back, so the signed-off layout is unchanged.
+
 .. list-table::
    :header-rows: 1
 
@@ -110,8 +116,23 @@ Worst paths at the first global-route reading, by class:
 The specification puts the merge register in the hub and the egress
 register at the east edge; the placer moves the merge registers east in
 both floorplans (they sat at x 418 um in the clean rebuild too), which the
-added queue logic in front of them no longer affords. The next pass gathers
-the merge registers and their release queues in the hub, as the install
-queue is gathered, and takes the per-layer RC factors, the deterministic
-mirroring pass and a fixed route for the records SRAM's clock branch (run
-records "Wire RC by layer" and "Repeatability of the top's stages").
+added queue logic in front of them no longer affords.
+
+A trial on the 80 um hub (not committed) gathered the 405 merge registers
+and their clock gates into a 17.1 x 17.1 um box below the install queue's
+after global placement, as the install queue is gathered. It placed at
++12.1 ps, but the congestion route at the end of placement, which needed 8
+extra iterations without the box, was still at its 22nd when it was
+stopped: 200-bit buses from four banks and four release queues converge on
+so small a box. Gathering the registers therefore needs room around them,
+for instance a box as wide as the hub and the release queues beside it, or
+a merge register split by stream, with each half nearer the banks that feed
+it most. The next pass also takes the per-layer RC factors, the
+deterministic mirroring pass and a fixed route for the records SRAM's clock
+branch (run records "Wire RC by layer" and "Repeatability of the top's
+stages"), and the flow's fixes of commit ``b6f7da9``.
+
+The main run's global-route stage reached -39.6 ps after setup repair
+(1,533 endpoints failing, worst a scan input of ``u_bank0``) and then spent
+over 30 minutes in hold repair (2,402 endpoints, worst -87.7 ps at the
+records SRAM's address) before the run was stopped for this landing.
