@@ -8,7 +8,7 @@ asked, and it holds a flow's descriptors in arrival order while the query is
 open. The block is built on ASAP7 at 1.0 GHz as a top level, `fss_top`, with
 one hardened partition, the directory bank `fss_bank`, placed four times.
 
-![fss_top routed, with the four banks as hardened blocks (run clean-rebuild, commit a498f77)](runs/fss_top-route.png)
+![fss_top routed, with the four banks as hardened blocks, the last signed-off top (run clean-rebuild, commit a498f77; the RTL before the one-per-cycle release)](runs/fss_top-route.png)
 
 ## Targets and results
 
@@ -27,16 +27,17 @@ that RTL in one clone, run `release-rebuild`:
   flip-flops to the hub; with the hub at 70 um the crossbar's queues were
   pushed west and global routing read -388.8 ps before repair, so the hub
   was widened to 80 um (commit `67a6093`); that layout placed at +11.5 ps,
-  read -88.2 ps after the tree and -223.8 ps at global route before repair,
-  and its global-route stage was still repairing setup when the run was
-  stopped for this landing (run record "Rebuild with the one-per-cycle
-  release", which names the causes by class and the next changes).
+  read -88.2 ps after the tree and -223.8 ps at global route before repair
+  and -39.6 ps after setup repair, and its global-route stage was still
+  repairing hold when the run was stopped for this landing (run record
+  "Rebuild with the one-per-cycle release", which names the causes by class
+  and the next changes).
 - The last signed-off top is the RTL before these changes: `SIGNOFF PASS` in
   run `clean-rebuild` (commit `a498f77`, run record "Rebuild from a clean
   checkout"), with setup +7.5 ps, hold +1.6 ps and flat timing met. Its
   figures stand in that record and in the table's last column.
 
-| Target | Limit | `fss_bank` (`release-rebuild`, layout `f747693`) | `fss_top` at the present RTL (`release-rebuild`) | `fss_top`, RTL before the release change (`clean-rebuild`, `a498f77`) | State |
+| Target | Limit | `fss_bank` (`release-rebuild`, layout `f747693`) | `fss_top` at the present RTL (`release-rebuild`, commit `67a6093`; placed picture `runs/fss_top-place-release.png`) | `fss_top`, RTL before the release change (`clean-rebuild`, `a498f77`) | State |
 |---|---|---|---|---|---|
 | setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +58.1 ps (sign-off) | -223.8 ps at the first global-route reading (flow), not routed | +7.5 ps (sign-off), +4.8 ps flat | bank met, top open |
 | hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +9.2 ps (sign-off) | -87.7 ps at the first global-route reading (flow) | +1.6 ps (sign-off), +1.6 ps flat | bank met, top open |
