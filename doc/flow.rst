@@ -107,7 +107,7 @@ multiplied by a factor from ``flow/tech/settings.tcl``. The generator refuses
 any factor below 1.00, so the estimate is never looser than the platform's.
 The bank's first routed pass (commit ``9a56043``) extracted 1.26 times the
 placement estimate's capacitance on its 3,769 nets over 20 um, so every
-capacitance now takes a factor of 1.26. Only the total over all layers was
+capacitance took a factor of 1.26 until the fit by layer below. Only the total over all layers was
 measured, so each layer takes the same factor, and resistance keeps 1.00
 because it was not compared. The table gives the platform's values, before
 the factors.
@@ -121,9 +121,10 @@ fits capacitance factors of 1.14 on M3, 1.07 on M4, 1.15 on M5, 1.13 on M6
 and 1.27 on M7; M2 fits 4% below the platform and keeps 1.00, and every
 layer's resistance keeps 1.00, as its fit lies at or below the platform's.
 With those values the global-route estimate reads +0.0% (bank) and +1.3%
-(top) in total, against +15.5% and +16.5% with 1.26 on every layer. They go
-into the next full rebuild, since every stage of both levels runs again when
-they change. Net by net no set of layer values reaches 90% within 15% (the
+(top) in total, against +15.5% and +16.5% with 1.26 on every layer. They are in
+``flow/tech/settings.tcl`` and take effect at the next full rebuild, since
+every stage of both levels runs again when they change; the layouts of the
+README's table were built with 1.26 on every layer. Net by net no set of layer values reaches 90% within 15% (the
 best fit on each net's own routed lengths gets about 78%), because most of
 the error comes from the density of the neighbouring wires, which sets the
 coupling, then from detours.

@@ -81,9 +81,10 @@ every layer.
 Where a fit lies below the kit, the kit's value is kept: M2's capacitance
 (about +0.8% on the total at each level) and the resistance of M2 to M5,
 whose estimate therefore reads high by 56%, 16%, 13% and 2%. The fitted
-factors (M2 1.00, M3 1.14, M4 1.07, M5 1.15, M6 1.13, M7 1.27) are not yet
-in the flow's settings, because every stage of both levels runs again when
-they change; they go into the next full rebuild.
+factors (M2 1.00, M3 1.14, M4 1.07, M5 1.15, M6 1.13, M7 1.27) are in the
+flow's settings since the landing after this record, and take effect at the
+next full rebuild, since every stage of both levels runs again when they
+change; no layout of the README's table was built with them.
 
 No set of layer values reaches 90% of nets within 15%: with each net's own
 routed length per layer the best fit gets about 78%, so the spread net by

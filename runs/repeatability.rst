@@ -30,7 +30,9 @@ when its nets get strictly shorter (nets of a supply or with over 100 pins
 left out, as the tool does) gave the same database in two runs at placement
 and after the tree, and saved about as much wire (4,569.8 against 4,592.6 um
 after the tree; WNS +0.5 ps and hold +8.3 ps, against +0.5 and +7.5 ps). It
-is not yet in the flow, because it changes both levels' layouts.
+replaces ``optimize_mirroring`` in the flow since the landing after this
+record (``mirror_cells``), and takes effect at the next full rebuild; no
+layout of the README's table was built with it.
 
 Why the tree without mirroring read -258 ps
 -------------------------------------------

@@ -174,7 +174,7 @@ if { [catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violatio
 }
 hold_test_controls
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -46,7 +46,7 @@ if { [dict get $figures wns_ps] < 0 || [dict get $figures hold_ps] < 0
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   hold_test_controls
   detailed_placement -max_displacement {150 100}
-  optimize_mirroring
+  mirror_cells
   global_connect
   step "global route after repair"
   global_route -allow_congestion -verbose -congestion_report_file $congestion

@@ -68,7 +68,7 @@ estimate_parasitics -placement
 step "repair timing"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement {*}$legalize_args
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -64,6 +64,56 @@ proc step { text } {
   puts "\[[clock format [clock seconds] -format %H:%M:%S]\] $text"
 }
 
+# Mirror cells where that shortens their nets, in database order
+# This stands in for optimize_mirroring, which visits its candidates in an order that follows memory addresses and
+# also flips cells whose nets keep their length, so two runs on one database mirrored different cells.
+proc mirror_cells { } {
+  set block [ord::get_db_block]
+  set skipped [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 100 } {
+      dict set skipped [$net getName] 1
+    }
+  }
+  array set flip {R0 MY MY R0 MX R180 R180 MX}
+  set mirrored 0
+  set shortened 0
+  foreach inst [$block getInsts] {
+    if { [$inst isFixed] || ![$inst isCore] || ![info exists flip([$inst getOrient])] } {
+      continue
+    }
+    set nets [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![dict exists $skipped [$net getName]] } {
+        dict set nets [$net getName] $net
+      }
+    }
+    if { [dict size $nets] == 0 } {
+      continue
+    }
+    set before 0
+    dict for {name net} $nets {
+      set box [$net getTermBBox]
+      incr before [expr {[$box dx] + [$box dy]}]
+    }
+    set orient [$inst getOrient]
+    $inst setLocationOrient $flip($orient)
+    set after 0
+    dict for {name net} $nets {
+      set box [$net getTermBBox]
+      incr after [expr {[$box dx] + [$box dy]}]
+    }
+    if { $after < $before } {
+      incr mirrored
+      incr shortened [expr {$before - $after}]
+    } else {
+      $inst setLocationOrient $orient
+    }
+  }
+  step [format "%d cells mirrored, nets %.1f um shorter" $mirrored [ord::dbu_to_microns $shortened]]
+}
+
 # Find instances by master name or class, in name order
 proc instances_of_master { pattern } {
   set found {}

@@ -21,13 +21,16 @@ set hold_max_drive 4
 # Wire RC before routing, as factors on the platform's values (resistance, capacitance)
 # The factors are fitted to a routed level's extraction, as the flow guide's section "Wire RC before routing"
 # derives them. A factor below 1 would loosen the platform's estimate and is refused.
+# The layer factors are fitted per layer on the last full run's extraction (run record "Wire RC by layer"); where a
+# fit lies below the platform's value, the platform's is kept. The signal and clock factors serve the placement
+# estimate only.
 set rc_factors {
-  M2 {1.00 1.26}
-  M3 {1.00 1.26}
-  M4 {1.00 1.26}
-  M5 {1.00 1.26}
-  M6 {1.00 1.26}
-  M7 {1.00 1.26}
+  M2 {1.00 1.00}
+  M3 {1.00 1.14}
+  M4 {1.00 1.07}
+  M5 {1.00 1.15}
+  M6 {1.00 1.13}
+  M7 {1.00 1.27}
   signal {1.00 1.26}
   clock {1.00 1.26}
 }

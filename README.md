@@ -77,8 +77,9 @@ out byte for byte the same after that change. The top's clock-tree
 stage does not repeat run to run because of `optimize_mirroring`; a
 database-order mirroring pass repeated exactly in trials, and the top's
 timing had rested on one clock net's route round the records SRAM (run
-record "Repeatability of the top's stages"). Both wait for the next full
-rebuild, with the per-layer RC factors (run record "Wire RC by layer").
+record "Repeatability of the top's stages"). The mirroring pass and the
+per-layer RC factors (run record "Wire RC by layer") are in the flow now and
+take effect at the next full rebuild.
 
 Known weaknesses: the top at the present RTL is not signed off, and its
 hub is crowded by the release queues. A drain still closes a bank to new
