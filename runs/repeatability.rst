@@ -82,3 +82,10 @@ since registers the key compare behind the records SRAM (run record "Records
 SRAM read path"), which takes that worst path out, but the clock route over
 the SRAM stays to be fixed by design: a fixed route or layer for the SRAM's
 clock branch, and the deterministic mirroring above, in the next rebuild.
+
+At commit ``b58d697``, with the mirroring pass and the fitted layer values
+in the flow, the bank's placement, clock-tree and global-route stages were
+run a second time on copies of their inputs, on 4 threads against the
+build's 8. Each wrote the same database (``4_place.odb`` ``39493ebe...``,
+``5_cts.odb`` ``7be4472d...``, ``6_grt.odb`` ``00c82fa6...``). The top's
+stages with the pass were not yet run twice.
