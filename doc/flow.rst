@@ -123,8 +123,9 @@ layer's resistance keeps 1.00, as its fit lies at or below the platform's.
 With those values the global-route estimate reads +0.0% (bank) and +1.3%
 (top) in total, against +15.5% and +16.5% with 1.26 on every layer. They are in
 ``flow/tech/settings.tcl`` and take effect at the next full rebuild, since
-every stage of both levels runs again when they change; the layouts of the
-README's table were built with 1.26 on every layer. Net by net no set of layer values reaches 90% within 15% (the
+every stage of both levels runs again when they change; the bank of the
+README's table (run ``bank-fitted-rc``) was built with them, the tops with
+1.26 on every layer. Net by net no set of layer values reaches 90% within 15% (the
 best fit on each net's own routed lengths gets about 78%), because most of
 the error comes from the density of the neighbouring wires, which sets the
 coupling, then from detours.
@@ -214,22 +215,22 @@ layout, from the last full run of each level:
    :header-rows: 1
 
    * - Figure
-     - ``fss_bank``, run ``release-rebuild`` (layout of commit ``f747693``)
+     - ``fss_bank``, run ``bank-fitted-rc`` (commit ``b58d697``)
      - ``fss_top``, run ``release-rebuild``
    * - sign-off WNS
-     - +58.1 ps
+     - +71.7 ps
      - not reached
    * - floorplan, place, tree (difference to sign-off)
-     - +173.5 (+115.4), +81.4 (+23.3), +55.1 (-3.0) ps
+     - +173.5 (+101.8), +82.1 (+10.4), +32.6 (-39.1) ps
      - +154.3, +11.5, -88.2 ps (no sign-off figure to compare)
    * - global route, detailed route, final (difference)
-     - +33.0 (-25.1), +63.4 (+5.3), +64.0 (+5.9) ps
+     - +51.1 (-20.6), +72.6 (+0.9), +71.7 (+0.0) ps
      - -223.8 ps at the first global-route reading; not routed
    * - RC fit, global-route estimate, nets over 20 um
-     - +16.0% in total, 49.3% within 15%
+     - +0.1% in total, 68.6% within 15% (fitted layer values)
      - not measured (not routed)
    * - RC fit, placement estimate
-     - +5.7% in total, 60.6% within 15%
+     - +5.1% in total, 62.1% within 15%
      - not measured
 
 The bank lies within every stage margin of the section above. The top of this run did not

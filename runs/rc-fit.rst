@@ -84,7 +84,10 @@ whose estimate therefore reads high by 56%, 16%, 13% and 2%. The fitted
 factors (M2 1.00, M3 1.14, M4 1.07, M5 1.15, M6 1.13, M7 1.27) are in the
 flow's settings since the landing after this record, and take effect at the
 next full rebuild, since every stage of both levels runs again when they
-change; no layout of the README's table was built with them.
+change; the bank was rebuilt with them at commit ``b58d697``
+(run ``bank-fitted-rc``): its global-route estimate then read +0.1% in total
+and 68.6% of 4,002 nets within 15%, and its global-route stage +51.1 ps
+against +33.0 ps with 1.26, 20.6 ps from the sign-off WNS of +71.7 ps.
 
 No set of layer values reaches 90% of nets within 15%: with each net's own
 routed length per layer the best fit gets about 78%, so the spread net by

@@ -70,6 +70,50 @@ and their dates were set back, so the signed-off layout is unchanged.
      - tree 4.2 ps outside
      - every stage within
 
+The bank was then built again in a fresh clone at commit ``b58d697``, with
+the flow's fixes of ``b6f7da9`` (clone names escaped for the SPEF, the SPEF
+read ahead of the SDC, shared global-route layer settings, the three-flavour
+filler list), the per-layer RC factors and the database-order mirroring
+pass (run ``bank-fitted-rc``, ``make gds-bank views-bank THREADS=8``), and
+signed off from the main checkout with the lock compared:
+
+.. code-block:: text
+
+   [10:25] placed WNS 82.1 ps;  5_cts: WNS 32.6 ps, hold 12.9 ps
+   [10:33:59] 6_grt: WNS 51.1 ps, TNS 0.0 ps, hold 4.9 ps, slew 0
+   [10:47:17] 6_route: WNS 72.6 ps, TNS 0.0 ps, hold 6.2 ps
+   SIGNOFF PASS fss_bank: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``f747693`` (1.26 on every layer)
+     - ``b58d697`` (fitted layers)
+   * - setup, hold at sign-off
+     - +58.1, +9.2 ps
+     - +71.7, +10.1 ps
+   * - global route, and its difference to sign-off
+     - +33.0 ps, -25.1 ps
+     - +51.1 ps, -20.6 ps
+   * - clock tree, and its difference to sign-off
+     - +55.1 ps, -3.0 ps
+     - +32.6 ps, -39.1 ps
+   * - RC fit, global-route estimate
+     - +16.0%, 49.3% within 15%
+     - +0.1%, 68.6% within 15%
+   * - clock slew at TT, port-register skew at SS
+     - 34.9, 16.4 ps
+     - 36.6, 15.6 ps
+   * - skew over all registers, SS and FF (own check)
+     - 63.9, 49.3 ps
+     - 68.2, 48.1 ps
+
+Scan shift, layout targets (52.6%, SLVT 17.3%) and stage margins pass on
+it; the clock-tree skew and the per-net RC fit stay open. Its views are the
+ones committed in ``handoff/fss_bank``. The top was not built at this
+commit.
+
 Top
 ---
 

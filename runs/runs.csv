@@ -62,3 +62,8 @@ release-rebuild,137b750,fss_top,grt_initial,-388.8,-113992.3,-91.7,0,,
 release-rebuild,67a6093,fss_top,place,11.5,0.0,,,,7909.8
 release-rebuild,67a6093,fss_top,cts,-88.2,-11146.4,0.6,,,9211.7
 release-rebuild,67a6093,fss_top,grt_initial,-223.8,-35131.4,-87.7,0,,
+bank-fitted-rc,b58d697,fss_bank,place,82.1,0.0,,,,3609.3
+bank-fitted-rc,b58d697,fss_bank,cts,32.6,0.0,12.9,,,3898.3
+bank-fitted-rc,b58d697,fss_bank,grt,51.1,0.0,4.9,0,,3910.1
+bank-fitted-rc,b58d697,fss_bank,route,72.6,0.0,6.2,,0,
+bank-fitted-rc,b58d697,fss_bank,final,71.7,0.0,10.1,,0,

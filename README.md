@@ -20,9 +20,11 @@ cycle"), and the tracker registers its key compare behind the records SRAM
 (run record "Records SRAM read path"). Both levels were laid out again from
 that RTL in one clone, run `release-rebuild`:
 
-- `fss_bank` gives **SIGNOFF PASS** (29 checks, lock compared) on its layout
-  of commit `f747693`, signed off from the main checkout at commit
-  `b0f0e28`, whose RTL is the same.
+- `fss_bank` gives **SIGNOFF PASS** (29 checks, lock compared), first on its
+  layout of commit `f747693` and then rebuilt at commit `b58d697` with the
+  flow's later fixes, the per-layer RC factors and the deterministic
+  mirroring pass (run `bank-fitted-rc`, run record "Rebuild with the
+  one-per-cycle release"); the table gives the second.
 - `fss_top` is **not signed off** with this RTL. Its release queues add 3,216
   flip-flops to the hub; with the hub at 70 um the crossbar's queues were
   pushed west and global routing read -388.8 ps before repair, so the hub
@@ -37,20 +39,20 @@ that RTL in one clone, run `release-rebuild`:
   checkout"), with setup +7.5 ps, hold +1.6 ps and flat timing met. Its
   figures stand in that record and in the table's last column.
 
-| Target | Limit | `fss_bank` (`release-rebuild`, layout `f747693`) | `fss_top` at the present RTL (`release-rebuild`, commit `67a6093`; placed picture `runs/fss_top-place-release.png`) | `fss_top`, RTL before the release change (`clean-rebuild`, `a498f77`) | State |
+| Target | Limit | `fss_bank` (`bank-fitted-rc`, commit `b58d697`) | `fss_top` at the present RTL (`release-rebuild`, commit `67a6093`; placed picture `runs/fss_top-place-release.png`) | `fss_top`, RTL before the release change (`clean-rebuild`, `a498f77`) | State |
 |---|---|---|---|---|---|
-| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +58.1 ps (sign-off) | -223.8 ps at the first global-route reading (flow), not routed | +7.5 ps (sign-off), +4.8 ps flat | bank met, top open |
-| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +9.2 ps (sign-off) | -87.7 ps at the first global-route reading (flow) | +1.6 ps (sign-off), +1.6 ps flat | bank met, top open |
+| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +71.7 ps (sign-off) | -223.8 ps at the first global-route reading (flow), not routed | +7.5 ps (sign-off), +4.8 ps flat | bank met, top open |
+| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +10.1 ps (sign-off) | -87.7 ps at the first global-route reading (flow) | +1.6 ps (sign-off), +1.6 ps flat | bank met, top open |
 | scan shift, 100 MHz | slack >= 0 | met (sign-off); chains shift end to end (own check) | not run | met (sign-off) | bank met |
-| clock slew at TT | 60 ps | 34.9 ps (sign-off) | not run | 43.5 ps (sign-off) | bank met |
-| port-register skew | 50 ps | 16.4 ps at SS (sign-off) | not run | 49.6 ps at SS (sign-off) | bank met |
-| skew over all registers, nominal arrival (own check) | 30 ps | 63.9 ps SS, 49.3 ps FF | not run | 151.6 ps SS, 115.4 ps FF | open |
+| clock slew at TT | 60 ps | 36.6 ps (sign-off) | not run | 43.5 ps (sign-off) | bank met |
+| port-register skew | 50 ps | 15.6 ps at SS (sign-off) | not run | 49.6 ps at SS (sign-off) | bank met |
+| skew over all registers, nominal arrival (own check) | 30 ps | 68.2 ps SS, 48.1 ps FF | not run | 151.6 ps SS, 115.4 ps FF | open |
 | SLVT share | at most 35% | 17.3% routed | not run | 17.2% routed | bank met |
 | die area (goal) | bank 13,900 um2, top 95,000 um2 | 13,619.8 um2 (141.696 x 96.120 um), 52.6% routed | 94,780 um2 (441.558 x 214.650 um) | 92,450.6 um2 | met |
-| static IR drop | bank 1.0%, top 2.0% | 0.40% VDD, 0.49% VSS (sign-off) | not run | 1.71% VDD, 1.30% VSS (sign-off) | bank met |
+| static IR drop | bank 1.0%, top 2.0% | 0.40% VDD, 0.51% VSS (sign-off) | not run | 1.71% VDD, 1.30% VSS (sign-off) | bank met |
 | slew, capacitance, fanout | Liberty and SDC limits | met (sign-off) | not run | met (sign-off) | bank met |
 | DRC, LVS, router check | clean | clean (sign-off) | not run | clean (sign-off) | bank met |
-| RC fit, global-route estimate, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +16.0% total, 49.3% within 15% | not run | +16.5% total, 50.1% within 15% | open |
+| RC fit, global-route estimate, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.1% total, 68.6% within 15% (fitted layer values) | not run | +16.5% total, 50.1% within 15% | open |
 | stage WNS against its margin (own check) | within margin | every stage within | not routed | global route 36.6 ps and detailed route 11.0 ps outside | bank met, top open |
 | `bench_release_rate` (goal) | at least 950 | 1000 (sign-off, through the top's bench) | 1000 (testbench, CI) | 200 | met |
 | `bench_pair_rate` | at least 1980 | 2000 | 2000 | 2000 | met |
@@ -59,7 +61,7 @@ that RTL in one clone, run `release-rebuild`:
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off) | met in CI | 28 of 30, 19 of 20 | met |
 | coverage | 90% of lines and branches | 100%, 100% (sign-off) | met in CI | 98.9%, 98.5% | met |
 | cells at synthesis | plan 23,000 and 33,000 (ceiling 66,000 at the top) | 24,252 | 39,180 of its own | 32,806 of its own | met |
-| power at TT | | 33.4 mW | not run | 177.0 mW with the four banks | |
+| power at TT | | 33.3 mW | not run | 177.0 mW with the four banks | |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** | not reached | **SIGNOFF PASS** | bank signed off; top open at the present RTL |
 
 Figures of the bank's sign-off run are in `runs/signoff.csv`. Throughput
