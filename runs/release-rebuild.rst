@@ -111,7 +111,9 @@ signed off from the main checkout with the lock compared:
 
 Scan shift, layout targets (52.6%, SLVT 17.3%) and stage margins pass on
 it; the clock-tree skew and the per-net RC fit stay open. Its views are the
-ones committed in ``handoff/fss_bank``. The top was not built at this
+ones committed in ``handoff/fss_bank``, and its placed and routed pictures
+are ``fss_bank-place.png`` and ``fss_bank-route.png`` (which earlier records
+name for the pictures of their own runs). The top was not built at this
 commit.
 
 Top

@@ -39,7 +39,7 @@ that RTL in one clone, run `release-rebuild`:
   checkout"), with setup +7.5 ps, hold +1.6 ps and flat timing met. Its
   figures stand in that record and in the table's last column.
 
-| Target | Limit | `fss_bank` (`bank-fitted-rc`, commit `b58d697`) | `fss_top` at the present RTL (`release-rebuild`, commit `67a6093`; placed picture `runs/fss_top-place-release.png`) | `fss_top`, RTL before the release change (`clean-rebuild`, `a498f77`) | State |
+| Target | Limit | `fss_bank` (`bank-fitted-rc`, commit `b58d697`; pictures `runs/fss_bank-place.png`, `runs/fss_bank-route.png`) | `fss_top` at the present RTL (`release-rebuild`, commit `67a6093`; placed picture `runs/fss_top-place-release.png`) | `fss_top`, RTL before the release change (`clean-rebuild`, `a498f77`) | State |
 |---|---|---|---|---|---|
 | setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +71.7 ps (sign-off) | -223.8 ps at the first global-route reading (flow), not routed | +7.5 ps (sign-off), +4.8 ps flat | bank met, top open |
 | hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +10.1 ps (sign-off) | -87.7 ps at the first global-route reading (flow) | +1.6 ps (sign-off), +1.6 ps flat | bank met, top open |
