@@ -19,6 +19,9 @@ PNR_VIEWS_$(1) := $(foreach child,$(PNR_BLOCKS_$(1)),$(call PNR_VIEWS,$(child)))
 PNR_BLOCK_GDS_$(1) := $(foreach child,$(PNR_BLOCKS_$(1)),$(BUILD)/$(child)/final.gds)
 PNR_CTS_BLOCKS_$(1) := $(if $(PNR_BLOCKS_$(1)),flow/scripts/cts_blocks.tcl flow/scripts/block_latency.tcl)
 PNR_PLACE_BLOCKS_$(1) := $(if $(PNR_BLOCKS_$(1)),flow/scripts/block_latency.tcl)
+# The level's own tree and ECO settings, with the generic procedures that the level's settings source
+PNR_CTS_OWN_$(1) := $(wildcard flow/$(1)/cts.tcl) $(PNR_OWN_SOURCES_$(1))
+PNR_ECO_OWN_$(1) := $(wildcard flow/$(1)/eco.tcl) $(PNR_OWN_SOURCES_$(1))
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level_settings,$(level))))
 
@@ -131,7 +134,7 @@ $(BUILD)/$(1)/4_place.png: $(call pnr_hashes,$(1),flow/scripts/layout_image.py $
 
 $(BUILD)/$(1)/5_cts.odb: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/flat_names.tcl flow/scripts/cts.tcl \
   flow/scripts/clock_balance.tcl flow/scripts/scan_restitch.tcl flow/scripts/scan_chains.tcl flow/$(1)/scan.tcl \
-  $(PNR_CTS_BLOCKS_$(1)) \
+  $(PNR_CTS_BLOCKS_$(1)) $(PNR_CTS_OWN_$(1)) \
   $(BUILD)/$(1)/4_place.odb $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),cts,5_cts)
 
@@ -153,7 +156,7 @@ $(BUILD)/$(1)/6_route.spef: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/script
 $(BUILD)/$(1)/$(PNR_ECO_OUT_$(1)).odb $(BUILD)/$(1)/$(PNR_ECO_OUT_$(1)).def $(BUILD)/$(1)/$(PNR_ECO_OUT_$(1)).v &: \
   $(call pnr_hashes,$(1), \
   $(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/flat_names.tcl flow/scripts/eco_route.tcl flow/scripts/eco.tcl \
-  $(wildcard flow/$(1)/eco.tcl) $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_route.spef \
+  $(PNR_ECO_OWN_$(1)) $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_route.spef \
   $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_routing_stage,$(1),eco,6_eco,OUT=$(PNR_ECO_OUT_$(1)))
 

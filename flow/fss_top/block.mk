@@ -10,6 +10,9 @@ SRAMS_fss_top := fakeram7_128x64 fakeram7_64x256
 # Hardened blocks placed in this level
 PNR_BLOCKS_fss_top := fss_bank
 
+# Generic procedures that the top's own stage settings source (tree and ECO)
+PNR_OWN_SOURCES_fss_top := flow/scripts/port_clock.tcl
+
 # Hold repair margin (ps)
 PNR_HOLD_MARGIN_fss_top := 10
 

@@ -10,6 +10,12 @@ set eco_full_reroute 1
 # all 56,101 nets whose wires it had destroyed; a global route of the whole top takes about two minutes.
 set eco_fresh_global_route 1
 
+# Registers at ports, as sign-off counts them (flow/scripts/port_clock.tcl); up to the run top-closure,
+# this stage left out every register at an output, because it dropped the outputs' fan-in start points by their
+# direction, and a register's clock pin is an input: the merge unit's 400 egress registers, 53 ps early on average,
+# were never seen.
+source [file join flow scripts port_clock.tcl]
+
 # Move the registers at ports whose clock arrives far from the clock's mean onto a nearby leaf net nearer the mean
 # A register moves only to a leaf under the same clock gate (or the same ungated tree): a rebuild from a clean
 # checkout moved an ungated register of g_ingress[1] onto a leaf behind g_ingress[0]'s hash clock gate, which
@@ -59,18 +65,7 @@ proc balance_port_registers { clock_name corner tolerance max_distance max_added
   set scale [sta::time_sta_ui 1.0]
 
   # Registers at ports
-  set at_ports [dict create]
-  set inputs [lmap port [get_ports *] {
-    expr {[get_property $port direction] == "input" && ![sta::is_clock_src [sta::get_port_pin $port]] ? $port : [continue]}}]
-  foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
-    dict set at_ports [get_name [get_cells -of_objects $pin]] 1
-  }
-  set outputs [lmap port [get_ports *] {expr {[get_property $port direction] == "output" ? $port : [continue]}}]
-  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
-    if { [get_property $pin direction] != "input" } {
-      dict set at_ports [get_name [get_cells -of_objects $pin]] 1
-    }
-  }
+  set at_ports [port_register_names]
 
   # Each leaf net's mean arrival, with its driver's place
   set latency [dict create]

@@ -159,6 +159,10 @@ estimate_parasitics -placement
 if { [llength $block_clocks] > 0 } {
   source [file join [file dirname [info script]] cts_blocks.tcl]
 }
+# Apply the level's own tree settings
+if { [file exists flow/$level/cts.tcl] } {
+  source flow/$level/cts.tcl
+}
 step [format "tree built, WNS %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_clock_skew > $work/reports/5_cts_skew.txt
 report_clock_latency -include_internal_latency > $work/reports/5_cts_latency.txt
