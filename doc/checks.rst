@@ -92,7 +92,13 @@ views. Every SRAM gets the 10% derate, because each level's SDC names only
 its own SRAMs. The check reports setup and hold WNS and TNS for each mode and
 corner and fails on any negative slack. It also fails when the drivers
 without parasitics outnumber 2% of the instances, which catches a SPEF that
-does not match its netlist.
+does not match its netlist. Only a driver whose net reaches a load is counted.
+The tree builder's dummy clock loads and the unread outputs of SRAMs and input
+ports have no wire to extract, and they are reported apart as dangling
+drivers. A listed driver that the netlist does not hold makes the count
+unread, and the check fails. A driver whose net is annotated for only some of
+its loads is not counted, and the 2% limit allows about 3,400 loaded drivers
+without parasitics at the top.
 
 The port budgets of the top's SDC are set with ``at_mean_arrival``, which
 takes as reference pin the register nearest the mean clock arrival over the
@@ -252,6 +258,14 @@ passes only when the check fails with the expected lines.
        constraints, ``checks_flat_fast_clock.sdc`` (a 60 ps clock) and
        parasitics from ``checks_flat_spef.py``
      - negative setup slack at the slow corner
+   * - ``flat-annotation-fails``
+     - ``checks_flat_dangling_top.v`` (the small top with two drivers that
+       reach no load) and the block's SPEF without net ``n3``, under
+       ``checks_flat_clock.sdc`` (a clock that every path meets), and a
+       technology file ``checks_flat_unknown_driver.tcl`` whose unannotated
+       driver listing names a cell that the netlist does not hold
+     - one driver without parasitics (11.1% of the instances) at both corners
+       with the two dangling drivers counted apart, and an unread count
    * - ``clock-tree-fails``
      - ``checks_clock_skewed.v`` and ``.sdc``, a tree with one branch four
        buffers deeper than the other

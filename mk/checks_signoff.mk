@@ -158,6 +158,39 @@ flat-timing-fails: $(call checks_hashes,$(CHECKS_FLAT_SCRIPTS))
 	  --sdc func=tests/cases/checks_flat_fast_clock.sdc --top flat_top --block flat_block --tech $(CHECKS_TECH) \
 	  --out $(CHECKS_DIR)/fails/flat_timing --threads $(THREADS),'FAIL func_slow: setup slack' '^FLAT TIMING FAIL')
 
+# A block net without parasitics beside two top drivers that reach no load, and a driver listing with a name that
+# the netlist does not hold
+# The drivers without a load have no SPEF net either and must not be counted. The clock is met, so only the count
+# can fail the first case.
+CHECKS_FLAT_ANNOTATION := $(CHECKS_DIR)/fails/flat_annotation
+.PHONY: flat-annotation-fails
+flat-annotation-fails: $(call checks_hashes,$(CHECKS_FLAT_SCRIPTS))
+	@$(CHECKS_PYTHON) tests/cases/checks_flat_spef.py $(CHECKS_FLAT_ANNOTATION)
+	@$(CHECKS_PYTHON) tests/cases/checks_flat_spef.py $(CHECKS_FLAT_ANNOTATION) --leave-out n3
+	$(call checks_expect_failure,flat-annotation-fails-unannotated,$(CHECKS_PYTHON) scripts/checks/flat_timing.py \
+	  --netlist tests/cases/checks_flat_dangling_top.v --block-netlist tests/cases/checks_flat_block.v \
+	  --spef $(CHECKS_FLAT_ANNOTATION)/flat_top.spef --block-spef $(CHECKS_FLAT_ANNOTATION)/flat_block_without_n3.spef \
+	  --block-lib slow=tests/cases/checks_flat_block.lib --block-lib fast=tests/cases/checks_flat_block.lib \
+	  --block-lef tests/cases/checks_flat_block.lef --sdc func=tests/cases/checks_flat_clock.sdc \
+	  --top flat_top --block flat_block --tech $(CHECKS_TECH) --out $(CHECKS_FLAT_ANNOTATION)/unannotated \
+	  --threads $(THREADS),'FAIL func_slow: 1 drivers have no parasitics' \
+	  'FAIL func_fast: 1 drivers have no parasitics' '^FLAT TIMING FAIL')
+	@for corner in slow fast; do \
+	  grep -q '^result dangling_drivers 2$$' $(CHECKS_FLAT_ANNOTATION)/unannotated/func_$$corner.log || { \
+	    echo "flat-annotation-fails: the two drivers without a load are not counted apart at $$corner"; exit 1; }; \
+	done
+	@echo "flat-annotation-fails: the two drivers without a load are counted apart at both corners"
+	$(call checks_expect_failure,flat-annotation-fails-unknown,CHECKS_TECH=$(CHECKS_TECH) $(CHECKS_PYTHON) \
+	  scripts/checks/flat_timing.py --netlist tests/cases/checks_flat_top.v \
+	  --block-netlist tests/cases/checks_flat_block.v --spef $(CHECKS_FLAT_ANNOTATION)/flat_top.spef \
+	  --block-spef $(CHECKS_FLAT_ANNOTATION)/flat_block.spef \
+	  --block-lib slow=tests/cases/checks_flat_block.lib --block-lib fast=tests/cases/checks_flat_block.lib \
+	  --block-lef tests/cases/checks_flat_block.lef --sdc func=tests/cases/checks_flat_clock.sdc \
+	  --top flat_top --block flat_block --tech tests/cases/checks_flat_unknown_driver.tcl \
+	  --out $(CHECKS_FLAT_ANNOTATION)/unknown --threads $(THREADS), \
+	  'FAIL func_slow: constraints not resolved: unparsed value' \
+	  'FAIL func_fast: constraints not resolved: unparsed value' 'unannotated_drivers unread' '^FLAT TIMING FAIL')
+
 # One branch of a clock tree four buffers deeper than the other
 clock-tree-fails:
 	$(call checks_expect_failure,clock-tree-fails,$(CHECKS_PYTHON) scripts/checks/clock_tree.py \
@@ -199,8 +232,8 @@ stage-margins-fails:
 	  --reports tests/cases/checks_margins_reports --signoff tests/cases/checks_margins_signoff.json \
 	  --tech $(CHECKS_TECH),'FAIL place: WNS' '^STAGE MARGINS FAIL')
 
-own-checks-fail: scan-shift-fails flat-timing-fails clock-tree-fails layout-targets-fails rc-fit-fails \
-  stage-margins-fails
+own-checks-fail: scan-shift-fails flat-timing-fails flat-annotation-fails clock-tree-fails layout-targets-fails \
+  rc-fit-fails stage-margins-fails
 	@echo "own-checks-fail: every check failed on its bad input"
 
 # Hold buffers of each routed level by class (a report, not a check): BUILD/LEVEL/reports/hold_buffers.txt

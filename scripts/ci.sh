@@ -56,6 +56,7 @@ top_flow() {
 own_faults() {
   make --no-print-directory four-state-fault BUILD=$build || return 1
   make --no-print-directory check-floorplan-fails BUILD=$build || return 1
+  make --no-print-directory flat-timing-fails flat-annotation-fails THREADS=2 BUILD=$build || return 1
 }
 
 # Gate faults on the bank's placed database

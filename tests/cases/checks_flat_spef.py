@@ -1,7 +1,7 @@
 """Write the SPEF of the small top and its block, 1 fF on every net"""
 
+import argparse
 import os
-import sys
 
 HEADER = """*SPEF "ieee 1481-1999"
 *DESIGN "{design}"
@@ -52,7 +52,20 @@ def write(path, design, ports, nets):
             stream.write(f"*CAP\n1 {name}:1 1.0\n*END\n\n")
 
 
-folder = sys.argv[1]
-os.makedirs(folder, exist_ok=True)
-write(os.path.join(folder, "flat_block.spef"), "flat_block", "clk I\nin I\nout O", BLOCK)
-write(os.path.join(folder, "flat_top.spef"), "flat_top", "clk I\na I\ny O", TOP)
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("folder")
+parser.add_argument("--leave-out", metavar="NET",
+                    help="a net to write without parasitics, into flat_LEVEL_without_NET.spef")
+options = parser.parse_args()
+levels = [("block", "clk I\nin I\nout O", BLOCK), ("top", "clk I\na I\ny O", TOP)]
+if options.leave_out and not any(options.leave_out in nets for _, _, nets in levels):
+    parser.error(f"no net {options.leave_out} in either level")
+
+# Write each level, the left-out net's level under its own name
+os.makedirs(options.folder, exist_ok=True)
+for level, ports, nets in levels:
+    name = f"flat_{level}"
+    if options.leave_out in nets:
+        nets = {net: pins for net, pins in nets.items() if net != options.leave_out}
+        name += f"_without_{options.leave_out}"
+    write(os.path.join(options.folder, f"{name}.spef"), f"flat_{level}", ports, nets)

@@ -97,9 +97,8 @@ mutant (its output register's clock gate held open) and one of the top's
 (a free-slot bit that only a near-full hold queue reaches) change nothing at
 the top's ports that a test can see; the top's other survivor of this draw,
 the tracker's `expire_timeout` stuck at 0 in its state update, has no better
-test yet. The annotation share of the flat
-timing check now counts only drivers with a load; that change was not run
-on a bad input.
+test yet. The flat timing check counts only drivers with a load among those
+without parasitics, and its 2% share allows about 3,400 of them at the top.
 
 ## Using the repository
 
