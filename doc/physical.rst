@@ -511,6 +511,22 @@ banks within 8 ps of their target. The stage prints each bank's arrival
 against its target. The views must therefore come from the bank's routed database, with its own
 tree (see Timing views below).
 
+The port budgets count from the clock's mean register arrival, and sign-off
+holds every register on a port path within 50 ps of that mean at each corner.
+The top's own tree settings (``flow/fss_top/cts.tcl``) therefore look at the
+registers at the ports last: those that the inputs reach and those from which
+the outputs' fan-in starts, 1,284 at the top, as sign-off counts them
+(``flow/scripts/port_clock.tcl``). Each leaf whose earliest port register
+lies more than 15 ps before the mean gets one ``BUFx12`` in series at its leaf
+buffer's input, in up to three timed passes, unless its latest port register
+would then pass the mean by more than 15 ps. The tree after the late branches
+were moved up reached the merge unit's 400 egress registers at the east edge
+through a branch two buffers shorter than the rest, 28 ps before the mean
+here and 53 ps before it (82 ps at worst) after routing, in the run
+``top-closure``. The step put 45 buffers on 43 leaves and left the worst
+port register 27.9 ps from the mean. The target lies inside the limit
+because routing made the egress branch earlier still against the rest.
+
 After the tree the stage sets ``::clock_tree_built`` and reads the
 constraints again, so that the clocks are propagated and the port budgets
 count from the registers. Setup is then repaired with the set-up's clock tree
@@ -638,7 +654,11 @@ repair cloned get buffers. Sign-off holds every register at a port within
 149 pins missed the slew limit, most of them such test enables, because only
 placement had repaired ``scan_en``'s nets. On the second pass's routed
 database the move counted the same 106 registers as sign-off and moved 96 of
-them, and the slew repair left none of the 149 pins over the limit.
+them, and the slew repair left none of the 149 pins over the limit. Up to the
+run ``top-closure`` the move found no register at an output, because it left
+out the outputs' fan-in start points by direction, and a register's clock pin
+is an input. It now takes the registers at ports from
+``flow/scripts/port_clock.tcl``, as the tree stage does.
 
 Closing, swap and port hold stages (top)
 ----------------------------------------
