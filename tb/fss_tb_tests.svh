@@ -1815,42 +1815,132 @@
       set_tracker(256, 4, 2);
     end
 
+    // Fill each bank's queue with one flow from both streams at full rate. Ready
+    // falls only once 217 slots are in use, and the descriptors still in flight
+    // must fit in the rest.
     begin_test("hold_queue_full");
     begin
-      logic [103:0] flow_key;
-      logic [103:0] only[$];
-      logic [103:0] elsewhere[$];
-      longint start;
-      longint stalled_at;
-      int quiet;
-      int held_count;
-      flow_c flow;
+      int counts[BANKS];
       set_tracker(256, 0, 2);
-      flow_key = silent_key(0);
-      only.push_back(flow_key);
-      start = accepted_count[0] + accepted_count[1];
-      start_sources(only, only);
-      quiet = 0;
-      stalled_at = -1;
-      for (int step = 0; step < 2000 && quiet < 100; step++) begin
-        @(posedge clk);
-        if (!prs0_ready && !prs1_ready) quiet++;
-        else quiet = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic [103:0] flow_key;
+        logic [103:0] only[$];
+        longint start;
+        int quiet;
+        int held_count;
+        flow_c flow;
+        flow_key = silent_key(bank);
+        only.push_back(flow_key);
+        start = accepted_count[0] + accepted_count[1];
+        start_sources(only, only);
+        quiet = 0;
+        for (int step = 0; step < 2000 && quiet < 100; step++) begin
+          @(posedge clk);
+          if (!prs0_ready && !prs1_ready) quiet++;
+          else quiet = 0;
+        end
+        held_count = int'(accepted_count[0] + accepted_count[1] - start);
+        counts[bank] = held_count;
+        $display("  bank %0d: ready withheld after %0d held descriptors", bank, held_count);
+        if (quiet < 100) model.error($sformatf("ready was not withheld while the hold queue of bank %0d filled", bank));
+        if (held_count < 216) begin
+          model.error($sformatf("ready withheld with only %0d descriptors held in bank %0d", held_count, bank));
+        end
+        if (held_count > 255) begin
+          model.error($sformatf("%0d descriptors held in a queue of 256 in bank %0d", held_count, bank));
+        end
+        stop_sources();
+        start = accepted_count[0] + accepted_count[1];
+        void'(send(1, local_key((bank + 2) % BANKS)));
+        wait_cycles(60);
+        if (accepted_count[0] + accepted_count[1] - start > 2) begin
+          model.error("a stream took a descriptor for another bank while a hold queue was full");
+        end
+        flow = model.flow_of(flow_key);
+        install_at(flow_key, flow.answer_owner, flow.answer_state, cycle);
+        wait_idle(4000);
       end
-      held_count = int'(accepted_count[0] + accepted_count[1] - start);
-      $display("  ready withheld after %0d held descriptors", held_count);
-      if (quiet < 100) model.error("ready was not withheld while the hold queue filled");
-      if (held_count < 200) model.error($sformatf("ready withheld with only %0d descriptors held", held_count));
-      if (held_count > 255) model.error($sformatf("%0d descriptors held in a queue of 256", held_count));
-      elsewhere.push_back(local_key(2));
-      stop_sources();
-      start = accepted_count[0] + accepted_count[1];
-      void'(send(1, elsewhere[0]));
-      wait_cycles(60);
-      if (accepted_count[0] + accepted_count[1] - start > 2) model.error("a stream took a descriptor for another bank while a hold queue was full");
-      flow = model.flow_of(flow_key);
-      install_at(flow_key, flow.answer_owner, flow.answer_state, cycle);
-      wait_idle(4000);
+
+      // Compare the banks, which are the same partition fed the same way
+      for (int bank = 1; bank < BANKS; bank++) begin
+        if (counts[bank] != counts[0]) begin
+          model.error($sformatf("bank %0d held %0d descriptors, bank 0 held %0d", bank, counts[bank], counts[0]));
+        end
+      end
+      set_tracker(256, 4, 2);
+    end
+
+    // A held descriptor takes one slot and each open entry one more, so ready
+    // must stay up with exactly 40 free slots and fall at 39. Each bank is
+    // filled to that edge with its own number of open entries.
+    begin_test("hold_queue_threshold");
+    begin
+      set_tracker(256, 0, 2);
+      for (int bank = BANKS - 1; bank >= 0; bank--) begin
+        logic [103:0] flows[$];
+        int entries;
+        int held;
+        int low_cycles;
+        int withheld_after;
+        longint taken;
+
+        // open the entries, then add to the first flow until 40 slots are free
+        entries = 1 + 3 * (BANKS - 1 - bank);
+        for (int index = 0; index < entries; index++) begin
+          flows.push_back(silent_key(bank));
+          serial = send(index % 2, flows[index]);
+          expect_verdict(serial, install_code(flows[index]));
+        end
+        held = entries;
+        while (held + entries < 216) begin
+          serial = send(held % 2, flows[0]);
+          expect_verdict(serial, install_code(flows[0]));
+          held++;
+        end
+        wait_sent();
+        wait_cycles(30);
+        low_cycles = 0;
+        for (int step = 0; step < 40; step++) begin
+          @(posedge clk);
+          if (!prs0_ready || !prs1_ready) low_cycles++;
+        end
+        if (low_cycles > 0) begin
+          model.error($sformatf("bank %0d with %0d held and %0d entries (40 slots free): ready low in %0d of 40 cycles",
+                                bank, held, entries, low_cycles));
+        end
+
+        // add one descriptor, which leaves 39 free
+        serial = send(bank % 2, flows[0]);
+        expect_verdict(serial, install_code(flows[0]));
+        held++;
+        for (int step = 0; step < 20 && accepted_at(serial) < 0; step++) @(posedge clk);
+        if (accepted_at(serial) < 0) begin
+          model.error($sformatf("bank %0d: the descriptor that leaves 39 slots free was not taken", bank));
+        end
+        withheld_after = -1;
+        taken = accepted_count[0] + accepted_count[1];
+        for (int step = 0; step < 80; step++) begin
+          @(posedge clk);
+          if (!prs0_ready && !prs1_ready) begin
+            if (withheld_after < 0) withheld_after = step;
+          end else if (withheld_after >= 0) begin
+            model.error($sformatf("bank %0d: ready rose again %0d cycles after it was withheld at 39 free slots", bank,
+                                  step - withheld_after));
+            break;
+          end
+          if (step == 30) serial = send(1 - bank % 2, local_key((bank + 1) % BANKS));
+        end
+        $display("  bank %0d, %0d entries: ready up with %0d held, withheld %0d cycles after descriptor %0d", bank,
+                 entries, held - 1, withheld_after, held);
+        if (withheld_after < 0 || withheld_after > 16) begin
+          model.error($sformatf("bank %0d: ready not withheld within 16 cycles at 39 free slots", bank));
+        end
+        if (accepted_count[0] + accepted_count[1] != taken) begin
+          model.error("a descriptor was taken while a hold queue had 39 free slots");
+        end
+        close_entries(flows);
+        wait_idle(4000);
+      end
       set_tracker(256, 4, 2);
     end
 
