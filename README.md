@@ -93,11 +93,14 @@ one exception besides directory writes), and a backlog alternating between
 streams waits at its queue's head while the head's stream is full (design
 review C2, not tested). The SRAMs have typical-only views, so every figure
 on an SRAM path is an estimate with a 10% derate. The bank's surviving
-mutant (its output register's clock gate held open) and one of the top's
-(a free-slot bit that only a near-full hold queue reaches) change nothing at
-the top's ports that a test can see; the top's other survivor of this draw,
-the tracker's `expire_timeout` stuck at 0 in its state update, has no better
-test yet. The flat timing check counts only drivers with a load among those
+mutant (its output register's clock gate held open) and both of the top's
+change nothing at the top's ports that a test can see. A free-slot bit of bank
+3's hold queue held at 0 matters only with slots 0 to 237 all in use, and the
+40-slot ready threshold stops the fill at about 232 (the bench's fill tests
+now hold every bank to the threshold exactly). The tracker's `expire_timeout`
+held at 0 in its state update leaves only the message's state field stale on
+a time-out, which a bank never reads, because a time-out's verdict is fixed.
+The flat timing check counts only drivers with a load among those
 without parasitics, and its 2% share allows about 3,400 of them at the top.
 
 ## Using the repository
