@@ -173,7 +173,13 @@ proc balance_port_registers { clock_name corner tolerance max_distance max_added
 # than their views gave (-1.3 against +9.0 ps); the views' clock-to-output at FF is about 216 ps, so 5% more early
 # derate on the banks leaves the top that margin on them. Setup is repaired with the constraints' derates.
 # The registers at ports are balanced first, on the routed parasitics, so that hold repair sees their new clocks.
+# A leaf whose port registers the route reads more than 20 ps early gets one more buffer at its leaf buffer, as
+# at the tree stage: from the tree to the global route the install and egress registers fell from 11 and 13 ps
+# before the mean to 35 and 30 ps, and the run top-closure lost about 13 ps more on the egress registers from
+# the detailed route to the final database.
 proc eco_repair { } {
+  set clock_buffer [lsearch -inline -regexp $::tech(clock_buffers) {^BUFx12_}]
+  delay_early_port_leaves clk slow 20.0 25.0 1 $clock_buffer {} clkbuf_port_eco
   balance_port_registers clk slow 40.0 40.0 8
   free_test_controls
   repair_design -slew_margin 10 -cap_margin 10

@@ -77,8 +77,10 @@ proc port_register_spread { clock_name corner limit } {
 # would then pass the mean by more than the tolerance (the stage delay is taken as step ps). Late leaves are left
 # to the tree's own balancing, which moves late branches to earlier nets. The command estimate (a list) estimates
 # the parasitics afresh after each pass; where it is empty, as on a global route that the new buffers' nets are
-# not yet part of, one pass is made. The caller legalizes the new buffers. Returns the number of buffers added.
-proc delay_early_port_leaves { clock_name corner tolerance step max_passes buffer_master estimate } {
+# not yet part of, one pass is made. The new buffers are named prefix_N. The caller legalizes them. Returns the
+# number of buffers added.
+proc delay_early_port_leaves { clock_name corner tolerance step max_passes buffer_master estimate
+                               {prefix clkbuf_port} } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   if { $master == "NULL" } {
@@ -125,7 +127,7 @@ proc delay_early_port_leaves { clock_name corner tolerance step max_passes buffe
       if { $parent == "NULL" } {
         error "clock buffer [$driver getName] has no input net"
       }
-      set name clkbuf_port_$added
+      set name ${prefix}_$added
       set buffer [odb::dbInst_create $block $master $name]
       set new_net [odb::dbNet_create $block ${name}_net]
       $new_net setSigType CLOCK
