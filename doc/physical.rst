@@ -658,7 +658,13 @@ them, and the slew repair left none of the 149 pins over the limit. Up to the
 run ``top-closure`` the move found no register at an output, because it left
 out the outputs' fan-in start points by direction, and a register's clock pin
 is an input. It now takes the registers at ports from
-``flow/scripts/port_clock.tcl``, as the tree stage does.
+``flow/scripts/port_clock.tcl``, as the tree stage does. Before the moves,
+each leaf whose port registers the route reads more than 20 ps before the
+mean gets one more ``BUFx12`` at its leaf buffer, which the ECO's own routes
+then connect. From the tree to the global route the install and egress
+registers fell from 11 and 13 ps before the mean to 35 and 30 ps, and in the
+run ``top-closure`` the egress registers lost about 13 ps more from the
+detailed route to the final database.
 
 Closing, swap and port hold stages (top)
 ----------------------------------------
