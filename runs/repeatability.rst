@@ -97,3 +97,11 @@ of run ``resistance-aware``), on 4 threads against the build's 8. Each wrote
 the same database as the build (``4_place.odb`` ``b101302d...``,
 ``5_cts.odb`` ``56a391a2...``, ``6_grt.odb`` ``b0435a71...``). The routing,
 ECO, closing, swap and port hold stages were not run twice at either level.
+
+The clock-tree stage changed again at commit ``c911ad0`` (a level hook and
+the top's port-register step). Its bank run at that commit wrote the same
+``5_cts.odb`` (``7be4472d...``) as before, since the bank has no hook, so
+nothing after it was run again. The top's stage ran twice on the same
+inputs at 8 threads, once in the build and once after ``port_clock.tcl``
+gained a name prefix at commit ``5977079``, the second time beside the
+build's detailed route. Both wrote ``5_cts.odb`` ``1533ef3a...``.
