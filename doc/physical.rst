@@ -643,28 +643,23 @@ banks' arcs 10% early instead of the constraints' 5%: flat timing of the
 second pass, with the banks' netlists and parasitics, read hold on paths from
 bank output registers into the top 10.3 ps worse than the banks' views did
 (-1.3 against +9.0 ps), and the views' clock-to-output at FF is about 216 ps.
-Before that repair, the top's ``eco_repair`` moves each register at a port
-whose clock arrives more than 40 ps from the clock's mean at SS onto the leaf
-net, driven within 40 um and under the same clock gate (or the same ungated
-tree), whose registers arrive nearest the mean, the
-farthest register first and at most eight to a leaf, and it repairs slew with
-the test controls free, so that ``scan_en``'s nets to clock gates that timing
-repair cloned get buffers. Sign-off holds every register at a port within
-50 ps of the mean; the second pass missed that on 106 registers (52.5 ps), and
-149 pins missed the slew limit, most of them such test enables, because only
-placement had repaired ``scan_en``'s nets. On the second pass's routed
-database the move counted the same 106 registers as sign-off and moved 96 of
-them, and the slew repair left none of the 149 pins over the limit. Up to the
-run ``top-closure`` the move found no register at an output, because it left
-out the outputs' fan-in start points by direction, and a register's clock pin
-is an input. It now takes the registers at ports from
-``flow/scripts/port_clock.tcl``, as the tree stage does. Before the moves,
-each leaf whose port registers the route reads more than 20 ps before the
-mean gets one more ``BUFx12`` at its leaf buffer, which the ECO's own routes
-then connect. From the tree to the global route the install and egress
-registers fell from 11 and 13 ps before the mean to 35 and 30 ps, and in the
-run ``top-closure`` the egress registers lost about 13 ps more from the
-detailed route to the final database.
+Before that repair, the top's ``eco_repair`` gives each leaf whose port
+registers the route reads more than 20 ps before the clock's mean one more
+``BUFx12`` at its leaf buffer, as the tree stage does, and it repairs slew
+with the test controls free, so that ``scan_en``'s nets to clock gates that
+timing repair cloned get buffers. From the tree to the global route the
+install and egress registers fell from 11 and 13 ps before the mean to 35
+and 30 ps, and in the run ``top-closure`` the egress registers lost about
+13 ps more from the detailed route to the final database. Up to that run the
+ECO moved single registers at ports to other leaves instead. The moves never
+saw a register at an output, because they left out the outputs' fan-in start
+points by direction, and a register's clock pin is an input. They are no
+longer made, because a net whose connections change loses its routed
+parasitics: decided after the new buffers, they read the registers of a
+delayed leaf 70 ps before the mean, where the route had put them 44 ps before
+it without the buffer. On the second pass, 149 pins missed the slew limit,
+most of them such test enables, because only placement had repaired
+``scan_en``'s nets, and the slew repair left none of them over the limit.
 
 Closing, swap and port hold stages (top)
 ----------------------------------------
