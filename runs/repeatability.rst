@@ -105,3 +105,15 @@ nothing after it was run again. The top's stage ran twice on the same
 inputs at 8 threads, once in the build and once after ``port_clock.tcl``
 gained a name prefix at commit ``5977079``, the second time beside the
 build's detailed route. Both wrote ``5_cts.odb`` ``1533ef3a...``.
+
+At commit ``0aed41c`` (run ``port-clock``), both levels were built from the
+RTL on a newly set-up machine, with ``make gds-bank views-bank THREADS=8``
+and then ``make gds-top views-top THREADS=8`` in a fresh clone, no build
+folder kept from before. Every stage of the bank wrote what the earlier
+builds at the same inputs had written: ``4_place.odb`` ``39493ebe...`` and
+``5_cts.odb`` ``7be4472d...`` as above, and its hand-off manifest, which
+holds the checksums of the routed DEF, the GDS, the SPEF, the netlist and
+the three timing views, came out byte for byte as the committed one
+(``handoff/fss_bank/manifest.sha256``). The top's synthesis gave the same
+39,246 cells, and its tree stage wrote ``5_cts.odb`` ``1533ef3a...`` a
+third time.
