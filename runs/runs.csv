@@ -78,3 +78,14 @@ top-closure,fa5b840,fss_top,grt,-18.3,-999.9,-3.7,0,,9025.3
 top-closure,fa5b840,fss_top,route,-36.8,-492.7,-8.2,,0,
 top-closure,fa5b840,fss_top,eco,-52.6,-153.0,-4.9,,0,
 top-closure,4dfbe1e,fss_top,close,9.1,0.0,-0.8,,0,
+port-clock,0aed41c,fss_bank,place,82.1,0.0,,,,3609.3
+port-clock,0aed41c,fss_bank,cts,32.6,0.0,12.9,,,3898.3
+port-clock,0aed41c,fss_bank,grt,48.2,0.0,2.5,0,,3909.3
+port-clock,0aed41c,fss_bank,route,67.9,0.0,1.3,,0,
+port-clock,0aed41c,fss_bank,final,65.2,0.0,8.4,,0,
+port-clock,0aed41c,fss_top,place,53.7,0.0,,,,7855.6
+port-clock,0aed41c,fss_top,cts,30.5,0.0,8.2,,,8831.2
+port-clock,0aed41c,fss_top,grt_initial,1.8,0.0,-7.8,0,,
+port-clock,0aed41c,fss_top,grt,-43.2,-3506.0,-3.0,0,,9126.3
+port-clock,0aed41c,fss_top,route,-30.2,-2013.6,-6.8,,0,
+port-clock,0aed41c,fss_top,eco,-28.1,-124.3,0.5,,0,
