@@ -21,20 +21,22 @@ built in the physical design guide.
 
 Both levels were built from the present RTL, in which a bank releases its held
 descriptors at one per cycle and the tracker registers its key compare (run
-record "RTL freeze", section "Changes after the freeze"). The bank was built
-in run ``resistance-aware`` at commit ``69cc059`` and the top in run
-``top-closure``, whose last stages ran at commit ``2c6c98b`` (run record
-"Closing the top with the release queues"). The bank gives ``SIGNOFF PASS``.
-The top's sign-off of this run failed on two checks: hold misses by 0.74 ps
-on one scan neighbour pair, and the egress registers are clocked up to 82 ps
-before the mean register arrival, over the 50 ps port-register skew limit.
-Its views are in ``handoff/fss_top`` for integration trials only, and will
-change with the next build. The caption of each table names the run record
-and commit that its figures were read from. Where a caption still names run
-record "Rebuild from a clean checkout" (commit ``a498f77``), the top's
-figures in that table describe an older top, built from the RTL before the
-one-per-cycle release. Each figure stands in one table only, so
-that a later rebuild changes the tables and nothing else.
+record "RTL freeze", section "Changes after the freeze"). Both were built
+from the RTL in one fresh clone at commit ``0aed41c`` (run ``port-clock``,
+run record "Port-register clocks at the top"), and both give ``SIGNOFF
+PASS``. The bank's stages wrote what its earlier run ``resistance-aware``
+(commit ``69cc059``) had written, so its figures under either name are the
+same. The views in ``handoff/fss_top`` and ``handoff/fss_bank`` are those of
+this build. The caption of each table names the run record and commit that
+its figures were read from. Where a caption still names run record "Closing
+the top with the release queues" (commit ``2c6c98b``) for the top, the
+figures describe the top's previous layout, whose floorplan, pins, grid and
+placement this build repeats, and whose sign-off failed on port-register
+skew and one hold pair. Where a caption names run record "Rebuild from a
+clean checkout" (commit ``a498f77``), the top's figures in that table
+describe an older top, built from the RTL before the one-per-cycle release.
+Each figure stands in one table only, so that a later rebuild changes the
+tables and nothing else.
 
 Views
 -----
@@ -110,9 +112,8 @@ Note the following about the views before you time with them:
 Outline and pins
 ----------------
 
-.. list-table:: Outline (abstracts and final databases of run record "Closing
-   the top with the release queues", commits ``2c6c98b`` for the top and
-   ``69cc059`` for the bank)
+.. list-table:: Outline (abstracts and final databases of run record
+   "Port-register clocks at the top", commit ``0aed41c``)
    :header-rows: 1
 
    * - Item
@@ -131,7 +132,7 @@ Outline and pins
      - 70.8%
      - 52.6%
    * - placed cells
-     - 56,837
+     - 57,670
      - 28,167
    * - signal routing layers
      - M2 to M7
@@ -237,8 +238,8 @@ its banks (physical design guide, section "Placement"), or paths into and out
 of the block are timed against the wrong edge.
 
 .. list-table:: Insertion delay and skew of ``fss_top`` (sign-off report, the
-   own clock-tree check and the timing views of run record "Closing the top
-   with the release queues", commit ``2c6c98b``)
+   own clock-tree check and the timing views of run record "Port-register
+   clocks at the top", commit ``0aed41c``)
    :header-rows: 1
 
    * - Clock, corner
@@ -248,41 +249,41 @@ of the block are timed against the wrong edge.
      - Skew of the port registers about the mean (sign-off, limit)
      - Clock-tree path in the view (``max_clock_tree_path``, rise)
    * - ``clk``, SS
-     - 443.7 ps
-     - 346.3 and 493.7 ps
-     - 147.3 ps
-     - 81.8 ps (50 ps), failed
-     - 468.6 ps
+     - 445.3 ps
+     - 359.2 and 492.3 ps
+     - 133.0 ps
+     - 32.9 ps (50 ps), passed
+     - 467.1 ps
    * - ``clk``, TT
-     - 340.2 ps
+     - 341.6 ps
      - not measured
      - not measured
-     - 61.0 ps (50 ps), failed
-     - 368.7 ps
+     - 23.4 ps (50 ps), passed
+     - 362.3 ps
    * - ``clk``, FF
-     - 283.0 ps
-     - 218.7 and 324.5 ps
-     - 105.8 ps
-     - passed (50 ps)
-     - 313.2 ps
+     - 284.3 ps
+     - 216.4 and 317.5 ps
+     - 101.1 ps
+     - 17.6 ps (50 ps), passed
+     - 306.1 ps
    * - ``hclk``, SS
      - 123.1 ps
-     - 116.8 and 129.0 ps
-     - 12.2 ps
-     - passed (200 ps)
+     - 116.7 and 129.0 ps
+     - 12.3 ps
+     - 1.7 ps (200 ps), passed
      - 105.4 ps
    * - ``hclk``, TT
      - 90.2 ps
      - not measured
      - not measured
-     - passed (200 ps)
-     - 79.2 ps
+     - 2.1 ps (200 ps), passed
+     - 79.4 ps
    * - ``hclk``, FF
-     - 72.6 ps
-     - 68.2 and 75.9 ps
-     - 7.7 ps
-     - passed (200 ps)
-     - 65.5 ps
+     - 72.7 ps
+     - 68.2 and 76.1 ps
+     - 8.0 ps
+     - 2.2 ps (200 ps), passed
+     - 65.7 ps
 
 The own check reads the skew without the on-chip variation derates, at SS
 and FF only. Its limit of 30 ps is the
@@ -483,8 +484,7 @@ add at a bank's supply pins. Any drop in your bumps, redistribution layer or
 package comes on top of the block's.
 
 .. list-table:: Static drop (sign-off reports, for the bank of run record
-   "Closing the top with the release queues", commit ``69cc059``, and for the
-   top of the same record, commit ``2c6c98b``)
+   "Port-register clocks at the top", commit ``0aed41c``, for both levels)
    :header-rows: 1
 
    * - Level
@@ -505,24 +505,24 @@ package comes on top of the block's.
 
 .. list-table:: Power of one copy at TT on the testbench's sustained workload,
    ``clk`` at 1.0 GHz and ``hclk`` at 250 MHz (sign-off reports, for the bank
-   of run record "Closing the top with the release queues", commit
-   ``69cc059``, and for the top of the same record, commit ``2c6c98b``)
+   of run record "Port-register clocks at the top", commit ``0aed41c``, for
+   both levels)
    :header-rows: 1
 
    * - Figure
      - ``fss_top``
      - ``fss_bank``
    * - total
-     - 183.4 mW, the four banks included
+     - 184.2 mW, the four banks included
      - 33.2 mW
    * - clock network
-     - 7.6 mW
+     - 8.1 mW
      - 2.3 mW
    * - SRAMs, and at the top the four banks
      - 152.4 mW
      - 27.1 mW
    * - leakage of the level's own cells
-     - 0.59 mW
+     - 0.60 mW
      - 0.72 mW
    * - each clock's share (``clk``, ``hclk``)
      - not measured
@@ -606,56 +606,59 @@ Timing results
 Sign-off timed the top with the banks' timing views. The project's own flat
 timing then timed it with the banks' netlists and parasitics in their place.
 
-.. list-table:: Timing (sign-off reports, for the bank of run record "Closing
-   the top with the release queues", commit ``69cc059``, and for the top, with
-   the own flat timing check, of run record "Rebuild from a clean checkout",
-   commit ``a498f77``)
+.. list-table:: Timing (sign-off reports and the own flat timing check of run
+   record "Port-register clocks at the top", commit ``0aed41c``; the bank's
+   figures are those of its run ``resistance-aware``, which this build
+   repeated)
    :header-rows: 1
 
    * - Result
      - ``fss_top``
      - ``fss_bank``
    * - setup WNS, ``func``, at SS, TT and FF
-     - +7.5, +102.9 and +149.1 ps
+     - +14.3, +118.9 and +172.5 ps
      - +65.2, +165.2 and +208.9 ps
    * - hold WNS, ``func``, at SS, TT and FF
-     - +4.4, +6.1 and +1.6 ps
+     - +19.1, +14.4 and +3.1 ps
      - +36.6, +21.4 and +8.4 ps
    * - setup WNS, ``shift``, at SS
-     - +104.2 ps
+     - +133.2 ps
      - +7,667.1 ps
    * - hold WNS, ``shift``, at FF
-     - +1.6 ps
+     - +3.1 ps
      - +8.4 ps
    * - worst setup path, ``func``, SS
-     - into the tracker's records SRAM (an SRAM path and therefore an estimate)
+     - from the crossbar's read slot of stream 0 into bank 3's descriptor
+       input (``in_desc``)
      - from the update unit's install flag (``s5_install``) to a match
        register of the lookup (``r6_match``)
    * - worst hold path, ``func``, FF
-     - from ``link_rx_data[69]`` to its port register
+     - from one ingress stage's descriptor register to the next
+       (``hash_desc`` to ``hub_desc``)
      - from one lookup stage's descriptor register to the next
        (``r5_desc`` to ``r6_payload``)
    * - output ports, setup at SS and hold at FF
-     - +41.1 ps (``link_tx_data[100]``) and +40.0 ps (``egr0_data[80]``)
+     - +48.9 ps (``scan_out[6]``, from bank 1) and +28.2 ps
+       (``egr0_data[104]``)
      - +100.8 and +30.6 ps
    * - flat timing, setup at SS and hold at FF, ``func``
-     - +4.8 and +1.6 ps
+     - -9.9 ps (three of bank 3's descriptor inputs) and +3.1 ps
      -
    * - flat timing, setup at SS and hold at FF, ``shift``
-     - +763.7 and +3.1 ps
+     - +646.9 and +4.4 ps
      -
    * - worst slew of any pin at SS (kit limit 320 ps)
-     - 318.4 ps
+     - 318.3 ps
      - 276.1 ps
    * - worst slew at a clock pin at TT (limit 60 ps)
-     - 43.5 ps
+     - 47.6 ps
      - 26.3 ps
 
-In the older top of that table, setup is thin on the records SRAM's write-data
-and read-data paths, which follow the route of the one clock net that feeds
-that SRAM's clock buffer (README, known weaknesses). Hold on the input ports
-is thin too (see the worst hold path), so your hold margin on paths into the
-block matters.
+The top's worst setup path is the one that flat timing reads 24 ps worse:
+the banks' views time bank 3's descriptor inputs 24 ps better than the
+bank's netlist and parasitics do, and the cause was not traced. Time the
+chip flat, or keep 25 ps of margin on the paths into the banks' descriptor
+inputs.
 
 What sign-off checked
 ---------------------
@@ -663,9 +666,8 @@ What sign-off checked
 The ``signoff`` command judged each level on its own. Each row below names
 what it left out or estimated, as its reports state.
 
-.. list-table:: Sign-off, for the bank of run record "Closing the top with the
-   release queues", commit ``69cc059``, and for the top of run record
-   "Rebuild from a clean checkout", commit ``a498f77``
+.. list-table:: Sign-off of run record "Port-register clocks at the top",
+   commit ``0aed41c``, for both levels
    :header-rows: 1
 
    * - Check
@@ -673,7 +675,7 @@ what it left out or estimated, as its reports state.
      - ``fss_bank``
      - Left out or estimated
    * - verdict
-     - ``SIGNOFF PASS``, 29 checks passed
+     - ``SIGNOFF PASS``, 30 checks passed
      - ``SIGNOFF PASS``, 29 checks passed
      -
    * - testbench, 12 runs, on RTL and on the synthesized and final netlists
@@ -685,12 +687,12 @@ what it left out or estimated, as its reports state.
      - 100% and 100%
      -
    * - mutants caught, all and control
-     - 28 of 30 and 19 of 20
+     - 29 of 30 and 19 of 20
      - 29 of 30 and 20 of 20
      -
    * - goals
-     - pair rate 2000 and bank rate 1000 descriptors per 1,000 cycles, and
-       pass latency 10 cycles
+     - pair rate 2000, bank rate 1000 and release rate 1000 descriptors per
+       1,000 cycles, pass latency 10 cycles, and die area
      - die area, pass
      -
    * - equivalence of the final netlist with the synthesized one and with the
@@ -756,32 +758,17 @@ was simulated. The top's own abstract and timing views were written by the
 flow and were not compared with its layout by sign-off. Only the static drop
 was computed.
 
-The flow mirrors cells in database order. Run a second time on another
-thread count, the top's placement, clock-tree and global-route stages of run
-``top-closure`` wrote the same databases, and so did the bank's (run record
-"Repeatability of the top's stages"). The routing, ECO and closing stages
-were not run twice at either level, so a rebuild must pass sign-off again
-before its views replace these.
+The flow mirrors cells in database order. Every stage of the bank wrote the
+same bytes in a second build on a newly set-up machine, and so did the top's
+synthesis, placement and tree stages (run record "Repeatability of the top's
+stages"). The top's routing, ECO and closing stages gave the same figures in
+two runs of commit ``0aed41c`` but were not compared byte for byte, so a
+rebuild must pass sign-off again before its views replace these.
 
-The limits gained three goals after the older top's run, which that run did
-not judge. The bank's run of commit ``69cc059`` judged its own:
-
-.. list-table:: Goals added to the limits after the older top's run
-   :header-rows: 1
-
-   * - Goal
-     - Limit
-     - Judged
-   * - die area of ``fss_top``
-     - at most 95,000 um2
-     - met in the top's sign-off (94,780.4 um2)
-   * - die area of ``fss_bank``
-     - at most 13,900 um2
-     - met in the bank's sign-off, the outline table gives the area
-   * - ``bench_release_rate``, the rate at which a bank's held backlog drains
-       when egress has room
-     - at least 950
-     - met, 1000 in both levels' sign-off runs
+The limits' goals (the die area of each level and the bench's release rate
+of at least 950) were judged in both levels' sign-off runs of commit
+``0aed41c`` and met: 94,780.4 um2 against 95,000 at the top, 13,619.8 um2
+against 13,900 in the bank, and a release rate of 1000 at both.
 
 Open items
 ~~~~~~~~~~
@@ -789,9 +776,9 @@ Open items
 ``signoff/pending`` lists the project's own checks that stay open. None of
 them is a check of the ``signoff`` command, and none changes a view.
 
-.. list-table:: Rows of ``signoff/pending`` (own checks of run record "Closing
-   the top with the release queues", commits ``2c6c98b`` for the top and
-   ``69cc059`` for the bank)
+.. list-table:: Rows of ``signoff/pending`` (own checks of run record
+   "Port-register clocks at the top", commit ``0aed41c``; the top's RC fit
+   of run record "Closing the top with the release queues")
    :header-rows: 1
 
    * - Row
@@ -800,25 +787,26 @@ them is a check of the ``signoff`` command, and none changes a view.
      - What it means for you
    * - ``clock-tree``, skew over all registers at nominal arrival
      - 30 ps
-     - bank 71.0 ps at SS and 48.8 ps at FF, top 147.3 ps at SS and
-       105.8 ps at FF on ``clk`` (``hclk`` met)
+     - bank 71.0 ps at SS and 48.8 ps at FF, top 133.0 ps at SS and
+       101.1 ps at FF on ``clk`` (``hclk`` met)
      - The port budgets depend on the port registers' skew, which sign-off
        passed, and not on this figure.
    * - ``rc-fit``, pre-route capacitance against extraction on nets over
        20 um
      - 5% in total, 15% on nine nets in ten
-     - bank +0.1% and 67.8% of nets, top +0.4% and 71.4% of nets, on the
-       global-route estimate at SS
+     - bank +0.1% and 67.8% of nets, top +0.4% and 71.4% of nets (previous
+       layout; not read on this one), on the global-route estimate at SS
      - The estimate is the flow's own. The views come from the extraction.
    * - ``stage-margins``, each stage's WNS against the sign-off WNS
      - the stage's written margin
-     - bank every stage within its margin, top every stage but the detailed
-       route (45.7 ps from sign-off, margin 30 ps)
+     - bank every stage within its margin, top every stage but the global
+       route (57.5 ps from sign-off, margin 45 ps) and the detailed route
+       (44.5 ps, margin 30 ps)
      - The flow's stages predict the final timing less well than planned.
        The signed-off timing is unaffected.
    * - ``flat-timing``, the top timed with the banks' netlists and parasitics
      - slack >= 0
-     - top setup -29.6 ps (port ``scan_in[5]`` into bank 1) and hold -3.5 ps
-       (bank 1 into the release queues)
-     - The banks' views time these paths a few ps better than flat timing,
-       so your own flat timing of the chip can show them.
+     - top setup -9.9 ps (crossbar into three of bank 3's descriptor
+       inputs), hold met
+     - The banks' views time these paths 24 ps better than flat timing, so
+       your own flat timing of the chip can show them.

@@ -89,3 +89,5 @@ port-clock,0aed41c,fss_top,grt_initial,1.8,0.0,-7.8,0,,
 port-clock,0aed41c,fss_top,grt,-43.2,-3506.0,-3.0,0,,9126.3
 port-clock,0aed41c,fss_top,route,-30.2,-2013.6,-6.8,,0,
 port-clock,0aed41c,fss_top,eco,-28.1,-124.3,0.5,,0,
+port-clock,0aed41c,fss_top,close,13.9,0.0,3.1,,0,
+port-clock,0aed41c,fss_top,final,14.3,0.0,3.1,,0,
