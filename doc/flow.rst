@@ -238,29 +238,31 @@ layout, from the last full run of each level:
    :header-rows: 1
 
    * - Figure
-     - ``fss_bank``, run ``bank-fitted-rc`` (commit ``b58d697``)
-     - ``fss_top``, run ``release-rebuild``
+     - ``fss_bank``, run ``port-clock`` (commit ``0aed41c``)
+     - ``fss_top``, run ``port-clock`` (commit ``0aed41c``)
    * - sign-off WNS
-     - +71.7 ps
-     - not reached
+     - +65.2 ps
+     - +14.3 ps
    * - floorplan, place, tree (difference to sign-off)
-     - +173.5 (+101.8), +82.1 (+10.4), +32.6 (-39.1) ps
-     - +154.3, +11.5, -88.2 ps (no sign-off figure to compare)
+     - +173.5 (+108.3), +82.1 (+16.9), +32.6 (-32.6) ps
+     - +154.3 (+140.0), +53.7 (+39.4), +30.5 (+16.2) ps
    * - global route, detailed route, final (difference)
-     - +51.1 (-20.6), +72.6 (+0.9), +71.7 (+0.0) ps
-     - -223.8 ps at the first global-route reading; not routed
-   * - RC fit, global-route estimate, nets over 20 um
-     - +0.1% in total, 68.6% within 15% (fitted layer values)
-     - not measured (not routed)
+     - +48.2 (-17.0), +67.9 (+2.7), +65.2 (+0.0) ps
+     - -43.2 (-57.5), -30.2 (-44.5), +14.3 (+0.0) ps
+   * - RC fit, resistance-aware global-route estimate, nets over 20 um
+     - +0.1% in total, 67.8% within 15%
+     - not read on this layout (the check's global route ran over its 900 s
+       limit); +0.4% and 71.4% on run ``top-closure``
    * - RC fit, placement estimate
-     - +5.1% in total, 62.1% within 15%
-     - not measured
+     - +5.6% in total, 62.4% within 15%
+     - not read on this layout
 
-The bank lies within every stage margin of the section above. The top of this run did not
-reach sign-off (run record "Rebuild with the one-per-cycle release"); its
-last routed layout, of the RTL before the release change, read -74.1 ps at
-global route and -33.5 ps after detailed routing against +7.5 ps at sign-off
-(run record "Rebuild from a clean checkout").
+The bank lies within every stage margin of the section above. The top lies
+within its floorplan, placement and tree margins and outside its global-route
+(45 ps) and detailed-route (30 ps) margins, because its global-route stage
+repairs on a plain route and each post-route stage reroutes most nets; its
+ECO and closing stages close the rest (run record "Port-register clocks at
+the top").
 
 Constraints
 -----------
