@@ -8,85 +8,88 @@ asked, and it holds a flow's descriptors in arrival order while the query is
 open. The block is built on ASAP7 at 1.0 GHz as a top level, `fss_top`, with
 one hardened partition, the directory bank `fss_bank`, placed four times.
 
-![fss_top routed, with the four banks as hardened blocks (run top-closure; last stages at commit 2c6c98b)](runs/fss_top-route.png)
+![fss_top routed, with the four banks as hardened blocks (run port-clock, commit 0aed41c)](runs/fss_top-route.png)
 
 ## Status
 
-Both levels were built from the present RTL (one-per-cycle release, review
-finding L6) in one clone with `make` on 8 threads, and signed off from the
-main checkout with the lock compared (run record "Closing the top with the
-release queues"):
+Both levels were built from the RTL in a fresh clone at commit `0aed41c`
+with `make gds-bank views-bank THREADS=8` and `make gds-top views-top
+THREADS=8`, and signed off from the main checkout with the lock compared
+(run `port-clock`, run record "Port-register clocks at the top"):
 
-- `fss_bank` gives **SIGNOFF PASS** (run `resistance-aware`, commit
-  `69cc059`), and `signoff run --release` on it gives SIGNOFF PASS too.
-  Its hand-off views are in `handoff/fss_bank`.
-- `fss_top` gives **SIGNOFF FAIL** (run `top-closure`; stages to the ECO at
-  commit `fa5b840`, closing stage at `4dfbe1e`, slew stage at `2c6c98b`).
-  28 checks pass, setup among them at +8.9 ps. Two fail: hold misses by
-  0.74 ps on one scan neighbour pair, and the egress registers at the east
-  edge are clocked up to 82 ps before the mean register arrival, over the
-  50 ps port-register skew limit. The swap stage has since learned to
-  mend the first kind (commit `31da29f`, measured on the closed database
-  only); the second needs a tree branch designed for the port registers.
-  Its views from this run are in `handoff/fss_top`, for integration trials
-  only.
+- `fss_bank` gives **SIGNOFF PASS**, and `signoff run --release` on it gives
+  SIGNOFF PASS too. Every stage wrote what the earlier bank build at the
+  same inputs had written (run `resistance-aware`), so its figures and its
+  hand-off views in `handoff/fss_bank` are unchanged.
+- `fss_top` gives **SIGNOFF PASS** (30 checks passed): setup +14.3 ps,
+  hold +3.1 ps, and the port registers within 32.9 ps of the mean clock
+  arrival at SS (limit 50 ps), since the tree and ECO stages now delay the
+  leaves whose port registers arrive early. Its hand-off views are in
+  `handoff/fss_top`. `signoff run --release` on it gives SIGNOFF PASS
+  too (31 checks).
 
-Release 1.0 is not made, because the top is not signed off. The table gives
-the runs above; the last signed-off top is the older RTL's (run
-`clean-rebuild`, commit `a498f77`), whose figures stand in its run record.
+Release 1.0 is not named yet. Both levels pass sign-off and its release
+bars at this build, but four of the project's own checks stay open (below),
+so `make signoff` still fails at its own-check step.
 
 ## Targets and results
 
-| Target | Limit | `fss_bank` (run `resistance-aware`, commit `69cc059`) | `fss_top` (run `top-closure`, commit `2c6c98b`) | State |
+| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`) | `fss_top` (run `port-clock`, commit `0aed41c`) | State |
 |---|---|---|---|---|
-| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +65.2 ps (sign-off) | +8.9 ps (sign-off) | met |
-| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +8.4 ps (sign-off) | -0.74 ps at FF, one endpoint (sign-off) | bank met, top open |
-| flat timing, both levels' netlists and SPEF (own check) | slack >= 0 | | setup -29.6 ps, hold -3.5 ps | open |
-| scan shift, 100 MHz | slack >= 0 | met (sign-off); chains shift end to end (own check) | met (sign-off); chains shift end to end (own check) | met |
-| clock slew at TT | 60 ps | 26.3 ps (sign-off) | 54.6 ps (sign-off) | met |
-| port-register skew | 50 ps | 14.7 ps at SS (sign-off) | 81.8 ps at SS, 171 of 1,284 port registers over (sign-off) | bank met, top open |
-| skew over all registers, nominal arrival (own check) | 30 ps | 71.0 ps SS, 48.8 ps FF | 147.3 ps SS, 105.8 ps FF | open |
-| SLVT share | at most 35% | 17.3% routed | 19.1% routed | met |
+| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +65.2 ps (sign-off) | +14.3 ps (sign-off) | met |
+| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +8.4 ps (sign-off) | +3.1 ps at FF (sign-off) | met |
+| flat timing, both levels' netlists and SPEF (own check) | slack >= 0 | | setup -9.9 ps (three endpoints into bank 3), hold +3.1 ps | open |
+| scan shift, 100 MHz | slack >= 0 | met (sign-off); chains shift end to end (own check) | met (sign-off); 20 chains shift end to end (own check) | met |
+| clock slew at TT | 60 ps | 26.3 ps (sign-off) | 47.6 ps (sign-off) | met |
+| port-register skew | 50 ps | 14.7 ps at SS (sign-off) | 32.9 ps at SS, 23.4 ps at TT, 17.6 ps at FF (sign-off) | met |
+| skew over all registers, nominal arrival (own check) | 30 ps | 71.0 ps SS, 48.8 ps FF | 133.0 ps SS, 101.1 ps FF | open |
+| SLVT share | at most 35% | 17.3% routed | 18.9% routed | met |
 | die area (goal) | bank 13,900 um2, top 95,000 um2 | 13,619.8 um2 (141.696 x 96.120 um), 52.6% routed | 94,780.4 um2 (441.558 x 214.650 um), 70.8% routed | met |
 | static IR drop | bank 1.0%, top 2.0% | 0.51% (sign-off) | 1.68% (sign-off) | met |
 | slew, capacitance, fanout | Liberty and SDC limits | met (sign-off) | met (sign-off) | met |
 | DRC, LVS, router check | clean | clean (sign-off) | clean (sign-off) | met |
-| RC fit, resistance-aware global-route estimate, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.1% total, 67.8% within 15% | +0.4% total, 71.4% within 15% | total met, per net open |
-| stage WNS against its margin (own check) | within margin | every stage within | detailed route 45.7 ps from sign-off (margin 30), the rest within | bank met, top open |
+| RC fit, resistance-aware global-route estimate, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.1% total, 67.8% within 15% | not read on this layout (the check's global route ran over its 900 s limit); +0.4% and 71.4% on run `top-closure` | total met, per net open |
+| stage WNS against its margin (own check) | within margin | every stage within | global route 57.5 ps and detailed route 44.5 ps from sign-off (margins 45 and 30), the rest within | bank met, top open |
 | `bench_release_rate` (goal) | at least 950 | 1000 (sign-off, through the top's bench) | 1000 (sign-off) | met |
 | `bench_pair_rate` | at least 1980 | 2000 | 2000 | met |
 | `bench_bank_rate` | at least 990 | 1000 | 1000 | met |
 | `bench_pass_latency` | at most 12 cycles | 10 | 10 | met |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off) | passed (sign-off) | met |
-| coverage | 90% of lines and branches | 100%, 100% (sign-off) | passed (sign-off) | met |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off) | 29 of 30, 19 of 20 (sign-off) | met |
+| coverage | 90% of lines and branches | 100%, 100% (sign-off) | 98.9%, 98.5% (sign-off) | met |
 | cells at synthesis | plan 23,000 and 33,000 (ceiling 66,000 at the top) | 24,252 | 39,246 of its own | met |
-| hold buffers (report) | | 1,899: 96 port, 432 shift, 359 SRAM, 1,012 functional | 7,600: 2,877 port, 1,577 shift, 1,037 bank crossing, 115 SRAM, 1,994 functional | |
-| power at TT | | 33.2 mW | 183.4 mW with the four banks | |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`) | SIGNOFF FAIL: slack (hold), clocks (port-register skew) | bank signed off, top open |
+| hold buffers (report) | | 1,899: 96 port, 432 shift, 359 SRAM, 1,012 functional | 8,260: 2,900 port, 1,579 shift, 1,422 bank crossing, 153 SRAM, 2,206 functional | |
+| power at TT | | 33.2 mW | 184.2 mW with the four banks | |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`) | **SIGNOFF PASS** (and with `--release`) | signed off |
 
-Figures of both sign-off runs are in `runs/signoff.csv` (the top's are of
-the failing run above), and each stage's figures in `runs/runs.csv`.
-Throughput figures come from the testbench, which CI runs on every landing.
-Open items of the project's own checks stand in `signoff/pending` with
-their figures and causes.
+Figures of both sign-off runs are in `runs/signoff.csv`, and each stage's
+figures in `runs/runs.csv`. Throughput figures come from the testbench,
+which CI runs on every landing. Open items of the project's own checks stand
+in `signoff/pending` with their figures and causes.
 
 Closed: the specification and its review, the protocol models, the RTL and
 its testbench (every run passes, with coverage and mutants in CI), the
-constraints and the technology set-up, the bank at the present RTL with its
-hand-off views in `handoff/fss_bank` (checked by sign-off's rebuilt check),
-and the flow, whose generic stages name nothing of this design (flow guide,
-section "Reusing the flow for a new block"). The top's placement, tree and
-global-route stages repeat byte for byte on another thread count (run record
-"Repeatability of the top's stages"); the routing and later stages were not
-run twice at either level.
+constraints and the technology set-up, both levels' layouts at the present
+RTL with their hand-off views in `handoff/` (checked by sign-off's rebuilt
+check), and the flow, whose generic stages name nothing of this design (flow
+guide, section "Reusing the flow for a new block"). Every stage of the bank
+repeats byte for byte, on a newly set-up machine too, and so do the top's
+synthesis, placement and tree stages (run record "Repeatability of the top's
+stages"); the top's routing and later stages gave the same figures as an
+earlier run of the same commit, but were not compared byte for byte.
 
-Known weaknesses: the top is not signed off (above). Its tree is the
-builder's H-tree on the register net, with the clock gates' subtrees and the
-banks balanced afterwards, not a designed trunk, and its skew over all
-registers is 147 ps at SS. The top's global-route stage repairs on a plain
+Open, each with its figure and cause in `signoff/pending`: flat timing of
+the top (-9.9 ps on three bank inputs, which sign-off with the banks' views
+passes at +14.3 ps), skew over all registers against the project's 30 ps,
+the RC fit's per-net share, and the top's global-route and detailed-route
+stage margins.
+
+Known weaknesses: the top's tree is the builder's H-tree on the register
+net, with the clock gates' subtrees, the banks and the port registers'
+leaves balanced afterwards, not a designed trunk, and its skew over all
+registers is 133 ps at SS. The top's global-route stage repairs on a plain
 route because the router stops with GRT-0183 on incremental routes after a
 resistance-aware one, and each post-route stage's detailed route reroutes
-most nets, so the top's detailed-route reading lies outside its margin. A
+most nets, so the top's route stages read 45 to 58 ps below sign-off. A
 drain still closes a bank to new descriptors, for about n + 5 cycles for n
 held descriptors with its stream free (the specification states it as the
 one exception besides directory writes), and a backlog alternating between
