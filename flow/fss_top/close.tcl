@@ -14,3 +14,16 @@ set close_strap_distance 4.0
 # merge 8.6 to 9.2 ps worse than the same paths through the views (-1.9 ps against +7.1 ps at FF).
 set close_block_masters {fss_bank}
 set close_block_hold_margin 10.0
+
+# Give paths into a bank's inputs a setup margin for what the bank's timing view leaves out
+# The view's setup constraint at each input is one figure, taken at the input slew that the bank's own constraints
+# give (a BUFx4 driving cell: 16 ps median at the inputs' first cells at SS) and without the early derate on the
+# bank's capture clock. On run port-clock, flat timing read three descriptor inputs of banks 2 and 3 worse than
+# sign-off with the views: in_desc[178] of bank 3 by 24.2 ps at a slew of 139 ps at the pin, in_desc[156] by 25.9 ps
+# at 155 ps, and in_desc[104] of bank 2 by 35.3 ps at 188 ps. Of the 24.2 ps, 17.3 ps is the input buffer's
+# (BUFx2) Liberty delay at 139 ps against 16 ps of input slew, derated late, and 6.9 ps the 5% early derate on
+# 224 ps of clock inside the bank less the slower clock edge at the bank's clock pin. The margin below is fitted
+# above all three: 7 ps plus 0.17 ps for each ps of slew over 16 ps (27.9, 30.6 and 36.2 ps at those pins).
+set close_block_setup_margin 7.0
+set close_block_slew_factor 0.17
+set close_block_view_slew 16.0

@@ -36,6 +36,11 @@ set close_hold_target 5.0
 # Paths launched inside these hardened blocks get close_block_hold_margin more
 set close_block_masters {}
 set close_block_hold_margin 0.0
+# Paths into these blocks' inputs get close_block_setup_margin + close_block_slew_factor * (slew - close_block_view_slew)
+# more setup target, for what the blocks' timing views leave out (block_input_margins in vt_swap.tcl)
+set close_block_setup_margin 0.0
+set close_block_slew_factor 0.0
+set close_block_view_slew 0.0
 set close_setup_rounds 3
 set close_hold_cell BUFx2_ASAP7_75t_R
 set close_hold_buffers_max 3
@@ -53,7 +58,10 @@ if { [file exists flow/$level/close.tcl] } {
 set fill_cells [flavoured_fill_cells]
 
 # Setup by swaps, which need no routing
-set swapped [swap_for_setup $close_setup_target $close_setup_rounds]
+set block_margins [block_input_margins $close_block_masters $close_block_setup_margin $close_block_slew_factor \
+  $close_block_view_slew]
+step "[dict size $block_margins] block input pins with a setup margin for their views"
+set swapped [swap_for_setup $close_setup_target $close_setup_rounds $block_margins]
 
 # Hold: a delay buffer before each endpoint between registers that misses its target, while setup allows
 # Paths from and to ports are left to their budgets and to the port hold stage, because with both corners loaded

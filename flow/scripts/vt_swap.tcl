@@ -66,13 +66,52 @@ proc endpoint_paths { kind corner slack_max } {
     -slack_max $slack_max]
 }
 
+# Setup margins at the input pins of hardened blocks, for what their timing views leave out (ps): a view's setup
+# constraint at an input is one figure, taken at the input slew of the block's own constraints (view_slew) and with
+# the block's capture clock undelayed by the early derate, so flat timing reads such an endpoint worse by about
+# fixed + slew_factor * (slew - view_slew), with the pin's slew at the slow corner. Returns a dict of pin names.
+proc block_input_margins { masters fixed slew_factor view_slew } {
+  set margins [dict create]
+  if { [llength $masters] == 0 || ($fixed <= 0.0 && $slew_factor <= 0.0) } {
+    return $margins
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ni $masters } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] == "CLOCK" } {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if { $slew eq "" } {
+        set slew $view_slew
+      }
+      dict set margins [get_full_name $pin] [expr {$fixed + $slew_factor * max(0.0, $slew - $view_slew)}]
+    }
+  }
+  return $margins
+}
+
 # Setup: each round swaps every cell on the worst path of each endpoint below target one flavour faster (R to L,
-# L to SL). Returns the number of swaps.
-proc swap_for_setup { target rounds } {
+# L to SL). An endpoint named in margins has its margin added to the target. Returns the number of swaps.
+proc swap_for_setup { target rounds { margins {} } } {
+  set widest 0.0
+  foreach margin [dict values $margins] {
+    set widest [expr {max($widest, $margin)}]
+  }
   set swapped 0
   for { set round 1 } { $round <= $rounds } { incr round } {
     # Read every path before changing the netlist, since a change frees the paths found before it
-    set paths [endpoint_paths max slow $target]
+    set paths {}
+    foreach path [endpoint_paths max slow [expr {$target + $widest}]] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set extra [expr {[dict exists $margins $endpoint] ? [dict get $margins $endpoint] : 0.0}]
+      if { [get_property $path slack] < $target + $extra } {
+        lappend paths $path
+      }
+    }
     set swaps [dict create]
     foreach path $paths {
       foreach pair [path_data_cells $path] {
@@ -93,7 +132,7 @@ proc swap_for_setup { target rounds } {
       $inst swapMaster $twin
     }
     incr swapped [dict size $swaps]
-    step [format "setup round %d: %d endpoints below %+.1f ps, %d cells one flavour faster, WNS now %.1f ps" \
+    step [format "setup round %d: %d endpoints below %+.1f ps or their margin above it, %d cells one flavour faster, WNS now %.1f ps" \
       $round $endpoints $target [dict size $swaps] [sta::worst_slack -max]]
     if { [dict size $swaps] == 0 } {
       break
