@@ -97,8 +97,10 @@ rc-fit-bank:
 	  --spef '$(or $(call checks_extraction,fss_bank),$(BUILD)/fss_bank/final_{corner}.spef)' --sdc flow/fss_bank/func.sdc --tech $(CHECKS_TECH) \
 	  --out $(CHECKS_DIR)/fss_bank/rc_fit --threads $(THREADS)
 
+# The top's sessions get 2,700 s each: its resistance-aware global route, one thread a session, ran over 900 s on
+# run port-clock beside a sign-off run. A session over its limit still fails the check.
 rc-fit-top:
-	$(CHECKS_PYTHON) scripts/checks/rc_fit.py --odb $(BUILD)/fss_top/final.odb \
+	$(CHECKS_PYTHON) scripts/checks/rc_fit.py --odb $(BUILD)/fss_top/final.odb --timeout 2700 \
 	  --spef '$(or $(call checks_extraction,fss_top),$(BUILD)/fss_top/final_{corner}.spef)' --sdc flow/fss_top/func.sdc \
 	  --block-lib '$(BUILD)/fss_bank/fss_bank_{corner}.lib' --tech $(CHECKS_TECH) \
 	  --out $(CHECKS_DIR)/fss_top/rc_fit --threads $(THREADS)
