@@ -145,7 +145,8 @@ less the early minimum counted about a tenth of the insertion delay as skew
 than 64 pins directly has no tree yet, and the check fails without a figure.
 
 The skew limit comes from the sign-off rule for registers on port paths,
-which on ASAP7 must lie within 5% of the period or 30 ps of the mean arrival.
+which on ASAP7 must lie within 5% of the period or 30 ps of the mean arrival
+(sign-off applies 50 ps on ``clk`` and 200 ps on ``hclk``).
 The mean lies between the earliest and the latest register, so a skew within
 the smaller of the two bounds keeps every register within that distance of
 the mean, whichever bound the rule applies.

@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and got only the requirements and the plan. They worked concrete cases
-through it and reported only faults they could show. A second set of cases
+The plan was reviewed before design work, apart from its writing and with
+only the requirements and the plan in hand. Concrete cases were worked
+through it, and only faults that a case could show were reported. A second set of cases
 was raised later by reading the plan and the requirements. Each row gives
 the failing case, its severity, the fix now in the specification or the
 reason for none, and the test or run that covers it.
@@ -59,7 +59,8 @@ First round
        so a flow offered at half rate or more never drains its queue.
      - high
      - Release reads have priority and the bank takes no new descriptor
-       while it has a release backlog.
+       while it has a release backlog, except for an append already in
+       cycle 6, which takes the port first (L2).
      - test ``r4_full_rate_release`` in run ``test=workload``
    * - R5
      - An update costs two bank cycles where the requirement allows one
@@ -223,7 +224,7 @@ Release change review
 ---------------------
 
 The change for L6 was reviewed before its RTL was committed, with only the
-requirements, the specification and the change in hand. The reviewer worked
+requirements, the specification and the change in hand. The review worked
 ten cases through it cycle by cycle: a drain of 40 held descriptors with no
 other traffic (one cycle per descriptor, against five before), two entries
 drained back to back (no gap), an append around a release read, a stream
@@ -246,7 +247,8 @@ These held. The rows below are what it showed.
      - A drain still closes the bank: 40 held descriptors keep it from new
        descriptors for 45 cycles after the directory write with the stream
        free, and for about 40 x (``RELEASE_WAIT`` + 1) cycles with the
-       stream full of lookups, so requirement 3 holds only outside drains.
+       stream full of lookups, so the required rate of one descriptor per cycle
+       into a bank holds only outside drains.
      - medium
      - The specification states the drain as the one exception besides
        directory write cycles, with both figures. The bank's single output
@@ -278,7 +280,7 @@ These held. The rows below are what it showed.
      - Both revised.
      - this document set
 
-The reviewer also noted, outside the change, that a stream whose hub queue
+The review also noted, outside the change, that a stream whose hub queue
 holds k descriptors at full parser rate gives its first free egress cycle
 only after about k + 1 bubbles, since a bubble at the west edge first drains
 the queue. That stands as a known weakness of the ``RELEASE_WAIT`` scheme.

@@ -123,9 +123,9 @@ layer's resistance keeps 1.00, as its fit lies at or below the platform's.
 With those values the global-route estimate reads +0.0% (bank) and +1.3%
 (top) in total, against +15.5% and +16.5% with 1.26 on every layer. They are in
 ``flow/tech/settings.tcl`` and take effect at the next full rebuild, since
-every stage of both levels runs again when they change; the bank of the
-README's table (run ``bank-fitted-rc``) was built with them, the tops with
-1.26 on every layer. Net by net no set of layer values reaches 90% within 15% (the
+every stage of both levels runs again when they change. Both levels of run
+``port-clock`` and later were built with them (the tops before it had 1.26 on
+every layer). Net by net no set of layer values reaches 90% within 15% (the
 best fit on each net's own routed lengths gets about 78%), because most of
 the error comes from the density of the neighbouring wires, which sets the
 coupling, then from detours.
@@ -225,8 +225,10 @@ terms (140 ps at 0.70 ps/um).
      - the flow's own extraction and corner handling against sign-off's
      - 25
 
-These are estimates until the first full run, whose stage-by-stage WNS
-against the sign-off WNS replaces them in ``flow/tech/settings.tcl``.
+The margins were set before the first full run and stay as they are in
+``flow/tech/settings.tcl``. The correlation below leaves them unchanged: the
+bank lies within each, and the top's misses at global and detailed route come
+from how those stages repair and reroute, which wider margins would only hide.
 
 Correlation with the last full run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -449,8 +449,8 @@ bits (about 6,500) and the merge's release buffers and egress registers
 cycle (finding L6 of the design review) added 3,216 flip-flops in the
 merge: at synthesis of commit ``8368ac6`` the top has 39,180 cells of its
 own (11,717 flip-flops) and the bank 24,252. The outlines are bounded as well: the bank's die at most
-13,900 um2 (its 50% outline of 141.3 x 96.1 um at the RTL freeze, with room
-for a few cells more) and the top's at most 95,000 um2 (430.7 x 214.7 um).
+13,900 um2 (a 50% outline of 141.3 x 96.1 um, with room for a few cells
+more) and the top's at most 95,000 um2 (430.7 x 214.7 um).
 
 The protocol models and what they found are described in the protocol
 models document.

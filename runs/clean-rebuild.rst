@@ -2,12 +2,12 @@ Rebuild from a clean checkout
 =============================
 
 ``make signoff THREADS=8`` was run in a fresh clone of commit ``6dc23d0``, in
-a build folder of its own (``/var/cache/fss/clean2``). The first rebuild
+a build folder of its own outside the main checkout. The first rebuild
 stopped in the top's closing stage. The clone was then brought to each later
 commit and ``make signoff THREADS=8`` run again there, so that make reran only
 the stages whose inputs' content had changed. The second rebuild, at commit
 ``a498f77``, reached ``SIGNOFF PASS`` at both levels; its layouts are the
-signed-off ones (README, table of targets).
+signed-off ones of that commit.
 
 First rebuild (commit ``ff85834``)
 ----------------------------------
@@ -282,9 +282,9 @@ the rebuild's own 8-thread run:
 
    * - Run
      - ``5_cts.odb`` (MD5)
-   * - closing run 4 (``/work/wt_bank``)
+   * - closing run 4 (a working copy)
      - ``2fa5891c…``
-   * - first rebuild (``/var/cache/fss/clean2``)
+   * - first rebuild (the fresh clone)
      - ``2cbd464b…``
    * - scratch folder, first run
      - ``42df50c6…``

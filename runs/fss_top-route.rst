@@ -1,5 +1,5 @@
 Top clock tree and routing, first pass
-=====================================
+======================================
 
 This run took the top from a new synthesis to routing through ``make gds-top
 THREADS=8``, at commit 91581b5 with the clock tree, routing, ECO, extraction,

@@ -43,7 +43,8 @@ record and gave:
 
    PASS  drc          3 of 3 items passed, 1068 s
    SIGNOFF OPEN fss_top (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
- Power at TT is
+
+Power at TT is
 178.7 mW with the four banks.
 
 The project's own checks on this layout: the scan shift passes through all

@@ -31,8 +31,8 @@ left out, as the tool does) gave the same database in two runs at placement
 and after the tree, and saved about as much wire (4,569.8 against 4,592.6 um
 after the tree; WNS +0.5 ps and hold +8.3 ps, against +0.5 and +7.5 ps). It
 replaces ``optimize_mirroring`` in the flow since the landing after this
-record (``mirror_cells``), and the bank of the README's table was built with it (run
-``bank-fitted-rc``); the tops were not.
+record (``mirror_cells``). The bank of run ``bank-fitted-rc`` was the first
+build with it, and both levels of run ``port-clock`` were built with it too.
 
 Why the tree without mirroring read -258 ps
 -------------------------------------------

@@ -45,7 +45,7 @@ Changes after the freeze
        bank in the merge, and the entry just read takes its next head from
        the hold-queue RAM's output
      - design review finding L6: a bank released at most one held
-       descriptor every five cycles, against requirement 3's one descriptor
+       descriptor every five cycles, against the required one descriptor
        per cycle into a bank; the change was reviewed before its RTL was
        committed (the design review's section "Release change review")
 

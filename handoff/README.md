@@ -43,9 +43,10 @@ SDC and manifest must be equal, and Liberty figures must agree within
 run `make handoff-update` and commit the result with the change that caused
 it.
 
-The top's clock tree stage can place a few buffers differently from one run
-to the next (run record "Rebuild from a clean checkout"), so a rebuild of the
-top from a clean checkout can give another netlist and layout than the one
-committed here. The rebuilt check of `fss_top` then fails until the folder is
-refreshed from a signed-off build.
+The top's synthesis, placement and clock tree stages repeat byte for byte
+(run record "Repeatability of the top's stages"). Its routing and later stages
+gave the same figures in two runs of one commit but were not compared byte for
+byte, so a rebuild of the top from a clean checkout may give another netlist
+and layout than the one committed here. The rebuilt check of `fss_top` then
+fails until the folder is refreshed from a signed-off build.
 
