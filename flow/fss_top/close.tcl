@@ -27,3 +27,8 @@ set close_block_hold_margin 10.0
 set close_block_setup_margin 7.0
 set close_block_slew_factor 0.17
 set close_block_view_slew 16.0
+
+# Give a net into a bank's input that still misses its margin a repeater halfway, if it is longer than 60 um
+# On run view-margin, bank 3's in_desc[156] kept 0.8 ps in flat timing after the swaps: every cell of its path was
+# SLVT already, and its last net ran from the hub to the bank's pin with 51.8 ps of wire delay and a 157 ps edge.
+set close_block_repeater_span 60.0
