@@ -28,7 +28,7 @@ set close_block_setup_margin 7.0
 set close_block_slew_factor 0.17
 set close_block_view_slew 16.0
 
-# Give a net into a bank's input that still misses its margin a repeater halfway, if it is longer than 60 um
+# Give a bank input that still misses its margin a repeater beside its pin, if the edge there is slower than 60 ps
 # On run view-margin, bank 3's in_desc[156] kept 0.8 ps in flat timing after the swaps: every cell of its path was
-# SLVT already, and its last net ran from the hub to the bank's pin with 51.8 ps of wire delay and a 157 ps edge.
-set close_block_repeater_span 60.0
+# SLVT already, and its last net, 43 um from a BUFx6f that drives 25.9 fF, brought a 157 ps edge to the pin.
+set close_block_repeater_slew 60.0

@@ -41,9 +41,9 @@ set close_block_hold_margin 0.0
 set close_block_setup_margin 0.0
 set close_block_slew_factor 0.0
 set close_block_view_slew 0.0
-# Such a path still short of its target after the swaps gets a repeater halfway along the net into the block's pin,
-# if that net is longer than close_block_repeater_span (um, 0 for none)
-set close_block_repeater_span 0.0
+# Such a path still short of its target after the swaps gets a repeater beside the block's pin, if the edge at the
+# pin is slower than close_block_repeater_slew (ps at SS, 0 for none)
+set close_block_repeater_slew 0.0
 set close_block_repeater_cell BUFx6f_ASAP7_75t_SL
 set close_setup_rounds 3
 set close_hold_cell BUFx2_ASAP7_75t_R
@@ -200,10 +200,10 @@ dict for {net_name loads} $crossing_loads {
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $loads]]
 }
 
-# Block inputs still short of their setup target: a slow edge at the pin costs the view's error on top of the
-# wire's delay, so the long net into the pin gets a repeater halfway, which shortens both
+# Block inputs still short of their setup target: the slow edge at the pin costs the view's error on top of the
+# wire's delay, so the pin gets a repeater of its own beside it, which gives it the edge that the view assumes
 set block_repeaters 0
-if { $close_block_repeater_span > 0.0 && [dict size $block_margins] > 0 } {
+if { $close_block_repeater_slew > 0.0 && [dict size $block_margins] > 0 } {
   set widest [tcl::mathfunc::max {*}[dict values $block_margins]]
   set short {}
   foreach path [endpoint_paths max slow [expr {$close_setup_target + $widest}]] {
@@ -215,24 +215,19 @@ if { $close_block_repeater_span > 0.0 && [dict size $block_margins] > 0 } {
   }
   foreach {name slack} $short {
     set pin [get_pins $name]
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if { $driver == "" } {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= $close_block_repeater_slew } {
+      step [format "block input %s: %.1f ps, edge of %s ps, no repeater" $name $slack $slew]
       continue
     }
-    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found lx ly
-    set span [ord::dbu_to_microns [expr {abs($lx - $dx) + abs($ly - $dy)}]]
-    if { $span < $close_block_repeater_span } {
-      step [format "block input %s: %.1f ps, net of %.1f um, no repeater" $name $slack $span]
-      continue
-    }
-    lassign [outside_macros [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}] [ord::microns_to_dbu 3.0]] x y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+    lassign [outside_macros $px $py [ord::microns_to_dbu 3.0]] x y
     incr block_repeaters
     insert_buffer -buffer_cell $close_block_repeater_cell -load_pins [list $pin] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name close_block_repeater_$block_repeaters -net_name close_block_repeater_net_$block_repeaters
-    step [format "block input %s: %.1f ps, net of %.1f um, repeater close_block_repeater_%d at (%.1f, %.1f) um" \
-      $name $slack $span $block_repeaters [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    step [format "block input %s: %.1f ps, edge of %.1f ps, repeater close_block_repeater_%d at (%.1f, %.1f) um" \
+      $name $slack $slew $block_repeaters [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 }
 
