@@ -27,8 +27,3 @@ set close_block_hold_margin 10.0
 set close_block_setup_margin 7.0
 set close_block_slew_factor 0.17
 set close_block_view_slew 16.0
-
-# Give a bank input that still misses its margin a repeater beside its pin, if the edge there is slower than 60 ps
-# On run view-margin, bank 3's in_desc[156] kept 0.8 ps in flat timing after the swaps: every cell of its path was
-# SLVT already, and its last net, 43 um from a BUFx6f that drives 25.9 fF, brought a 157 ps edge to the pin.
-set close_block_repeater_slew 60.0

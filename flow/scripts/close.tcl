@@ -41,10 +41,6 @@ set close_block_hold_margin 0.0
 set close_block_setup_margin 0.0
 set close_block_slew_factor 0.0
 set close_block_view_slew 0.0
-# Such a path still short of its target after the swaps gets a repeater beside the block's pin, if the edge at the
-# pin is slower than close_block_repeater_slew (ps at SS, 0 for none)
-set close_block_repeater_slew 0.0
-set close_block_repeater_cell BUFx6f_ASAP7_75t_SL
 set close_setup_rounds 3
 set close_hold_cell BUFx2_ASAP7_75t_R
 set close_hold_buffers_max 3
@@ -200,37 +196,6 @@ dict for {net_name loads} $crossing_loads {
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $loads]]
 }
 
-# Block inputs still short of their setup target: the slow edge at the pin costs the view's error on top of the
-# wire's delay, so the pin gets a repeater of its own beside it, which gives it the edge that the view assumes
-set block_repeaters 0
-if { $close_block_repeater_slew > 0.0 && [dict size $block_margins] > 0 } {
-  set widest [tcl::mathfunc::max {*}[dict values $block_margins]]
-  set short {}
-  foreach path [endpoint_paths max slow [expr {$close_setup_target + $widest}]] {
-    set name [get_full_name [get_property $path endpoint]]
-    if { [dict exists $block_margins $name]
-         && [get_property $path slack] < $close_setup_target + [dict get $block_margins $name] } {
-      lappend short $name [get_property $path slack]
-    }
-  }
-  foreach {name slack} $short {
-    set pin [get_pins $name]
-    set slew [get_property $pin slew_max]
-    if { $slew eq "" || $slew <= $close_block_repeater_slew } {
-      step [format "block input %s: %.1f ps, edge of %s ps, no repeater" $name $slack $slew]
-      continue
-    }
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
-    lassign [outside_macros $px $py [ord::microns_to_dbu 3.0]] x y
-    incr block_repeaters
-    insert_buffer -buffer_cell $close_block_repeater_cell -load_pins [list $pin] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name close_block_repeater_$block_repeaters -net_name close_block_repeater_net_$block_repeaters
-    step [format "block input %s: %.1f ps, edge of %.1f ps, repeater close_block_repeater_%d at (%.1f, %.1f) um" \
-      $name $slack $slew $block_repeaters [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  }
-}
-
 # Clock cells at the dead end of a rail: a row that ends at a macro's halo gets its rails' vias from one side only,
 # and a clock buffer at that end can see the level's worst static drop. Each clock cell whose nearest strap of
 # either supply reaching its row lies farther than close_strap_distance is moved beside it.
@@ -327,7 +292,7 @@ foreach inst $pinned {
   $inst setPlacementStatus PLACED
 }
 lassign [changed_nets $before 1] touched neighbours
-step "$swapped cells swapped, $hold_buffers hold buffers, $repeaters repeaters, $block_repeaters block input repeaters, $moved clock cells moved; [dict size $touched] nets touched, $neighbours of them beside new or moved cells"
+step "$swapped cells swapped, $hold_buffers hold buffers, $repeaters repeaters, $moved clock cells moved; [dict size $touched] nets touched, $neighbours of them beside new or moved cells"
 reroute_nets $touched 0 $fill_cells $work/reports/6_close $work/6_close_failed.odb
 estimate_parasitics -global_routing
 report_stage_timing 6_close_estimate
