@@ -241,16 +241,17 @@ layout, from the last full run of each level:
 
    * - Figure
      - ``fss_bank``, run ``port-clock`` (commit ``0aed41c``)
-     - ``fss_top``, run ``port-clock`` (commit ``0aed41c``)
+     - ``fss_top``, runs ``port-clock`` (commit ``0aed41c``) up to the ECO and
+       ``view-margin`` (commit ``f3149fe``) from the closing stage on
    * - sign-off WNS
      - +65.2 ps
-     - +14.3 ps
+     - +16.4 ps
    * - floorplan, place, tree (difference to sign-off)
      - +173.5 (+108.3), +82.1 (+16.9), +32.6 (-32.6) ps
-     - +154.3 (+140.0), +53.7 (+39.4), +30.5 (+16.2) ps
+     - +154.3 (+137.9), +53.7 (+37.3), +30.5 (+14.1) ps
    * - global route, detailed route, final (difference)
      - +48.2 (-17.0), +67.9 (+2.7), +65.2 (+0.0) ps
-     - -43.2 (-57.5), -30.2 (-44.5), +14.3 (+0.0) ps
+     - -43.2 (-59.6), -30.2 (-46.6), +16.4 (+0.0) ps
    * - RC fit, resistance-aware global-route estimate, nets over 20 um
      - +0.1% in total, 67.8% within 15%
      - not read on this layout (the check's global route ran over its 900 s
@@ -263,8 +264,8 @@ The bank lies within every stage margin of the section above. The top lies
 within its floorplan, placement and tree margins and outside its global-route
 (45 ps) and detailed-route (30 ps) margins, because its global-route stage
 repairs on a plain route and each post-route stage reroutes most nets; its
-ECO and closing stages close the rest (run record "Port-register clocks at
-the top").
+ECO and closing stages close the rest (run records "Port-register clocks at
+the top" and "Bank inputs against their views").
 
 Constraints
 -----------

@@ -23,11 +23,14 @@ Both levels were built from the present RTL, in which a bank releases its held
 descriptors at one per cycle and the tracker registers its key compare (run
 record "RTL freeze", section "Changes after the freeze"). Both were built
 from the RTL in one fresh clone at commit ``0aed41c`` (run ``port-clock``,
-run record "Port-register clocks at the top"), and both give ``SIGNOFF
-PASS``. The bank's stages wrote what its earlier run ``resistance-aware``
-(commit ``69cc059``) had written, so its figures under either name are the
-same. The views in ``handoff/fss_top`` and ``handoff/fss_bank`` are those of
-this build. The caption of each table names the run record and commit that
+run record "Port-register clocks at the top"). The top's closing stage and
+the stages after it were then run again in that clone at commit ``f3149fe``,
+with setup margins at the banks' inputs (run ``view-margin``, run record
+"Bank inputs against their views"). Both levels give ``SIGNOFF PASS``, and
+this is release 1.0. The bank's stages wrote what its earlier run
+``resistance-aware`` (commit ``69cc059``) had written, so its figures under
+any of these names are the same. The views in ``handoff/fss_top`` and
+``handoff/fss_bank`` are those of this build. The caption of each table names the run record and commit that
 its figures were read from. Where a caption still names run record "Closing
 the top with the release queues" (commit ``2c6c98b``) for the top, the
 figures describe the top's previous layout, whose floorplan, pins, grid and
@@ -96,6 +99,15 @@ Note the following about the views before you time with them:
   margin in your hold repair.
 - The views are written without the driving cell that the constraints put on
   the clock ports. Their clock-tree arcs therefore hold the tree alone.
+- Each input of a view has one setup and one hold figure, taken at the edge
+  of a ``BUFx4`` driver (about 16 ps) and without the early derate on the
+  block's own clock. Inside the top, flat timing read a bank's inputs up to
+  35 ps worse than the bank's view did where the top brought a 139 to 188 ps
+  edge to them. The top's closing stage allows 7 ps plus 0.17 ps for each ps
+  of edge above 16 ps on every bank input (physical design guide, section
+  "Timing views and hand-off"). The top's own views are written the same
+  way, so drive its inputs with sharp edges, or give paths into them the
+  same allowance, or time the chip flat.
 - Timing repair cloned a few clock-gate nets in the top and named them after
   their flat originals, so their names hold a hierarchy separator
   (``clonenet_1_u_crossbar/...``). The netlist writes each as one escaped name
@@ -238,8 +250,8 @@ its banks (physical design guide, section "Placement"), or paths into and out
 of the block are timed against the wrong edge.
 
 .. list-table:: Insertion delay and skew of ``fss_top`` (sign-off report, the
-   own clock-tree check and the timing views of run record "Port-register
-   clocks at the top", commit ``0aed41c``)
+   own clock-tree check and the timing views of run ``view-margin``, run
+   record "Bank inputs against their views")
    :header-rows: 1
 
    * - Clock, corner
@@ -249,23 +261,23 @@ of the block are timed against the wrong edge.
      - Skew of the port registers about the mean (sign-off, limit)
      - Clock-tree path in the view (``max_clock_tree_path``, rise)
    * - ``clk``, SS
-     - 445.3 ps
-     - 359.2 and 492.3 ps
+     - 444.3 ps
+     - 359.2 and 492.2 ps
      - 133.0 ps
-     - 32.9 ps (50 ps), passed
+     - 33.5 ps (50 ps), passed
      - 467.1 ps
    * - ``clk``, TT
-     - 341.6 ps
+     - 340.7 ps
      - not measured
      - not measured
-     - 23.4 ps (50 ps), passed
-     - 362.3 ps
+     - 23.8 ps (50 ps), passed
+     - 362.2 ps
    * - ``clk``, FF
-     - 284.3 ps
-     - 216.4 and 317.5 ps
-     - 101.1 ps
-     - 17.6 ps (50 ps), passed
-     - 306.1 ps
+     - 283.5 ps
+     - 216.4 and 317.0 ps
+     - 100.6 ps
+     - 17.8 ps (50 ps), passed
+     - 305.6 ps
    * - ``hclk``, SS
      - 123.1 ps
      - 116.7 and 129.0 ps
@@ -483,8 +495,8 @@ bumps (specification, section "Clock tree and power"). The two levels' drops
 add at a bank's supply pins. Any drop in your bumps, redistribution layer or
 package comes on top of the block's.
 
-.. list-table:: Static drop (sign-off reports, for the bank of run record
-   "Port-register clocks at the top", commit ``0aed41c``, for both levels)
+.. list-table:: Static drop (sign-off reports of run ``view-margin`` for the
+   top and of run ``port-clock``, commit ``0aed41c``, for the bank)
    :header-rows: 1
 
    * - Level
@@ -504,9 +516,9 @@ package comes on top of the block's.
      - its M6 supply pins
 
 .. list-table:: Power of one copy at TT on the testbench's sustained workload,
-   ``clk`` at 1.0 GHz and ``hclk`` at 250 MHz (sign-off reports, for the bank
-   of run record "Port-register clocks at the top", commit ``0aed41c``, for
-   both levels)
+   ``clk`` at 1.0 GHz and ``hclk`` at 250 MHz (sign-off reports of run
+   ``view-margin`` for the top and of run ``port-clock``, commit ``0aed41c``,
+   for the bank)
    :header-rows: 1
 
    * - Figure
@@ -607,7 +619,7 @@ Sign-off timed the top with the banks' timing views. The project's own flat
 timing then timed it with the banks' netlists and parasitics in their place.
 
 .. list-table:: Timing (sign-off reports and the own flat timing check of run
-   record "Port-register clocks at the top", commit ``0aed41c``; the bank's
+   ``view-margin``, run record "Bank inputs against their views"; the bank's
    figures are those of its run ``resistance-aware``, which this build
    repeated)
    :header-rows: 1
@@ -616,20 +628,20 @@ timing then timed it with the banks' netlists and parasitics in their place.
      - ``fss_top``
      - ``fss_bank``
    * - setup WNS, ``func``, at SS, TT and FF
-     - +14.3, +118.9 and +172.5 ps
+     - +16.4, +119.7 and +171.8 ps
      - +65.2, +165.2 and +208.9 ps
    * - hold WNS, ``func``, at SS, TT and FF
-     - +19.1, +14.4 and +3.1 ps
+     - +19.6, +13.8 and +3.1 ps
      - +36.6, +21.4 and +8.4 ps
    * - setup WNS, ``shift``, at SS
-     - +133.2 ps
+     - +133.1 ps
      - +7,667.1 ps
    * - hold WNS, ``shift``, at FF
      - +3.1 ps
      - +8.4 ps
    * - worst setup path, ``func``, SS
-     - from the crossbar's read slot of stream 0 into bank 3's descriptor
-       input (``in_desc``)
+     - from ``link_tx_ready`` into the tracker's link register
+       (``link_tx_data[22]``)
      - from the update unit's install flag (``s5_install``) to a match
        register of the lookup (``r6_match``)
    * - worst hold path, ``func``, FF
@@ -638,27 +650,28 @@ timing then timed it with the banks' netlists and parasitics in their place.
      - from one lookup stage's descriptor register to the next
        (``r5_desc`` to ``r6_payload``)
    * - output ports, setup at SS and hold at FF
-     - +48.9 ps (``scan_out[6]``, from bank 1) and +28.2 ps
+     - +50.0 ps (``scan_out[6]``, from bank 1) and +27.8 ps
        (``egr0_data[104]``)
      - +100.8 and +30.6 ps
    * - flat timing, setup at SS and hold at FF, ``func``
-     - -9.9 ps (three of bank 3's descriptor inputs) and +3.1 ps
+     - +1.2 ps (bank 3's ``in_desc[156]`` into its lookup) and +3.1 ps
      -
    * - flat timing, setup at SS and hold at FF, ``shift``
-     - +646.9 and +4.4 ps
+     - +646.9 and +5.2 ps
      -
    * - worst slew of any pin at SS (kit limit 320 ps)
-     - 318.3 ps
+     - 318.8 ps
      - 276.1 ps
    * - worst slew at a clock pin at TT (limit 60 ps)
-     - 47.6 ps
+     - 46.1 ps
      - 26.3 ps
 
-The top's worst setup path is the one that flat timing reads 24 ps worse:
-the banks' views time bank 3's descriptor inputs 24 ps better than the
-bank's netlist and parasitics do, and the cause was not traced. Time the
-chip flat, or keep 25 ps of margin on the paths into the banks' descriptor
-inputs.
+Flat timing reads the paths into the banks' inputs worse than the views do,
+by about 7 ps plus 0.17 ps for each ps of edge above 16 ps at the bank's pin
+(section "Views", and physical design guide, section "Timing views and
+hand-off"). The top's closing stage keeps that margin on every bank input,
+and flat timing passes, with 1.2 ps on bank 3's ``in_desc[156]``. Its edge of
+157 ps could not be sharpened by cell swaps alone.
 
 What sign-off checked
 ---------------------
@@ -666,8 +679,9 @@ What sign-off checked
 The ``signoff`` command judged each level on its own. Each row below names
 what it left out or estimated, as its reports state.
 
-.. list-table:: Sign-off of run record "Port-register clocks at the top",
-   commit ``0aed41c``, for both levels
+.. list-table:: Sign-off of run ``view-margin`` (run record "Bank inputs
+   against their views") for the top and of run ``port-clock``, commit
+   ``0aed41c``, for the bank
    :header-rows: 1
 
    * - Check
@@ -762,13 +776,14 @@ The flow mirrors cells in database order. Every stage of the bank wrote the
 same bytes in a second build on a newly set-up machine, and so did the top's
 synthesis, placement and tree stages (run record "Repeatability of the top's
 stages"). The top's routing, ECO and closing stages gave the same figures in
-two runs of commit ``0aed41c`` but were not compared byte for byte, so a
+two runs of commit ``0aed41c`` but were not compared byte for byte, and the
+closing stage and those after it were run once at commit ``f3149fe``, so a
 rebuild must pass sign-off again before its views replace these.
 
-The limits' goals (the die area of each level and the bench's release rate
-of at least 950) were judged in both levels' sign-off runs of commit
-``0aed41c`` and met: 94,780.4 um2 against 95,000 at the top, 13,619.8 um2
-against 13,900 in the bank, and a release rate of 1000 at both.
+The limits' goals were judged in both levels' sign-off runs and met: the
+die area of each level (94,780.4 um2 against 95,000 at the top, 13,619.8 um2
+against 13,900 in the bank), and at the top the bench's release rate of at
+least 950 (1000), with its pair rate, bank rate and pass latency.
 
 Open items
 ~~~~~~~~~~
@@ -776,9 +791,8 @@ Open items
 ``signoff/pending`` lists the project's own checks that stay open. None of
 them is a check of the ``signoff`` command, and none changes a view.
 
-.. list-table:: Rows of ``signoff/pending`` (own checks of run record
-   "Port-register clocks at the top", commit ``0aed41c``; the top's RC fit
-   of run record "Closing the top with the release queues")
+.. list-table:: Rows of ``signoff/pending`` (own checks of run ``view-margin``
+   for the top and of run ``port-clock``, commit ``0aed41c``, for the bank)
    :header-rows: 1
 
    * - Row
@@ -788,7 +802,7 @@ them is a check of the ``signoff`` command, and none changes a view.
    * - ``clock-tree``, skew over all registers at nominal arrival
      - 30 ps
      - bank 71.0 ps at SS and 48.8 ps at FF, top 133.0 ps at SS and
-       101.1 ps at FF on ``clk`` (``hclk`` met)
+       100.6 ps at FF on ``clk`` (``hclk`` met)
      - The port budgets depend on the port registers' skew, which sign-off
        passed, and not on this figure.
    * - ``rc-fit``, pre-route capacitance against extraction on nets over
@@ -800,13 +814,7 @@ them is a check of the ``signoff`` command, and none changes a view.
    * - ``stage-margins``, each stage's WNS against the sign-off WNS
      - the stage's written margin
      - bank every stage within its margin, top every stage but the global
-       route (57.5 ps from sign-off, margin 45 ps) and the detailed route
-       (44.5 ps, margin 30 ps)
+       route (59.6 ps from sign-off, margin 45 ps) and the detailed route
+       (46.6 ps, margin 30 ps)
      - The flow's stages predict the final timing less well than planned.
        The signed-off timing is unaffected.
-   * - ``flat-timing``, the top timed with the banks' netlists and parasitics
-     - slack >= 0
-     - top setup -9.9 ps (crossbar into three of bank 3's descriptor
-       inputs), hold met
-     - The banks' views time these paths 24 ps better than flat timing, so
-       your own flat timing of the chip can show them.

@@ -465,15 +465,17 @@ the registers of that leaf to 80 to 88 ps at TT, over the 60 ps limit.
 At the top, the banks' clock pins are taken off the clock net as well. Left
 on the tree as macro sinks, they made the builder balance the register tree
 against them with a chain of delay buffers, which overshot by about 190 ps
-and left the registers behind clock gates 330 ps earlier than the others.
+and left the registers behind clock gates 330 ps earlier than the others
+(run record "Top clock tree and routing, first pass").
 
 The builder starts its H-tree at the centre of the sinks, which the symmetric
 floorplan puts near the die centre, and the stage prints where each clock's
 tree starts. Buffers that the builder leaves over a bank are legalized with a
 larger displacement limit (150 by 100 um), because no row lies near them.
 A leaf buffer that then stands more than 15 um from the centre of its
-registers is moved there and legalized again: at the first pass a leaf of the
-bank's CAM stood 45 um from its eight registers, whose clock edge took 63 ps at
+registers is moved there and legalized again: on the bank's second pass
+(run record "Bank second full pass") a leaf of the bank's CAM stood 45 um from
+its eight registers, whose clock edge took 63 ps at
 TT. Legalized that far, a branch can also end far from the point the builder chose: at
 the top the whole east column hung from the hub through one long wire and
 arrived 110 ps after the mean. ``flow/scripts/clock_balance.tcl`` therefore
@@ -671,7 +673,12 @@ and mended by three more stages, so that its last misses cost few changes.
 parasitics. It swaps every cell on the worst path of each endpoint below
 +10 ps at SS one threshold-voltage flavour faster (R to L, L to SL), up to
 three rounds; the kit's flavours of one function share their layout, which the
-script checks pin by pin, so a swap moves no wire. It then puts a delay buffer
+script checks pin by pin, so a swap moves no wire. An endpoint at a bank's
+input has its target raised by 7 ps plus 0.17 ps for each ps of slew above
+16 ps at the pin (settings ``close_block_setup_margin``,
+``close_block_slew_factor`` and ``close_block_view_slew`` in
+``flow/fss_top/close.tcl``), for what the bank's view leaves out (see Timing
+views and hand-off). It then puts a delay buffer
 (``BUFx2_ASAP7_75t_R``) before each endpoint between registers whose hold
 slack at FF is below +5 ps, or below +15 ps on paths launched in a bank
 (see Timing views and hand-off), where setup has at least 30 ps, up to three
@@ -790,6 +797,27 @@ and the bank alone 197.7 ps before derating, so the top read that path's hold
 therefore give paths from the banks extra hold margin, and flat timing checks
 the rest.
 
+Each input of a view has one setup and one hold figure, however fast or slow
+the edge that the top brings to it, and the figures are again without the
+derates. For bank 3's ``in_desc[178]`` the slow view gives a setup of
+-172.3 ps: 24.5 ps from the pin to the lookup's descriptor register (the
+``BUFx2`` input buffer at the 16 ps edge that the bank's ``BUFx4`` driving
+cell gives) plus the register's 23.5 ps setup, less 220.3 ps of clock inside
+the bank from an ideal edge at its clock pin. ``write_timing_model`` wrote
+the same figure with the derates set to 1 and with ``set_input_transition
+139`` on the pin. At the top the pin sees a 139 ps edge at SS (median over the
+banks' 1,684 inputs: 81 ps), and flat timing reads the path 24.2 ps worse
+than the view does (run record "Bank inputs against their views"): 16.0 ps
+more from the pin to the register (the input buffer at 40.1 ps, derated
+late), 7.4 ps less clock inside the bank (the early derate's 5% of 224.1 ps,
+less what the slower edge at the clock pin adds) and 0.8 ps more setup. The
+top's closing stage therefore gives each endpoint at a bank's input 7 ps plus
+0.17 ps for each ps of slew above 16 ps of setup margin; the slope lies above
+the three endpoints that flat timing read worse than sign-off on run
+``port-clock`` (24.2, 25.9 and 35.3 ps at 139, 155 and 188 ps of slew), and
+flat timing checks the rest. The top's own views are written the same way,
+so the chip must allow for this at the top's inputs (integration notes).
+
 ``make handoff`` copies the views of both levels to ``build/handoff/LEVEL``:
 
 .. list-table::
@@ -823,7 +851,9 @@ project's own checks (``make own-checks``). Every level is judged even when
 one fails, and the target fails at the end if any did. From a clean
 checkout at commit ``a498f77`` it gave ``SIGNOFF PASS`` at both levels, and
 ended in a failure only for the own checks that stay open (run record
-"Rebuild from a clean checkout").
+"Rebuild from a clean checkout"). For release 1.0 it ran in the clone of run
+``port-clock`` brought to commit ``91921e2``, rebuilt nothing, and gave the
+same result (run record "Bank inputs against their views").
 
 The top's supplies are fed at the flip-chip bumps, given to sign-off as
 ``[power]`` sources: each 16 um pad sits over the three M9 straps of its rail
@@ -834,11 +864,11 @@ Results
 -------
 
 Setup is read at SS and hold at FF in functional mode, from each stage's own
-report, with both corners loaded. The figures come from the rebuild from a
-clean checkout at commit ``a498f77`` (run record "Rebuild from a clean
-checkout"): the bank's are those of its third full pass, which that rebuild
-repeated byte for byte, and the top's are that rebuild's, with the closing,
-swap and port hold stages after its ECO.
+report, with both corners loaded. The bank's figures and the top's up to its
+ECO come from run ``port-clock`` (commit ``0aed41c``, run record
+"Port-register clocks at the top"), and the top's closing stage and those
+after it from run ``view-margin`` (commit ``f3149fe``, run record "Bank
+inputs against their views").
 
 .. list-table::
    :header-rows: 1
@@ -847,52 +877,46 @@ swap and port hold stages after its ECO.
      - Bank
      - Top
    * - placed WNS
-     - +85.1 ps
-     - +53.4 ps
+     - +82.1 ps
+     - +53.7 ps
    * - WNS, TNS, hold after the clock tree
-     - +16.1 ps, 0, +13.9 ps
-     - +0.5 ps, 0, +7.5 ps
-   * - hold buffers at the clock tree
-     - 1,812
-     - 7,768
+     - +32.6 ps, 0, +12.9 ps
+     - +30.5 ps, 0, +8.2 ps
    * - WNS, hold at global route, before repair
-     - -26.4 ps, +1.5 ps
-     - -146.0 ps, -35.3 ps
+     - not recorded
+     - +1.8 ps, -7.8 ps
    * - WNS, hold at global route, after repair
-     - +29.7 ps, +9.5 ps
-     - -74.1 ps, -27.4 ps
+     - +48.2 ps, +2.5 ps
+     - -43.2 ps, -3.0 ps
    * - global route overflow
      - 0
      - 0
    * - WNS, hold after detailed route, extracted
-     - +78.1 ps, +2.8 ps
-     - -33.5 ps, -29.8 ps
+     - +67.9 ps, +1.3 ps
+     - -30.2 ps, -6.8 ps
    * - router violations
      - 0
      - 0
    * - WNS, TNS, hold after the ECO, extracted
      - (final)
-     - -41.4 ps, -221 ps, -6.9 ps
+     - -28.1 ps, -124.3 ps, +0.5 ps
    * - WNS, TNS, hold after the closing stage, extracted
      - (no closing stage)
-     - -4.2 ps, -7.1 ps, +2.0 ps
+     - +13.8 ps, 0, +3.1 ps
    * - final WNS, TNS, hold, extracted
-     - +71.0 ps, 0, +3.1 ps
-     - +5.8 ps, 0, +2.0 ps (sign-off: +7.5 ps, +1.6 ps)
+     - +65.2 ps, 0, +8.4 ps (sign-off: +65.2 ps, +8.4 ps)
+     - +16.4 ps, 0, +3.1 ps (sign-off: +16.4 ps, +3.1 ps)
+   * - hold buffers in the final layout
+     - 1,899
+     - 8,260
    * - cell area without fill, taps included
-     - 3,892 um2 (sign-off)
-     - 7,534 um2 (sign-off)
+     - 3,915 um2 (sign-off)
+     - 9,189 um2 (sign-off)
    * - run time on 8 threads
-     - 36 minutes from synthesis to views
-     - 57 minutes from floorplan to the extracted detailed route, then 26
-       minutes of ECO, 12 of closing stage and 4 of swap and port hold
-       stages, besides their extractions and views
-
-Closing run 4 (commit ``ff85834``, run record "Top closing and swap
-stages"), which was built stage by stage, had reached sign-off with setup
-+5.2 ps and hold +3.4 ps; its tree and routing differ from the rebuild's
-(run record "Rebuild from a clean checkout", section "Repeatability of the
-top's clock-tree stage").
+     - about 47 minutes from synthesis to views
+     - about 5 hours from synthesis to views, 77 minutes of them in the
+       global-route stage (54 in its hold repair on the plain route), 50 in
+       the detailed route, 70 in the ECO and 60 in the closing stage
 
 Floorplan and scan check
 ------------------------

@@ -78,6 +78,7 @@ top-closure,fa5b840,fss_top,grt,-18.3,-999.9,-3.7,0,,9025.3
 top-closure,fa5b840,fss_top,route,-36.8,-492.7,-8.2,,0,
 top-closure,fa5b840,fss_top,eco,-52.6,-153.0,-4.9,,0,
 top-closure,4dfbe1e,fss_top,close,9.1,0.0,-0.8,,0,
+top-closure,2c6c98b,fss_top,final,8.9,0.0,-0.7,,0,
 port-clock,0aed41c,fss_bank,place,82.1,0.0,,,,3609.3
 port-clock,0aed41c,fss_bank,cts,32.6,0.0,12.9,,,3898.3
 port-clock,0aed41c,fss_bank,grt,48.2,0.0,2.5,0,,3909.3
@@ -91,3 +92,5 @@ port-clock,0aed41c,fss_top,route,-30.2,-2013.6,-6.8,,0,
 port-clock,0aed41c,fss_top,eco,-28.1,-124.3,0.5,,0,
 port-clock,0aed41c,fss_top,close,13.9,0.0,3.1,,0,
 port-clock,0aed41c,fss_top,final,14.3,0.0,3.1,,0,
+view-margin,f3149fe,fss_top,close,13.8,0.0,3.1,,0,
+view-margin,f3149fe,fss_top,final,16.4,0.0,3.1,,0,

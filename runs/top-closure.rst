@@ -230,9 +230,9 @@ What stays open at the top, with its cause:
   1's output registers into the release queues, which the views time a few
   ps better; neither was traced further in this pass.
 
-The placed and routed pictures of this run are ``fss_top-place.png`` and
-``fss_top-route.png``; ``fss_bank-route.png`` is the bank of run
-``resistance-aware``.
+The placed picture of this run is ``fss_top-place.png``. Its routed picture
+was ``fss_top-route.png`` until later runs replaced it; ``fss_bank-route.png``
+is the bank of run ``resistance-aware``.
 
 Release bars
 ------------
