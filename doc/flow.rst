@@ -254,11 +254,10 @@ layout, from the last full run of each level:
      - -43.2 (-59.6), -30.2 (-46.6), +16.4 (+0.0) ps
    * - RC fit, resistance-aware global-route estimate, nets over 20 um
      - +0.1% in total, 67.8% within 15%
-     - not read on this layout (the check's global route ran over its 900 s
-       limit); +0.4% and 71.4% on run ``top-closure``
+     - +0.6% in total, 71.3% within 15%
    * - RC fit, placement estimate
      - +5.6% in total, 62.4% within 15%
-     - not read on this layout
+     - +5.5% in total, 62.5% within 15%
 
 The bank lies within every stage margin of the section above. The top lies
 within its floorplan, placement and tree margins and outside its global-route

@@ -808,8 +808,8 @@ them is a check of the ``signoff`` command, and none changes a view.
    * - ``rc-fit``, pre-route capacitance against extraction on nets over
        20 um
      - 5% in total, 15% on nine nets in ten
-     - bank +0.1% and 67.8% of nets, top +0.4% and 71.4% of nets (previous
-       layout; not read on this one), on the global-route estimate at SS
+     - bank +0.1% and 67.8% of nets, top +0.6% and 71.3% of nets, on the
+       global-route estimate at SS
      - The estimate is the flow's own. The views come from the extraction.
    * - ``stage-margins``, each stage's WNS against the sign-off WNS
      - the stage's written margin

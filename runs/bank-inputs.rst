@@ -172,3 +172,99 @@ The top was signed off from the main checkout with the lock compared
 The hand-off views of the top were refreshed from this build (``make
 handoff-update-top``); the abstract kept its bytes, and the Liberty views
 changed by the closing stage's swaps.
+
+Own checks
+----------
+
+``make signoff`` ran the project's own checks on this build (``make
+own-checks``): scan shift, flat timing and layout targets pass at both
+levels (SLVT 19.0% at the top), and clock-tree, RC fit and stage margins stay
+open, with the figures in ``signoff/pending``. The RC fit check of the top,
+whose sessions now have 2,700 s each, read this layout; each of its
+global-route sessions took about 1,000 s on one thread.
+
+.. code-block:: text
+
+   corner estimate       nets  estimate fF  extracted fF   total  within 15%
+   slow   placement     10300     142437.8      135036.4   +5.5%       62.5%
+   slow   global route  10300     135873.8      135036.4   +0.6%       71.3%
+   clock  corner  period  insertion min     max    skew  limit  (ps)
+   clk    slow      1000          359.2   492.2   133.0   30.0
+   clk    fast      1000          216.4   317.0   100.6   30.0
+
+Release 1.0
+-----------
+
+``make signoff THREADS=8`` ran in the clone of run ``port-clock``, brought to
+commit ``91921e2``, with its build folder. Make found every stage current by
+content hash and rebuilt nothing. It then ran sign-off on both levels (the
+lock is not compared there, as the clone has no lock beside it) and the own
+checks, and ended:
+
+.. code-block:: text
+
+   own-checks: PASS scan-shift-bank
+   own-checks: PASS scan-shift-top
+   own-checks: PASS flat-timing
+   own-checks: FAIL clock-tree-bank
+   own-checks: FAIL clock-tree-top
+   own-checks: PASS layout-targets-bank
+   own-checks: PASS layout-targets-top
+   own-checks: FAIL rc-fit-bank
+   own-checks: FAIL rc-fit-top
+   own-checks: PASS stage-margins-bank
+   own-checks: FAIL stage-margins-top
+   OWN CHECKS FAIL
+   signoff: fss_bank SIGNOFF PASS fss_bank: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   signoff: fss_top SIGNOFF PASS fss_top: 30 passed; not applicable: lock, frozen, antenna, faults
+
+After the top's record (commit ``95f7719``), ``signoff run --release`` was
+run from the main checkout at that commit on both levels. The bank, with
+``-j 4``, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS fss_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The top, with ``-j 6``, printed (check lines and verdict, notes left out):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 45 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  design       14 of 14 items passed, 77 s
+   PASS  structure    7 of 7 items passed, 101 s
+   PASS  grid         7 of 7 items passed, 114 s
+   PASS  equiv        6 of 6 items passed, 121 s
+   PASS  crossings    7 of 7 items passed, 359 s
+   PASS  parasitics   3 of 3 items passed, 577 s
+   PASS  electrical   13 of 13 items passed, 577 s
+   PASS  slack        36 of 36 items passed, 581 s
+   PASS  corners      11 of 11 items passed, 581 s
+   PASS  lvs          7 of 7 items passed, 605 s
+   PASS  bench        16 of 16 items passed, 730 s
+   PASS  coverage     3 of 3 items passed, 904 s
+   PASS  power        4 of 4 items passed, 911 s
+   PASS  routing      6 of 6 items passed, 1342 s
+   PASS  macros       15 of 15 items passed, 1646 s
+   PASS  exceptions   3 of 3 items passed, 1775 s
+   PASS  clocks       16 of 16 items passed, 1776 s
+   PASS  constrained  19 of 19 items passed, 1776 s
+   PASS  sdc          23 of 23 items passed, 1777 s
+   PASS  gatesim      24 of 24 items passed, 1786 s
+   PASS  ir           2 of 2 items passed, 1812 s
+   PASS  rtl          6 of 6 items passed, 2114 s
+   PASS  mutants      2 of 2 items passed, 3006 s
+   PASS  drc          3 of 3 items passed, 3343 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS fss_top: 31 passed; not applicable: frozen, antenna, faults
+
+Commit ``95f7719`` is release 1.0. Three of the project's own checks stay
+open, each in ``signoff/pending`` with its figure and cause.

@@ -8,48 +8,51 @@ asked, and it holds a flow's descriptors in arrival order while the query is
 open. The block is built on ASAP7 at 1.0 GHz as a top level, `fss_top`, with
 one hardened partition, the directory bank `fss_bank`, placed four times.
 
-![fss_top routed, with the four banks as hardened blocks (run port-clock, commit 0aed41c)](runs/fss_top-route.png)
+![fss_top routed, with the four banks as hardened blocks (run view-margin, commit f3149fe)](runs/fss_top-route.png)
 
 ## Status
 
-Both levels were built from the RTL in a fresh clone at commit `0aed41c`
-with `make gds-bank views-bank THREADS=8` and `make gds-top views-top
-THREADS=8`, and signed off from the main checkout with the lock compared
-(run `port-clock`, run record "Port-register clocks at the top"):
+This is **release 1.0**, at commit `95f7719`. Both levels give **SIGNOFF
+PASS**, with the lock compared and with `signoff run --release`:
 
-- `fss_bank` gives **SIGNOFF PASS**, and `signoff run --release` on it gives
-  SIGNOFF PASS too. Every stage wrote what the earlier bank build at the
+- `fss_bank` was built from the RTL in a fresh clone at commit `0aed41c`
+  (run `port-clock`). Every stage wrote what the earlier bank build at the
   same inputs had written (run `resistance-aware`), so its figures and its
   hand-off views in `handoff/fss_bank` are unchanged.
-- `fss_top` gives **SIGNOFF PASS** (30 checks passed): setup +14.3 ps,
-  hold +3.1 ps, and the port registers within 32.9 ps of the mean clock
-  arrival at SS (limit 50 ps), since the tree and ECO stages now delay the
-  leaves whose port registers arrive early. Its hand-off views are in
-  `handoff/fss_top`. `signoff run --release` on it gives SIGNOFF PASS
-  too (31 checks).
+- `fss_top` was built from the RTL in the same clone (run `port-clock`), and
+  its closing stage and the stages after it were run again at commit
+  `f3149fe` (run `view-margin`, run record "Bank inputs against their
+  views"). The closing stage now keeps a setup margin on every bank input for
+  what the bank's timing view leaves out, so flat timing with the banks'
+  netlists passes (+1.2 ps; -9.9 ps before). Sign-off reads setup +16.4 ps
+  and hold +3.1 ps. Its hand-off views are in `handoff/fss_top`.
 
-Release 1.0 is not named yet. Both levels pass sign-off and its release
-bars at this build, but four of the project's own checks stay open (below),
-so `make signoff` still fails at its own-check step.
+In that clone, brought to commit `91921e2` with its build folder, `make
+signoff THREADS=8` rebuilt nothing, gave SIGNOFF PASS at both levels (the
+lock is compared only in the main checkout), and failed at its own-check
+step on the three open items below. Commit `95f7719` adds only the top's
+sign-off record, and the commits after it only records and documents. The
+output of both `--release` runs is in the run record "Bank inputs against
+their views".
 
 ## Targets and results
 
-| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`) | `fss_top` (run `port-clock`, commit `0aed41c`) | State |
+| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`) | `fss_top` (run `view-margin`, commit `f3149fe`) | State |
 |---|---|---|---|---|
-| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +65.2 ps (sign-off) | +14.3 ps (sign-off) | met |
+| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +65.2 ps (sign-off) | +16.4 ps (sign-off) | met |
 | hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +8.4 ps (sign-off) | +3.1 ps at FF (sign-off) | met |
-| flat timing, both levels' netlists and SPEF (own check) | slack >= 0 | | setup -9.9 ps (three endpoints into bank 3), hold +3.1 ps | open |
+| flat timing, both levels' netlists and SPEF (own check) | slack >= 0 | | setup +1.2 ps (into bank 3's `in_desc[156]`), hold +3.1 ps | met |
 | scan shift, 100 MHz | slack >= 0 | met (sign-off); chains shift end to end (own check) | met (sign-off); 20 chains shift end to end (own check) | met |
-| clock slew at TT | 60 ps | 26.3 ps (sign-off) | 47.6 ps (sign-off) | met |
-| port-register skew | 50 ps | 14.7 ps at SS (sign-off) | 32.9 ps at SS, 23.4 ps at TT, 17.6 ps at FF (sign-off) | met |
-| skew over all registers, nominal arrival (own check) | 30 ps | 71.0 ps SS, 48.8 ps FF | 133.0 ps SS, 101.1 ps FF | open |
-| SLVT share | at most 35% | 17.3% routed | 18.9% routed | met |
+| clock slew at TT | 60 ps | 26.3 ps (sign-off) | 46.1 ps (sign-off) | met |
+| port-register skew | 50 ps | 14.7 ps at SS (sign-off) | 33.5 ps at SS, 23.8 ps at TT, 17.8 ps at FF (sign-off) | met |
+| skew over all registers, nominal arrival (own check) | 30 ps | 71.0 ps SS, 48.8 ps FF | 133.0 ps SS, 100.6 ps FF | open |
+| SLVT share | at most 35% | 17.3% routed | 19.0% routed | met |
 | die area (goal) | bank 13,900 um2, top 95,000 um2 | 13,619.8 um2 (141.696 x 96.120 um), 52.6% routed | 94,780.4 um2 (441.558 x 214.650 um), 70.8% routed | met |
 | static IR drop | bank 1.0%, top 2.0% | 0.51% (sign-off) | 1.68% (sign-off) | met |
 | slew, capacitance, fanout | Liberty and SDC limits | met (sign-off) | met (sign-off) | met |
 | DRC, LVS, router check | clean | clean (sign-off) | clean (sign-off) | met |
-| RC fit, resistance-aware global-route estimate, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.1% total, 67.8% within 15% | not read on this layout (the check's global route ran over its 900 s limit); +0.4% and 71.4% on run `top-closure` | total met, per net open |
-| stage WNS against its margin (own check) | within margin | every stage within | global route 57.5 ps and detailed route 44.5 ps from sign-off (margins 45 and 30), the rest within | bank met, top open |
+| RC fit, resistance-aware global-route estimate, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.1% total, 67.8% within 15% | +0.6% total, 71.3% within 15% | total met, per net open |
+| stage WNS against its margin (own check) | within margin | every stage within | global route 59.6 ps and detailed route 46.6 ps from sign-off (margins 45 and 30), the rest within | bank met, top open |
 | `bench_release_rate` (goal) | at least 950 | 1000 (sign-off, through the top's bench) | 1000 (sign-off) | met |
 | `bench_pair_rate` | at least 1980 | 2000 | 2000 | met |
 | `bench_bank_rate` | at least 990 | 1000 | 1000 | met |
@@ -77,34 +80,64 @@ synthesis, placement and tree stages (run record "Repeatability of the top's
 stages"); the top's routing and later stages gave the same figures as an
 earlier run of the same commit, but were not compared byte for byte.
 
-Open, each with its figure and cause in `signoff/pending`: flat timing of
-the top (-9.9 ps on three bank inputs, which sign-off with the banks' views
-passes at +14.3 ps), skew over all registers against the project's 30 ps,
-the RC fit's per-net share, and the top's global-route and detailed-route
-stage margins.
+Open, each with its figure and cause in `signoff/pending`: skew over all
+registers against the project's 30 ps, the RC fit's per-net share, and the
+top's global-route and detailed-route stage margins. The RC fit stands
+after three changes to the pre-route estimate (run record "Wire RC by
+layer"). The top's clock tree is not yet designed as a trunk, and its route
+stages still repair on a plain route.
 
-Known weaknesses: the top's tree is the builder's H-tree on the register
-net, with the clock gates' subtrees, the banks and the port registers'
-leaves balanced afterwards, not a designed trunk, and its skew over all
-registers is 133 ps at SS. The top's global-route stage repairs on a plain
-route because the router stops with GRT-0183 on incremental routes after a
-resistance-aware one, and each post-route stage's detailed route reroutes
-most nets, so the top's route stages read 45 to 58 ps below sign-off. A
-drain still closes a bank to new descriptors, for about n + 5 cycles for n
-held descriptors with its stream free (the specification states it as the
-one exception besides directory writes), and a backlog alternating between
-streams waits at its queue's head while the head's stream is full (design
-review C2, not tested). The SRAMs have typical-only views, so every figure
-on an SRAM path is an estimate with a 10% derate. The bank's surviving
-mutant (its output register's clock gate held open) and both of the top's
-change nothing at the top's ports that a test can see. A free-slot bit of bank
-3's hold queue held at 0 matters only with slots 0 to 237 all in use, and the
-40-slot ready threshold stops the fill at about 232 (the bench's fill tests
-now hold every bank to the threshold exactly). The tracker's `expire_timeout`
-held at 0 in its state update leaves only the message's state field stale on
-a time-out, which a bank never reads, because a time-out's verdict is fixed.
-The flat timing check counts only drivers with a load among those
-without parasitics, and its 2% share allows about 3,400 of them at the top.
+## Release 1.0
+
+Release 1.0 is commit `95f7719`, signed off as above. `make handoff` writes
+for each level into `build/handoff/LEVEL`: the GDS (SRAMs as empty cells),
+the routed DEF, the abstract LEF, Liberty views at SS, TT and FF, the netlist
+without fill and taps, the SPEF, the SDC of each mode (`func.sdc`,
+`shift.sdc`) and a manifest of checksums. The text views (LEF, Liberty, SDC
+and the manifest) are committed in `handoff/fss_top` and `handoff/fss_bank`,
+and sign-off's rebuilt check compares them with a rebuild. The integration
+notes tell the chip team how to use them.
+
+Known weaknesses:
+
+- The top's tree is the builder's H-tree on the register net, with the clock
+  gates' subtrees, the banks and the port registers' leaves balanced
+  afterwards, not a designed trunk. Its skew over all registers is 133 ps at
+  SS, against the project's 30 ps; the port registers, on which the port
+  budgets depend, are within 33.5 ps of the mean (limit 50 ps).
+- The top's global-route stage repairs on a plain route, because the router
+  stops with GRT-0183 on incremental routes after a resistance-aware one, and
+  each post-route stage's detailed route reroutes most nets. The top's route
+  stages therefore read 47 to 60 ps below sign-off, outside their margins.
+- The pre-route estimate matches the extraction in total at both levels, but
+  only about 68% of nets lie within 15% of it, against 90%.
+- The timing views give one setup figure for each input, taken at a sharp
+  edge and without the early derate on the block's clock. Flat timing read
+  paths into a bank's inputs up to 35 ps worse than the views did. The top's
+  closing stage keeps a margin for that on every bank input, and the slowest
+  of them passes flat by 1.2 ps. The top's own views are written the same
+  way, so the chip must drive its inputs with sharp edges or keep the same
+  margin (integration notes, section "Views").
+- A drain still closes a bank to new descriptors, for about n + 5 cycles for
+  n held descriptors with its stream free (the specification states it as
+  the one exception besides directory writes). A backlog alternating between
+  streams waits at its queue's head while the head's stream is full (design
+  review C2, not tested).
+- The SRAMs have typical-only views and no layout, so every figure on an
+  SRAM path is an estimate with a 10% derate, and DRC and LVS stop at their
+  pins.
+- The bank's surviving mutant (its output register's clock gate held open)
+  and both of the top's change nothing at the top's ports that a test can
+  see. A free-slot bit of bank 3's hold queue held at 0 matters only with
+  slots 0 to 237 all in use, and the 40-slot ready threshold stops the fill
+  at about 232. The tracker's `expire_timeout` held at 0 in its state update
+  leaves only the message's state field stale on a time-out, which a bank
+  never reads, because a time-out's verdict is fixed.
+- The flat timing check counts only drivers with a load among those without
+  parasitics, and its 2% share allows about 3,400 of them at the top.
+- The top's routing and later stages were not compared byte for byte
+  between two builds, so a rebuild must pass sign-off again before its views
+  replace the committed ones.
 
 ## Using the repository
 
