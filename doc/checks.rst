@@ -141,7 +141,7 @@ top's figures include the banks' registers. The session takes the 5% on-chip
 variation derates off before it reads the arrivals, because the skew of a tree
 is the spread of its nominal arrivals. With the derates on, the late maximum
 less the early minimum counted about a tenth of the insertion delay as skew
-(27.7 ps of the bank's 105.6 ps at SS). A clock whose port drives more
+(27.7 ps of the bank's 105.6 ps at SS, at commit ``e3c5670``). A clock whose port drives more
 than 64 pins directly has no tree yet, and the check fails without a figure.
 
 The skew limit comes from the sign-off rule for registers on port paths,

@@ -10,7 +10,8 @@ run with ``make model``, which builds each model with rumur, compiles it with
 an error or runs past 300 s. The verifiers and their logs are written to
 ``build/model``.
 
-.. list-table::
+.. list-table:: ``make model`` at commit ``a06a57a``, with the release path of the
+   one-per-cycle release in the pipeline model
    :header-rows: 1
 
    * - Model
@@ -22,12 +23,12 @@ an error or runs past 300 s. The verifiers and their logs are written to
      - ``model/fss_messages.m``
      - 5,196,172
      - 50,966,668
-     - 83 s
+     - 93 s
    * - bank pipeline
      - ``model/fss_bank_pipeline.m``
-     - 4,913,035
-     - 14,105,122
-     - 77 s
+     - 7,628,401
+     - 22,014,970
+     - 143 s
 
 Most of each run is the liveness pass, which rumur runs on one thread.
 

@@ -437,7 +437,7 @@ at once for a counter being read, so a read returns the current value.
 Size
 ~~~~
 
-At the first synthesis the bank has 23,750 cells (4,103 flip-flops) with
+At the first synthesis (commit ``f1d053e``) the bank has 23,750 cells (4,103 flip-flops) with
 ``PENDING_ENTRIES`` = 12, on plan. The top has 32,808 cells of its own
 (8,444 flip-flops), against a first estimate of 17,000 that left out most of
 the hub's storage. The tracker's 64 records with their timers and send and
