@@ -106,8 +106,13 @@ Note the following about the views before you time with them:
   edge to them. The top's closing stage allows 7 ps plus 0.17 ps for each ps
   of edge above 16 ps on every bank input (physical design guide, section
   "Timing views and hand-off"). The top's own views are written the same
-  way, so drive its inputs with sharp edges, or give paths into them the
-  same allowance, or time the chip flat.
+  way, and their figures are further off, because the top's clock reaches
+  its registers later. For ``link_tx_ready`` and ``prs0_desc[100]`` the slow
+  view's setup is 23.2 and 21.3 ps smaller, and the fast view's hold 22.5
+  and 22.2 ps smaller, than the same session reads with the derates, at the
+  ``BUFx4`` edge (run ``view-margin``). Add about 25 ps to the setup and the
+  hold of every input of ``fss_top``, more where you bring a slow edge, or
+  time the chip flat.
 - Timing repair cloned a few clock-gate nets in the top and named them after
   their flat originals, so their names hold a hierarchy separator
   (``clonenet_1_u_crossbar/...``). The netlist writes each as one escaped name

@@ -192,6 +192,34 @@ global-route sessions took about 1,000 s on one thread.
    clk    slow      1000          359.2   492.2   133.0   30.0
    clk    fast      1000          216.4   317.0   100.6   30.0
 
+The top's own views
+-------------------
+
+The top's views are written the same way. Two of its inputs were timed in
+the slow and the fast views' own sessions (``flow/scripts/views.tcl`` with
+``report_checks`` in place of ``write_timing_model``, derates on, the
+``BUFx4`` edge at the input), and compared with the figures that the views
+hold:
+
+.. list-table:: ps, run ``view-margin``
+   :header-rows: 1
+
+   * - Input
+     - Setup at SS, view and derated
+     - Hold at FF, view and derated
+   * - ``link_tx_ready`` (falling)
+     - -84.8 and -61.6
+     - 187.6 and 210.1
+   * - ``prs0_desc[100]`` (rising setup, falling hold)
+     - -206.4 and -185.1
+     - 186.9 and 209.1
+
+The views ask 21 to 23 ps less of the chip than the derated timing does, in
+both setup and hold, mostly the 5% derates on about 385 to 400 ps of clock
+inside the top. The integration notes tell the chip team to add about 25 ps.
+Writing the views from a derated analysis would change the bank's views too,
+and with them every stage of the top, so it was not done in this run.
+
 Release 1.0
 -----------
 

@@ -116,8 +116,11 @@ Known weaknesses:
   paths into a bank's inputs up to 35 ps worse than the views did. The top's
   closing stage keeps a margin for that on every bank input, and the slowest
   of them passes flat by 1.2 ps. The top's own views are written the same
-  way, so the chip must drive its inputs with sharp edges or keep the same
-  margin (integration notes, section "Views").
+  way: two of its inputs read 21 to 23 ps less setup and hold through the
+  views than with the derates, so the chip must allow about 25 ps more at
+  each input of `fss_top`, or time flat (integration notes, section
+  "Views"). Writing the views from a derated analysis would change the
+  bank's views and rebuild the top, and was not done.
 - A drain still closes a bank to new descriptors, for about n + 5 cycles for
   n held descriptors with its stream free (the specification states it as
   the one exception besides directory writes). A backlog alternating between
