@@ -138,3 +138,21 @@ same extractions, and the ECO read the same figures:
 
 The top's closing, swap, slew and port hold stages and its views had not
 run when this record was written, so they have still not been run twice.
+
+The top's global-route stage changed at commit ``f555b40``, and the bank's
+stage script with it (a switch that only the top's settings clear). At
+commit ``4a64014`` the second build's folder was brought to the new flow
+and ``make`` run again at 8 threads. The bank's global route ran again and
+wrote ``6_grt.odb`` ``729696a9...``, the same as before the change, so its
+later stages stayed as they were. The top's stage ran on the same
+``5_cts.odb`` three times: in that build and in a scratch folder at 8
+threads, and earlier in the trial of run ``grt-slew-place`` at 4 threads.
+All three wrote ``6_grt.odb`` ``a2e0d571...`` and read the same figures:
+
+.. code-block:: text
+
+   [14:34:13] 6_grt: WNS 5.7 ps, TNS 0.0 ps, hold -10.7 ps, hold TNS -86.0 ps, slew 282, capacitance 0, fanout 0 misses
+
+The second build's closing stage at commit ``566a897`` did not finish, so
+the top's closing, swap, slew and port hold stages of the release's flow
+have still not been run twice.
