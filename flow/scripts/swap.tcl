@@ -35,11 +35,10 @@ if { [file exists flow/$level/swap.tcl] } {
 
 # Hold between two registers whose cells are all of the slowest flavour: the launching register one flavour slower
 # Such a path (a scan neighbour's output through RVT hold buffers into the next flop's scan input) has nothing else
-# to swap. The
-# twin is taken with the scan flops' dont-use entry set aside, since that entry keeps repair from inserting scan flops
-# and does not bar another flavour of one already placed.
+# to swap. The twin is taken with the scan flops' dont-use entry set aside, since that entry keeps repair from
+# inserting scan flops and does not bar another flavour of one already placed.
 proc swap_launch_for_hold { target setup_floor } {
-  set paths {}
+  set starts [dict create]
   foreach path [endpoint_paths min fast $target] {
     if { [get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port] } {
       continue
@@ -54,12 +53,15 @@ proc swap_launch_for_hold { target setup_floor } {
     if { $slower > 0 } {
       continue
     }
-    lappend paths $path
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
+    dict set starts [$inst getName] $inst
   }
+
+  # Check each launching register's setup only once every path has been read
+  # The timing update behind a pin's setup slack frees the paths found before it. Reading a later path's start
+  # point then stopped OpenSTA on an assertion in Path::prevArc.
   set swaps [dict create]
-  foreach path $paths {
-    set start [get_property $path startpoint]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+  foreach inst [dict values $starts] {
     set master [$inst getMaster]
     if { ![$master isSequential] || ![regexp {_(SL|L)$} [$master getName] -> flavour] } {
       continue
