@@ -100,3 +100,6 @@ grt-slew-route,566a897,fss_top,grt,2.6,0.0,-6.8,0,,8958.2
 grt-slew-route,566a897,fss_top,route,-78.7,-563.4,-17.6,,0,
 grt-slew-place,f555b40,fss_top,grt,5.7,0.0,-10.7,0,,8896.5
 grt-slew-place,f555b40,fss_top,route,-19.1,-187.1,-19.9,,0,
+trunk-2,1bf60ac,fss_top,cts,-34.9,-82.7,8.1,,,
+trunk-2,1bf60ac,fss_top,grt_initial,-16.8,-511.0,-10.0,0,,
+trunk-2,1bf60ac,fss_top,grt,-14.5,-14.5,-5.4,0,,
