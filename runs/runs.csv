@@ -103,3 +103,7 @@ grt-slew-place,f555b40,fss_top,route,-19.1,-187.1,-19.9,,0,
 trunk-2,1bf60ac,fss_top,cts,-34.9,-82.7,8.1,,,
 trunk-2,1bf60ac,fss_top,grt_initial,-16.8,-511.0,-10.0,0,,
 trunk-2,1bf60ac,fss_top,grt,-14.5,-14.5,-5.4,0,,
+domain-tree,101738e,fss_bank,cts,55.3,0.0,11.0,,,
+domain-tree,101738e,fss_bank,grt,52.4,0.0,13.7,0,,
+domain-tree,101738e,fss_bank,route,81.8,0.0,6.7,,0,
+domain-tree,101738e,fss_bank,final,71.5,0.0,6.3,,0,
