@@ -243,35 +243,33 @@ layout, from the last full run of each level:
 
    * - Figure
      - ``fss_bank``, run ``port-clock`` (commit ``0aed41c``)
-     - ``fss_top``, runs ``port-clock`` (commit ``0aed41c``) up to the ECO and
-       ``view-margin`` (commit ``f3149fe``) from the closing stage on
+     - ``fss_top``, runs ``port-clock`` (commit ``0aed41c``) up to the tree
+       and ``slew-repair`` (commit ``863979d``) from the global route on
    * - sign-off WNS
      - +65.2 ps
-     - +16.4 ps
+     - +19.5 ps
    * - floorplan, place, tree (difference to sign-off)
      - +173.5 (+108.3), +82.1 (+16.9), +32.6 (-32.6) ps
-     - +154.3 (+137.9), +53.7 (+37.3), +30.5 (+14.1) ps
+     - +154.3 (+134.8), +53.7 (+34.2), +30.5 (+11.0) ps
    * - global route, detailed route, final (difference)
      - +48.2 (-17.0), +67.9 (+2.7), +65.2 (+0.0) ps
-     - -43.2 (-59.6), -30.2 (-46.6), +16.4 (+0.0) ps
+     - +5.7 (-13.8), -19.1 (-38.6), +19.5 (+0.0) ps
    * - RC fit, resistance-aware global-route estimate, nets over 20 um
      - +0.1% in total, 67.8% within 15%
-     - +0.6% in total, 71.3% within 15%
+     - +0.4% in total, 71.0% within 15%
    * - RC fit, placement estimate
      - +5.6% in total, 62.4% within 15%
-     - +5.5% in total, 62.5% within 15%
+     - +4.5% in total, 62.3% within 15%
 
 The bank lies within every stage margin of the section above. The top lies
-within its floorplan, placement and tree margins and outside its global-route
-(45 ps) and detailed-route (30 ps) margins, because that build's
-global-route stage repaired on a plain route and each post-route stage
-reroutes most nets; its ECO and closing stages close the rest (run records
-"Port-register clocks at the top" and "Bank inputs against their views").
-With the flow's present global-route settings, which keep the first route
-and repair only slew on the placement estimate, the same tree read +5.7 ps
-at global route and -19.1 ps at detailed route in a trial outside make (run
-record "Global-route repair at the top"); the later stages and sign-off have
-not been run on it.
+within its floorplan, placement, tree and global-route margins and outside
+its detailed-route margin (30 ps) by 8.6 ps. Its global route keeps the
+first, resistance-aware route and repairs only slew on the placement
+estimate, and leaves hold to the ECO stage, whose repair reroutes most nets
+and costs setup that the closing stage recovers (run record "Top on the
+slew-only global-route repair"). With the release's repair on a plain
+route, the same tree had read 59.6 and 46.6 ps below sign-off at global and
+detailed route (run record "Global-route repair at the top").
 
 Constraints
 -----------

@@ -21,75 +21,26 @@ built in the physical design guide.
 
 Both levels were built from the present RTL, in which a bank releases its held
 descriptors at one per cycle and the tracker registers its key compare (run
-record "RTL freeze", section "Changes after the freeze"). Both were built
-from the RTL in one fresh clone at commit ``0aed41c`` (run ``port-clock``,
-run record "Port-register clocks at the top"). The top's closing stage and
-the stages after it were then run again in that clone at commit ``f3149fe``,
-with setup margins at the banks' inputs (run ``view-margin``, run record
-"Bank inputs against their views"). Both levels give ``SIGNOFF PASS``, and
-this is release 1.0. The bank's stages wrote what its earlier run
-``resistance-aware`` (commit ``69cc059``) had written, so its figures under
-any of these names are the same. The views in ``handoff/fss_top`` and
-``handoff/fss_bank`` are those of this build. The caption of each table names the run record and commit that
-its figures were read from. Where a caption still names run record "Closing
-the top with the release queues" (commit ``2c6c98b``) for the top, the
-figures describe the top's previous layout, whose floorplan, pins, grid and
-placement this build repeats, and whose sign-off failed on port-register
-skew and one hold pair. Where a caption names run record "Rebuild from a
-clean checkout" (commit ``a498f77``), the top's figures in that table
-describe an older top, built from the RTL before the one-per-cycle release.
-Each figure stands in one table only, so that a later rebuild changes the
-tables and nothing else.
-
-Views
------
-
-``make handoff`` copies the views of both levels into ``build/handoff/fss_top``
-and ``build/handoff/fss_bank``, and writes in each folder a manifest
-(``manifest.sha256``) with the checksum of every view, so that you can confirm
-that what you received is what the build wrote. The abstract, the timing views
-and the constraints of both levels are also committed with their manifest in
-``handoff/fss_top`` and ``handoff/fss_bank`` at the repository's root, where
-you can read them without a build. The netlist, the GDS, the DEF and the
-parasitics come only from ``make handoff``, since the repository holds no
-netlist or layout, and the committed manifest holds their checksums.
-
-.. list-table:: Files of each level in ``build/handoff/LEVEL``
-   :header-rows: 1
-
-   * - File
-     - Contents
-   * - ``LEVEL.gds``
-     - layout
-   * - ``LEVEL.lef``
-     - abstract
-   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C)
-   * - ``LEVEL.def``
-     - routed layout as DEF
-   * - ``LEVEL.v``
-     - netlist, without fill and tap cells
-   * - ``LEVEL.spef``
-     - parasitics extracted from the routed level
-   * - ``func.sdc``, ``shift.sdc``
-     - constraints of the functional and the scan shift mode
-
-For floorplanning and routing you need only the top's abstract and GDS. The
-top's GDS already holds the bank's layout, which is merged in when the top is
-streamed. The SRAMs are empty cells in both GDS files, because the kit has no
-layout for them: ``fakeram7_128x64`` and ``fakeram7_64x256`` in the top, and
-``fakeram7_256x34`` and ``fakeram_256x128`` in each bank. You must merge their
-layout at the chip level, or treat them as black boxes as sign-off did.
-
-For timing you can use the top's Liberty views alone. For flat timing or a
-gate-level simulation, read both netlists. The top's netlist instantiates the
-module ``fss_bank`` four times (``u_bank0`` to ``u_bank3``), and the bank's
-netlist defines it. Read the top's SPEF on the top and the bank's SPEF on each
-bank instance (``read_spef -path u_bankN``), as the flat timing of the top
-does (checks beside sign-off, section "Flat timing of the top").
-
-Note the following about the views before you time with them:
+record "RTL freeze", section "Changes after the freeze"). The bank is that of
+run ``port-clock`` (commit ``0aed41c``), which a build from an empty build
+folder at commit ``566a897`` wrote again byte for byte. The top was rebuilt
+from its global route on the flow of commit ``863979d`` (run
+``slew-repair``, run record "Top on the slew-only global-route repair").
+Both levels give ``SIGNOFF PASS``, and this is release 1.1. The bank's
+stages wrote what its earlier run ``resistance-aware`` (commit ``69cc059``)
+had written, so its figures under any of these names are the same. The views
+in ``handoff/fss_top`` and ``handoff/fss_bank`` are those of this build. The
+caption of each table names the run record and commit that its figures were
+read from. Where a caption names run record "Port-register clocks at the
+top" (commit ``0aed41c``) for the top, the figures describe the outline,
+pins, grid and placement, which this build shares with it. Where a caption
+still names run record "Closing the top with the release queues" (commit
+``2c6c98b``) for the top, the figures describe the top's previous layout,
+whose floorplan, pins, grid and placement this build repeats, and whose
+sign-off failed on port-register skew and one hold pair. Where a caption
+names run record "Rebuild from a clean checkout" (commit ``a498f77``), the
+top's figures in that table describe an older top, built from the RTL before
+the one-per-cycle release.
 
 - Each output of a timing view has one clock-to-output table, taken from the
   late analysis. A timer that reads the view for hold therefore sees the
@@ -110,9 +61,11 @@ Note the following about the views before you time with them:
   its registers later. For ``link_tx_ready`` and ``prs0_desc[100]`` the slow
   view's setup is 23.2 and 21.3 ps smaller, and the fast view's hold 22.5
   and 22.2 ps smaller, than the same session reads with the derates, at the
-  ``BUFx4`` edge (run ``view-margin``). Add about 25 ps to the setup and the
-  hold of every input of ``fss_top``, more where you bring a slow edge, or
-  time the chip flat.
+  ``BUFx4`` edge, measured on the views of release 1.0 (run
+  ``view-margin``) and not again on those of run ``slew-repair``, which are
+  written the same way. Add about 25 ps to the setup and the hold of every
+  input of ``fss_top``, more where you bring a slow edge, or time the chip
+  flat.
 - Timing repair cloned a few clock-gate nets in the top and named them after
   their flat originals, so their names hold a hierarchy separator
   (``clonenet_1_u_crossbar/...``). The netlist writes each as one escaped name
@@ -255,8 +208,8 @@ its banks (physical design guide, section "Placement"), or paths into and out
 of the block are timed against the wrong edge.
 
 .. list-table:: Insertion delay and skew of ``fss_top`` (sign-off report, the
-   own clock-tree check and the timing views of run ``view-margin``, run
-   record "Bank inputs against their views")
+   own clock-tree check and the timing views of run ``slew-repair``, commit
+   ``863979d``)
    :header-rows: 1
 
    * - Clock, corner
@@ -266,41 +219,41 @@ of the block are timed against the wrong edge.
      - Skew of the port registers about the mean (sign-off, limit)
      - Clock-tree path in the view (``max_clock_tree_path``, rise)
    * - ``clk``, SS
-     - 444.3 ps
-     - 359.2 and 492.2 ps
-     - 133.0 ps
-     - 33.5 ps (50 ps), passed
-     - 467.1 ps
+     - 442.0 ps
+     - 361.4 and 487.6 ps
+     - 126.2 ps
+     - 28.2 ps (50 ps), passed
+     - 462.5 ps
    * - ``clk``, TT
-     - 340.7 ps
+     - 338.6 ps
      - not measured
      - not measured
-     - 23.8 ps (50 ps), passed
-     - 362.2 ps
+     - 18.4 ps (50 ps), passed
+     - 358.2 ps
    * - ``clk``, FF
-     - 283.5 ps
-     - 216.4 and 317.0 ps
-     - 100.6 ps
-     - 17.8 ps (50 ps), passed
-     - 305.6 ps
+     - 281.4 ps
+     - 218.2 and 311.7 ps
+     - 93.6 ps
+     - 16.8 ps (50 ps), passed
+     - 300.4 ps
    * - ``hclk``, SS
-     - 123.1 ps
-     - 116.7 and 129.0 ps
-     - 12.3 ps
-     - 1.7 ps (200 ps), passed
-     - 105.4 ps
+     - 124.7 ps
+     - 118.9 and 129.9 ps
+     - 11.1 ps
+     - 1.0 ps (200 ps), passed
+     - 105.8 ps
    * - ``hclk``, TT
-     - 90.2 ps
+     - 91.4 ps
      - not measured
      - not measured
-     - 2.1 ps (200 ps), passed
-     - 79.4 ps
+     - 1.7 ps (200 ps), passed
+     - 80.6 ps
    * - ``hclk``, FF
-     - 72.7 ps
-     - 68.2 and 76.1 ps
+     - 73.7 ps
+     - 69.4 and 77.4 ps
      - 8.0 ps
-     - 2.2 ps (200 ps), passed
-     - 65.7 ps
+     - 2.0 ps (200 ps), passed
+     - 66.9 ps
 
 The own check reads the skew without the on-chip variation derates, at SS
 and FF only. Its limit of 30 ps is the
@@ -500,8 +453,9 @@ bumps (specification, section "Clock tree and power"). The two levels' drops
 add at a bank's supply pins. Any drop in your bumps, redistribution layer or
 package comes on top of the block's.
 
-.. list-table:: Static drop (sign-off reports of run ``view-margin`` for the
-   top and of run ``port-clock``, commit ``0aed41c``, for the bank)
+.. list-table:: Static drop (sign-off reports of run ``slew-repair``, commit
+   ``863979d``, for the top and of run ``port-clock``, commit ``0aed41c``,
+   for the bank)
    :header-rows: 1
 
    * - Level
@@ -522,24 +476,24 @@ package comes on top of the block's.
 
 .. list-table:: Power of one copy at TT on the testbench's sustained workload,
    ``clk`` at 1.0 GHz and ``hclk`` at 250 MHz (sign-off reports of run
-   ``view-margin`` for the top and of run ``port-clock``, commit ``0aed41c``,
-   for the bank)
+   ``slew-repair``, commit ``863979d``, for the top and of run ``port-clock``,
+   commit ``0aed41c``, for the bank)
    :header-rows: 1
 
    * - Figure
      - ``fss_top``
      - ``fss_bank``
    * - total
-     - 184.2 mW, the four banks included
+     - 184.0 mW, the four banks included
      - 33.2 mW
    * - clock network
-     - 8.1 mW
+     - 8.3 mW
      - 2.3 mW
    * - SRAMs, and at the top the four banks
      - 152.4 mW
      - 27.1 mW
    * - leakage of the level's own cells
-     - 0.60 mW
+     - 0.59 mW
      - 0.72 mW
    * - each clock's share (``clk``, ``hclk``)
      - not measured
@@ -624,59 +578,58 @@ Sign-off timed the top with the banks' timing views. The project's own flat
 timing then timed it with the banks' netlists and parasitics in their place.
 
 .. list-table:: Timing (sign-off reports and the own flat timing check of run
-   ``view-margin``, run record "Bank inputs against their views"; the bank's
-   figures are those of its run ``resistance-aware``, which this build
-   repeated)
+   ``slew-repair``, commit ``863979d``; the bank's figures are those of its
+   run ``resistance-aware``, which this build repeated)
    :header-rows: 1
 
    * - Result
      - ``fss_top``
      - ``fss_bank``
    * - setup WNS, ``func``, at SS, TT and FF
-     - +16.4, +119.7 and +171.8 ps
+     - +19.5, +144.6 and +201.2 ps
      - +65.2, +165.2 and +208.9 ps
    * - hold WNS, ``func``, at SS, TT and FF
-     - +19.6, +13.8 and +3.1 ps
+     - +23.4, +10.2 and +2.1 ps
      - +36.6, +21.4 and +8.4 ps
    * - setup WNS, ``shift``, at SS
-     - +133.1 ps
+     - +125.0 ps
      - +7,667.1 ps
    * - hold WNS, ``shift``, at FF
-     - +3.1 ps
+     - +2.1 ps
      - +8.4 ps
    * - worst setup path, ``func``, SS
-     - from ``link_tx_ready`` into the tracker's link register
-       (``link_tx_data[22]``)
+     - from the crossbar's read slot (``read_slot[4]``) into bank 1's
+       ``in_set[1]``
      - from the update unit's install flag (``s5_install``) to a match
        register of the lookup (``r6_match``)
    * - worst hold path, ``func``, FF
-     - from one ingress stage's descriptor register to the next
-       (``hash_desc`` to ``hub_desc``)
+     - from an ingress's hub descriptor register (``hub_desc[52]``) into a
+       crossbar queue entry
      - from one lookup stage's descriptor register to the next
        (``r5_desc`` to ``r6_payload``)
    * - output ports, setup at SS and hold at FF
-     - +50.0 ps (``scan_out[6]``, from bank 1) and +27.8 ps
-       (``egr0_data[104]``)
+     - +56.0 ps (``scan_out[6]``, from bank 1) and +31.2 ps
+       (``egr0_data[56]``)
      - +100.8 and +30.6 ps
    * - flat timing, setup at SS and hold at FF, ``func``
-     - +1.2 ps (bank 3's ``in_desc[156]`` into its lookup) and +3.1 ps
+     - +2.2 ps (the crossbar into bank 3's lookup register
+       ``r5_desc[106]``) and +2.1 ps
      -
    * - flat timing, setup at SS and hold at FF, ``shift``
-     - +646.9 and +5.2 ps
+     - +640.2 and +7.0 ps
      -
    * - worst slew of any pin at SS (kit limit 320 ps)
-     - 318.8 ps
+     - 313.3 ps
      - 276.1 ps
    * - worst slew at a clock pin at TT (limit 60 ps)
-     - 46.1 ps
+     - 47.9 ps
      - 26.3 ps
 
 Flat timing reads the paths into the banks' inputs worse than the views do,
 by about 7 ps plus 0.17 ps for each ps of edge above 16 ps at the bank's pin
 (section "Views", and physical design guide, section "Timing views and
 hand-off"). The top's closing stage keeps that margin on every bank input,
-and flat timing passes, with 1.2 ps on bank 3's ``in_desc[156]``. Its edge of
-157 ps could not be sharpened by cell swaps alone.
+and flat timing passes, with 2.2 ps on a path from the crossbar into bank 3.
 
 What sign-off checked
 ---------------------
@@ -684,9 +637,8 @@ What sign-off checked
 The ``signoff`` command judged each level on its own. Each row below names
 what it left out or estimated, as its reports state.
 
-.. list-table:: Sign-off of run ``view-margin`` (run record "Bank inputs
-   against their views") for the top and of run ``port-clock``, commit
-   ``0aed41c``, for the bank
+.. list-table:: Sign-off of run ``slew-repair`` (commit ``863979d``) for the top
+   and of run ``port-clock``, commit ``0aed41c``, for the bank
    :header-rows: 1
 
    * - Check
@@ -743,7 +695,7 @@ what it left out or estimated, as its reports state.
    * - DRC
      - pass
      - pass
-     - the deck ran on 194 of the die's 968 windows at the top and 36 of 150
+     - the deck ran on 198 of the die's 990 windows at the top and 36 of 150
        in the bank, markers in rules that stock blocks also break were not
        judged, and the SRAMs are black boxes
    * - LVS
@@ -779,11 +731,10 @@ was computed.
 
 The flow mirrors cells in database order. Every stage of the bank wrote the
 same bytes in a second build on a newly set-up machine, and so did the top's
-synthesis, placement and tree stages (run record "Repeatability of the top's
-stages"). The top's routing, ECO and closing stages gave the same figures in
-two runs of commit ``0aed41c`` but were not compared byte for byte, and the
-closing stage and those after it were run once at commit ``f3149fe``, so a
-rebuild must pass sign-off again before its views replace these.
+stages up to its detailed route (run record "Repeatability of the top's
+stages"). The top's ECO, closing and later stages were run once at commit
+``863979d``, so a rebuild must pass sign-off again before its views replace
+these.
 
 The limits' goals were judged in both levels' sign-off runs and met: the
 die area of each level (94,780.4 um2 against 95,000 at the top, 13,619.8 um2
@@ -796,8 +747,9 @@ Open items
 ``signoff/pending`` lists the project's own checks that stay open. None of
 them is a check of the ``signoff`` command, and none changes a view.
 
-.. list-table:: Rows of ``signoff/pending`` (own checks of run ``view-margin``
-   for the top and of run ``port-clock``, commit ``0aed41c``, for the bank)
+.. list-table:: Rows of ``signoff/pending`` (own checks of run ``slew-repair``,
+   commit ``863979d``, for the top and of run ``port-clock``, commit
+   ``0aed41c``, for the bank)
    :header-rows: 1
 
    * - Row
@@ -806,20 +758,19 @@ them is a check of the ``signoff`` command, and none changes a view.
      - What it means for you
    * - ``clock-tree``, skew over all registers at nominal arrival
      - 30 ps
-     - bank 71.0 ps at SS and 48.8 ps at FF, top 133.0 ps at SS and
-       100.6 ps at FF on ``clk`` (``hclk`` met)
+     - bank 71.0 ps at SS and 48.8 ps at FF, top 126.2 ps at SS and
+       93.6 ps at FF on ``clk`` (``hclk`` met)
      - The port budgets depend on the port registers' skew, which sign-off
        passed, and not on this figure.
    * - ``rc-fit``, pre-route capacitance against extraction on nets over
        20 um
      - 5% in total, 15% on nine nets in ten
-     - bank +0.1% and 67.8% of nets, top +0.6% and 71.3% of nets, on the
+     - bank +0.1% and 67.8% of nets, top +0.4% and 71.0% of nets, on the
        global-route estimate at SS
      - The estimate is the flow's own. The views come from the extraction.
    * - ``stage-margins``, each stage's WNS against the sign-off WNS
      - the stage's written margin
-     - bank every stage within its margin, top every stage but the global
-       route (59.6 ps from sign-off, margin 45 ps) and the detailed route
-       (46.6 ps, margin 30 ps)
+     - bank every stage within its margin, top every stage but the detailed
+       route (38.6 ps from sign-off, margin 30 ps)
      - The flow's stages predict the final timing less well than planned.
        The signed-off timing is unaffected.

@@ -573,7 +573,9 @@ stage. Only where the first route misses setup does it route plainly once
 more before the full repair, because the resizer's incremental routes after
 a resistance-aware route had stopped with ``GRT-0183``. The full repair on
 the plain route took the release build's stage from +1.8 to -43.2 ps (run
-record "Global-route repair at the top").
+record "Global-route repair at the top"). Carried to sign-off, the present stage read
++5.7 ps and the detailed route -19.1 ps, against +19.5 ps at sign-off (run
+record "Top on the slew-only global-route repair").
 
 ``flow/scripts/route.tcl`` runs the detailed router on the global route's
 guides and fails on any violation that it leaves. The kit's technology LEF
@@ -858,7 +860,10 @@ checkout at commit ``a498f77`` it gave ``SIGNOFF PASS`` at both levels, and
 ended in a failure only for the own checks that stay open (run record
 "Rebuild from a clean checkout"). For release 1.0 it ran in the clone of run
 ``port-clock`` brought to commit ``91921e2``, rebuilt nothing, and gave the
-same result (run record "Bank inputs against their views").
+same result (run record "Bank inputs against their views"). For release 1.1
+the top was rebuilt from its global route by ``make`` in the build folder of
+an empty-folder build of commit ``566a897``, and ``signoff run`` judged both
+levels (run record "Top on the slew-only global-route repair").
 
 The top's supplies are fed at the flip-chip bumps, given to sign-off as
 ``[power]`` sources: each 16 um pad sits over the three M9 straps of its rail
@@ -870,10 +875,10 @@ Results
 
 Setup is read at SS and hold at FF in functional mode, from each stage's own
 report, with both corners loaded. The bank's figures and the top's up to its
-ECO come from run ``port-clock`` (commit ``0aed41c``, run record
-"Port-register clocks at the top"), and the top's closing stage and those
-after it from run ``view-margin`` (commit ``f3149fe``, run record "Bank
-inputs against their views").
+clock tree come from run ``port-clock`` (commit ``0aed41c``, run record
+"Port-register clocks at the top"), and the top's global route and the
+stages after it from run ``slew-repair`` (commit ``863979d``, run record
+"Top on the slew-only global-route repair").
 
 .. list-table::
    :header-rows: 1
@@ -892,36 +897,36 @@ inputs against their views").
      - +1.8 ps, -7.8 ps
    * - WNS, hold at global route, after repair
      - +48.2 ps, +2.5 ps
-     - -43.2 ps, -3.0 ps
+     - +5.7 ps, -10.7 ps
    * - global route overflow
      - 0
      - 0
    * - WNS, hold after detailed route, extracted
      - +67.9 ps, +1.3 ps
-     - -30.2 ps, -6.8 ps
+     - -19.1 ps, -19.9 ps
    * - router violations
      - 0
      - 0
    * - WNS, TNS, hold after the ECO, extracted
      - (final)
-     - -28.1 ps, -124.3 ps, +0.5 ps
+     - -31.9 ps, -192.4 ps, +0.6 ps
    * - WNS, TNS, hold after the closing stage, extracted
      - (no closing stage)
-     - +13.8 ps, 0, +3.1 ps
+     - +18.7 ps, 0, -2.3 ps
    * - final WNS, TNS, hold, extracted
      - +65.2 ps, 0, +8.4 ps (sign-off: +65.2 ps, +8.4 ps)
-     - +16.4 ps, 0, +3.1 ps (sign-off: +16.4 ps, +3.1 ps)
+     - +19.5 ps, 0, +2.1 ps (sign-off: +19.5 ps, +2.1 ps)
    * - hold buffers in the final layout
      - 1,899
-     - 8,260
+     - 7,148
    * - cell area without fill, taps included
      - 3,915 um2 (sign-off)
-     - 9,189 um2 (sign-off)
+     - 9,032 um2 (sign-off)
    * - run time on 8 threads
      - about 47 minutes from synthesis to views
-     - about 5 hours from synthesis to views, 77 minutes of them in the
-       global-route stage (54 in its hold repair on the plain route), 50 in
-       the detailed route, 70 in the ECO and 60 in the closing stage
+     - about 3.5 hours from synthesis to views, 18 minutes of them in the
+       global-route stage, 37 in the detailed route, 48 in the ECO, 31 in
+       the closing stage and 23 in the slew stage
 
 Floorplan and scan check
 ------------------------

@@ -107,3 +107,9 @@ domain-tree,101738e,fss_bank,cts,55.3,0.0,11.0,,,
 domain-tree,101738e,fss_bank,grt,52.4,0.0,13.7,0,,
 domain-tree,101738e,fss_bank,route,81.8,0.0,6.7,,0,
 domain-tree,101738e,fss_bank,final,71.5,0.0,6.3,,0,
+slew-repair,863979d,fss_top,grt_initial,1.8,0.0,-7.8,0,,
+slew-repair,863979d,fss_top,grt,5.7,0.0,-10.7,0,,8896.5
+slew-repair,863979d,fss_top,route,-19.1,-187.1,-19.9,,0,
+slew-repair,863979d,fss_top,eco,-31.9,-192.4,0.6,,0,
+slew-repair,863979d,fss_top,close,18.7,0.0,-2.3,,0,
+slew-repair,863979d,fss_top,final,19.5,0.0,2.1,,0,9032.1

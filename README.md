@@ -8,63 +8,55 @@ asked, and it holds a flow's descriptors in arrival order while the query is
 open. The block is built on ASAP7 at 1.0 GHz as a top level, `fss_top`, with
 one hardened partition, the directory bank `fss_bank`, placed four times.
 
-![fss_top routed, with the four banks as hardened blocks (run view-margin, commit f3149fe)](runs/fss_top-route.png)
+![fss_top routed, with the four banks as hardened blocks (run slew-repair, commit 863979d)](runs/fss_top-route.png)
 
 ## Status
 
-This is **release 1.0**, at commit `95f7719`. Both levels give **SIGNOFF
+This is **release 1.1**, at commit `604bca2`. Both levels give **SIGNOFF
 PASS**, with the lock compared and with `signoff run --release`:
 
-- `fss_bank` was built from the RTL in a fresh clone at commit `0aed41c`
-  (run `port-clock`). Every stage wrote what the earlier bank build at the
-  same inputs had written (run `resistance-aware`), so its figures and its
-  hand-off views in `handoff/fss_bank` are unchanged.
-- `fss_top` was built from the RTL in the same clone (run `port-clock`), and
-  its closing stage and the stages after it were run again at commit
-  `f3149fe` (run `view-margin`, run record "Bank inputs against their
-  views"). The closing stage now keeps a setup margin on every bank input for
-  what the bank's timing view leaves out, so flat timing with the banks'
-  netlists passes (+1.2 ps; -9.9 ps before). Sign-off reads setup +16.4 ps
-  and hold +3.1 ps. Its hand-off views are in `handoff/fss_top`.
+- `fss_bank` was built from the RTL with an empty build folder at commit
+  `566a897` and is, stage for stage, the layout of release 1.0 (run
+  `port-clock`). At commit `4a64014` its global route ran again after a
+  change to that stage's script and wrote the same database, so its later
+  stages and its hand-off views in `handoff/fss_bank` are unchanged.
+- `fss_top` was built in the same build folder (run `slew-repair`, run
+  record "Top on the slew-only global-route repair"). Its stages up to the
+  clock tree are those of the same empty-folder build, byte for byte the
+  release's. From its global route on it was rebuilt on the flow of commit
+  `863979d`, whose global-route stage keeps its first, resistance-aware
+  route where it meets setup and repairs only slew and capacitance on the
+  placement estimate. Sign-off reads setup +19.5 ps and hold +2.1 ps, and
+  flat timing with the banks' netlists passes (+2.2 ps). Its hand-off views
+  are in `handoff/fss_top`.
 
-In that clone, brought to commit `91921e2` with its build folder, `make
-signoff THREADS=8` rebuilt nothing, gave SIGNOFF PASS at both levels (the
-lock is compared only in the main checkout), and failed at its own-check
-step on the three open items below. Commit `95f7719` adds only the top's
-sign-off record, and the commits after it only records and documents. The
-output of both `--release` runs is in the run record "Bank inputs against
-their views".
-
-Since the release, the flow differs from it in one stage: from commit
-`f555b40`, the top's global route keeps its first, resistance-aware route
-where it meets setup and repairs only slew and capacitance, on the placement
-estimate. On the release build's tree this read +5.7 ps at global route and
--19.1 ps at detailed route, against -43.2 and -30.2 ps (run record
-"Global-route repair at the top"); the later stages and sign-off have not
-been run on it. `make` at the present commit therefore rebuilds the top from
-its global route into a layout that is not yet signed off; the release's
-layout is rebuilt at commit `95f7719`. A second build of that flow from an
-empty build folder (commit `566a897`) wrote every database of the bank
-and the top's up to its ECO stage byte for byte as the release build had (run record "Repeatability of the top's stages").
+`make` at this commit rebuilds these layouts. A build of this commit from
+an empty build folder has not been run: its stages before the top's global
+route have the same inputs, byte for byte, as the build of commit `566a897`
+that supplied them (run record "Repeatability of the top's stages"). The
+changed global-route stage wrote the same database three times, and the
+detailed route twice, at 4 and 8 threads; the top's ECO, closing and later
+stages have run once on this flow. Release 1.0 (commit `95f7719`) is kept
+in git.
 
 ## Targets and results
 
-| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`) | `fss_top` (run `view-margin`, commit `f3149fe`) | State |
+| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`) | `fss_top` (run `slew-repair`, commit `863979d`) | State |
 |---|---|---|---|---|
-| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +65.2 ps (sign-off) | +16.4 ps (sign-off) | met |
-| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +8.4 ps (sign-off) | +3.1 ps at FF (sign-off) | met |
-| flat timing, both levels' netlists and SPEF (own check) | slack >= 0 | | setup +1.2 ps (into bank 3's `in_desc[156]`), hold +3.1 ps | met |
+| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +65.2 ps (sign-off) | +19.5 ps (sign-off) | met |
+| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +8.4 ps (sign-off) | +2.1 ps at FF (sign-off) | met |
+| flat timing, both levels' netlists and SPEF (own check) | slack >= 0 | | setup +2.2 ps (from the crossbar into bank 3's `r5_desc[106]`), hold +2.1 ps | met |
 | scan shift, 100 MHz | slack >= 0 | met (sign-off); chains shift end to end (own check) | met (sign-off); 20 chains shift end to end (own check) | met |
-| clock slew at TT | 60 ps | 26.3 ps (sign-off) | 46.1 ps (sign-off) | met |
-| port-register skew | 50 ps | 14.7 ps at SS (sign-off) | 33.5 ps at SS, 23.8 ps at TT, 17.8 ps at FF (sign-off) | met |
-| skew over all registers, nominal arrival (own check) | 30 ps | 71.0 ps SS, 48.8 ps FF | 133.0 ps SS, 100.6 ps FF | open |
+| clock slew at TT | 60 ps | 26.3 ps (sign-off) | 47.9 ps (sign-off) | met |
+| port-register skew | 50 ps | 14.7 ps at SS (sign-off) | 28.2 ps at SS, 18.4 ps at TT, 16.8 ps at FF (sign-off) | met |
+| skew over all registers, nominal arrival (own check) | 30 ps | 71.0 ps SS, 48.8 ps FF | 126.2 ps SS, 93.6 ps FF | open |
 | SLVT share | at most 35% | 17.3% routed | 19.0% routed | met |
-| die area (goal) | bank 13,900 um2, top 95,000 um2 | 13,619.8 um2 (141.696 x 96.120 um), 52.6% routed | 94,780.4 um2 (441.558 x 214.650 um), 70.8% routed | met |
+| die area (goal) | bank 13,900 um2, top 95,000 um2 | 13,619.8 um2 (141.696 x 96.120 um), 52.6% routed | 94,780.4 um2 (441.558 x 214.650 um), 70.7% routed | met |
 | static IR drop | bank 1.0%, top 2.0% | 0.51% (sign-off) | 1.68% (sign-off) | met |
 | slew, capacitance, fanout | Liberty and SDC limits | met (sign-off) | met (sign-off) | met |
 | DRC, LVS, router check | clean | clean (sign-off) | clean (sign-off) | met |
-| RC fit, resistance-aware global-route estimate, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.1% total, 67.8% within 15% | +0.6% total, 71.3% within 15% | total met, per net open |
-| stage WNS against its margin (own check) | within margin | every stage within | global route 59.6 ps and detailed route 46.6 ps from sign-off (margins 45 and 30), the rest within | bank met, top open |
+| RC fit, resistance-aware global-route estimate, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.1% total, 67.8% within 15% | +0.4% total, 71.0% within 15% | total met, per net open |
+| stage WNS against its margin (own check) | within margin | every stage within | detailed route 38.6 ps from sign-off (margin 30), the rest within (global route 13.8 ps, margin 45) | bank met, top open |
 | `bench_release_rate` (goal) | at least 950 | 1000 (sign-off, through the top's bench) | 1000 (sign-off) | met |
 | `bench_pair_rate` | at least 1980 | 2000 | 2000 | met |
 | `bench_bank_rate` | at least 990 | 1000 | 1000 | met |
@@ -72,8 +64,8 @@ and the top's up to its ECO stage byte for byte as the release build had (run re
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off) | 29 of 30, 19 of 20 (sign-off) | met |
 | coverage | 90% of lines and branches | 100%, 100% (sign-off) | 98.9%, 98.5% (sign-off) | met |
 | cells at synthesis | plan 23,000 and 33,000 (ceiling 66,000 at the top) | 24,252 | 39,246 of its own | met |
-| hold buffers (report) | | 1,899: 96 port, 432 shift, 359 SRAM, 1,012 functional | 8,260: 2,900 port, 1,579 shift, 1,422 bank crossing, 153 SRAM, 2,206 functional | |
-| power at TT | | 33.2 mW | 184.2 mW with the four banks | |
+| hold buffers (report) | | 1,899: 96 port, 432 shift, 359 SRAM, 1,012 functional | 7,148: 2,872 port, 1,468 shift, 1,123 bank crossing, 15 SRAM, 1,670 functional | |
+| power at TT | | 33.2 mW | 184.0 mW with the four banks | |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`) | **SIGNOFF PASS** (and with `--release`) | signed off |
 
 Figures of both sign-off runs are in `runs/signoff.csv`, and each stage's
@@ -88,53 +80,57 @@ RTL with their hand-off views in `handoff/` (checked by sign-off's rebuilt
 check), and the flow, whose generic stages name nothing of this design (flow
 guide, section "Reusing the flow for a new block"). Every stage of the bank
 repeats byte for byte, routing, ECO and views included, on a newly set-up
-machine too, and so do the top's stages up to its ECO (run record
-"Repeatability of the top's stages"); the top's closing and later stages
-gave the same figures as an earlier run of the same commit, but were not
-compared byte for byte.
+machine too, and so do the top's stages up to its detailed route on this
+flow (run record "Repeatability of the top's stages").
 
 Open, each with its figure and cause in `signoff/pending`: skew over all
 registers against the project's 30 ps, the RC fit's per-net share, and the
-top's global-route and detailed-route stage margins. The RC fit stands
-after three changes to the pre-route estimate (run record "Wire RC by
-layer"). The top's clock tree is not yet a designed trunk: a first trunk
-took the skew with the banks' registers from 115.4 to 75.9 ps at SS at the
-tree stage but was balanced at one corner only and failed at global route
-(run record "Designed clock trunk at the top, first trial"), and balancing
-the bank's clock gates gained 2 ps (run record "Clock gates in the bank's
-tree"). The bank's own skew is a floor under the top's, and clocking the
-banks later costs the bank-output paths, the top's worst.
+top's detailed-route stage margin. The RC fit stands after three changes to
+the pre-route estimate (run record "Wire RC by layer"). The stage margin
+stands after four global-route repairs (run record "Global-route repair at
+the top"); the adopted one brought the global route within its margin and
+the detailed route from 46.6 to 38.6 ps below sign-off. The top's clock tree
+is not yet a designed trunk. Two trunks were tried at the tree and
+global-route stages: the second, with equal stages on every branch, took the
+top's own skew from 65.9 to 36.9 ps at SS and 38.8 to 29.0 ps at FF, but
+hold buffers on two link input ports made global route read -14.5 ps (run
+records "Designed clock trunk at the top, first trial" and "Designed clock
+trunk at the top, second trial"). In the bank, a tree built per clock-gate domain took the skew over
+all registers from 71.0 to 47.4 ps at SS through routing and ECO (run record
+"Bank tree by clock-gate domain, trial"); it moves the bank's view window
+23 ps later, so it enters the flow only with a rebuilt top. The bank's own
+skew is a floor under the top's, and clocking the banks later costs the
+bank-output paths, the top's worst.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `95f7719`, signed off as above. `make handoff` writes
-for each level into `build/handoff/LEVEL`: the GDS (SRAMs as empty cells),
-the routed DEF, the abstract LEF, Liberty views at SS, TT and FF, the netlist
-without fill and taps, the SPEF, the SDC of each mode (`func.sdc`,
-`shift.sdc`) and a manifest of checksums. The text views (LEF, Liberty, SDC
-and the manifest) are committed in `handoff/fss_top` and `handoff/fss_bank`,
-and sign-off's rebuilt check compares them with a rebuild. The integration
-notes tell the chip team how to use them.
+Release 1.1 is commit `604bca2`, signed off as above; release 1.0 is commit
+`95f7719`, with the same bank and the top of run `view-margin`. `make
+handoff` writes for each level into `build/handoff/LEVEL`: the GDS (SRAMs as
+empty cells), the routed DEF, the abstract LEF, Liberty views at SS, TT and
+FF, the netlist without fill and taps, the SPEF, the SDC of each mode
+(`func.sdc`, `shift.sdc`) and a manifest of checksums. The text views (LEF,
+Liberty, SDC and the manifest) are committed in `handoff/fss_top` and
+`handoff/fss_bank`, and sign-off's rebuilt check compares them with a
+rebuild. The integration notes tell the chip team how to use them.
 
 Known weaknesses:
 
 - The top's tree is the builder's H-tree on the register net, with the clock
   gates' subtrees, the banks and the port registers' leaves balanced
-  afterwards, not a designed trunk. Its skew over all registers is 133 ps at
+  afterwards, not a designed trunk. Its skew over all registers is 126 ps at
   SS, against the project's 30 ps; the port registers, on which the port
-  budgets depend, are within 33.5 ps of the mean (limit 50 ps).
-- The release's top repaired at global route on a plain route, because the
-  router stopped with GRT-0183 on incremental routes after a resistance-aware
-  one, and each post-route stage's detailed route reroutes most nets. Its
-  route stages therefore read 47 to 60 ps below sign-off, outside their
-  margins. The flow has since changed that stage (above).
+  budgets depend, are within 28.2 ps of the mean (limit 50 ps).
+- The top's detailed route reads 38.6 ps below sign-off, outside its 30 ps
+  margin: hold is left to the ECO stage, whose repair reroutes most nets and
+  costs setup that the closing stage then recovers by flavour swaps.
 - The pre-route estimate matches the extraction in total at both levels, but
   only about 68% of nets lie within 15% of it, against 90%.
 - The timing views give one setup figure for each input, taken at a sharp
   edge and without the early derate on the block's clock. Flat timing read
   paths into a bank's inputs up to 35 ps worse than the views did. The top's
   closing stage keeps a margin for that on every bank input, and the slowest
-  of them passes flat by 1.2 ps. The top's own views are written the same
+  of them passes flat by 2.2 ps. The top's own views are written the same
   way: two of its inputs read 21 to 23 ps less setup and hold through the
   views than with the derates, so the chip must allow about 25 ps more at
   each input of `fss_top`, or time flat (integration notes, section
@@ -157,9 +153,9 @@ Known weaknesses:
   never reads, because a time-out's verdict is fixed.
 - The flat timing check counts only drivers with a load among those without
   parasitics, and its 2% share allows about 3,400 of them at the top.
-- The top's routing and later stages were not compared byte for byte
-  between two builds, so a rebuild must pass sign-off again before its views
-  replace the committed ones.
+- The top's ECO, closing and later stages have run once on this flow and
+  were not compared byte for byte between two builds, so a rebuild must pass
+  sign-off again before its views replace the committed ones.
 
 ## Using the repository
 
