@@ -153,6 +153,12 @@ All three wrote ``6_grt.odb`` ``a2e0d571...`` and read the same figures:
 
    [14:34:13] 6_grt: WNS 5.7 ps, TNS 0.0 ps, hold -10.7 ps, hold TNS -86.0 ps, slew 282, capacitance 0, fanout 0 misses
 
+The detailed route on that database, in the build at 8 threads and in the
+trial at 4, wrote the same ``6_route.odb`` (``f9669403...``) and the same
+SPEF, its ``*DATE`` line aside. The top's ECO, closing and later stages on
+this flow have run once (run record "Top on the slew-only global-route
+repair").
+
 The second build's closing stage at commit ``566a897`` did not finish, so
 the top's closing, swap, slew and port hold stages of the release's flow
 have still not been run twice.
