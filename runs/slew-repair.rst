@@ -131,6 +131,17 @@ The detailed route lies 38.6 ps below sign-off's +19.5 ps, outside its
 release's lay 59.6 ps below. Flat timing with the banks' netlists and SPEF
 read setup +2.2 ps and hold +2.1 ps.
 
+With that record committed, both levels were run with ``--release`` from
+commit ``604bca2`` (the bank first, into ``build/signoff/fss_bank``):
+
+.. code-block:: text
+
+   fss_bank:  PASS  record       20 of 20 items passed, 0 s
+   fss_bank:  SIGNOFF PASS fss_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+   fss_top:   PASS  levels       1 of 1 items passed, 0 s
+   fss_top:   PASS  record       21 of 21 items passed, 0 s
+   fss_top:   SIGNOFF PASS fss_top: 31 passed; not applicable: frozen, antenna, faults
+
 Not run: a build of this commit from an empty build folder. The stages
 before the top's global route come from the second build of commit
 ``566a897``, whose inputs are the same, byte for byte. The top's closing
