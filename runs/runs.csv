@@ -113,3 +113,9 @@ slew-repair,863979d,fss_top,route,-19.1,-187.1,-19.9,,0,
 slew-repair,863979d,fss_top,eco,-31.9,-192.4,0.6,,0,
 slew-repair,863979d,fss_top,close,18.7,0.0,-2.3,,0,
 slew-repair,863979d,fss_top,final,19.5,0.0,2.1,,0,9032.1
+trunk-3,2ea51da,fss_top,cts,3.0,0.0,6.8,,,
+trunk-3,2ea51da,fss_top,grt_initial,6.2,0.0,-3.8,0,,
+trunk-3,2ea51da,fss_top,grt,-0.3,-0.4,-3.0,0,,8893.7
+trunk-3,2ea51da,fss_top,route,-14.6,-42.2,-11.0,,0,
+grt-ref,2ea51da,fss_top,grt_initial,1.8,0.0,-7.8,0,,
+grt-ref,2ea51da,fss_top,grt,5.9,0.0,-15.7,0,,8896.5
