@@ -730,11 +730,12 @@ flow and were not compared with its layout by sign-off. Only the static drop
 was computed.
 
 The flow mirrors cells in database order. Every stage of the bank wrote the
-same bytes in a second build on a newly set-up machine, and so did the top's
-stages up to its detailed route (run record "Repeatability of the top's
-stages"). The top's ECO, closing and later stages were run once at commit
-``863979d``, so a rebuild must pass sign-off again before its views replace
-these.
+same bytes in a second build on a newly set-up machine. A build of commit
+``9e1624a``, on the release's flow, from an empty build folder wrote every
+stage of both levels byte for byte as the release build, the views and the
+hand-off manifests included, and gave ``SIGNOFF PASS`` at both levels (run
+record "Repeatability of the top's stages", section "Release 1.1 from an
+empty build folder").
 
 The limits' goals were judged in both levels' sign-off runs and met: the
 die area of each level (94,780.4 um2 against 95,000 at the top, 13,619.8 um2

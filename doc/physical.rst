@@ -863,7 +863,11 @@ ended in a failure only for the own checks that stay open (run record
 same result (run record "Bank inputs against their views"). For release 1.1
 the top was rebuilt from its global route by ``make`` in the build folder of
 an empty-folder build of commit ``566a897``, and ``signoff run`` judged both
-levels (run record "Top on the slew-only global-route repair").
+levels (run record "Top on the slew-only global-route repair"). At commit
+``9e1624a``, on the same flow, ``make -j2 signoff THREADS=8`` ran from an
+empty build folder, wrote both levels byte for byte as that build, and gave
+``SIGNOFF PASS`` at both with the lock compared (run record "Repeatability
+of the top's stages", section "Release 1.1 from an empty build folder").
 
 The top's supplies are fed at the flip-chip bumps, given to sign-off as
 ``[power]`` sources: each 16 um pad sits over the three M9 straps of its rail

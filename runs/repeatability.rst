@@ -162,3 +162,37 @@ repair").
 The second build's closing stage at commit ``566a897`` did not finish, so
 the top's closing, swap, slew and port hold stages of the release's flow
 have still not been run twice.
+
+Release 1.1 from an empty build folder
+--------------------------------------
+
+At commit ``9e1624a``, whose flow is that of release 1.1 (commit
+``604bca2``), ``make -j2 signoff THREADS=8`` ran in a fresh clone with an
+empty build folder (run ``rebuild-1.1``); ``-j2`` let the two syntheses run
+side by side. The bank's views were written 34 minutes after the start and
+the top's 3 hours 56 minutes after it. Each file that the build wrote was
+compared with the release build's, the SPEF's ``*DATE`` line and the GDS's
+modification and access dates left out: all 21 of the bank's and all 31 of
+the top's came out byte for byte the same. They are every stage's database,
+DEF, netlist and extraction, both GDS, the abstracts and the three timing
+views of each level, among them:
+
+.. code-block:: text
+
+   fss_bank 6_route.odb 16358d86   final.odb b0603745   fss_bank_slow.lib b6ca1852
+   fss_top  6_eco.odb   512ae720   6_close.odb 3a1c12f2   final.odb b4107a6c   fss_top_slow.lib a923d3bb
+
+The top's closing stage stopped once on a pin without access and ran again
+in a second session, and so did its slew stage, as in the release build; its
+port-hold stage swapped nothing in its first round. The top's ECO, closing,
+swap, slew and port-hold stages of this flow have now run twice with the
+same result. Both hand-off manifests, which hold the checksums of every
+hand-off view, came out the same as the committed ones.
+
+``signoff run`` judged both levels in the clone, with the lock compared, and
+read the release's figures (top setup +19.5 ps, hold +2.1 ps, 184.0 mW):
+
+.. code-block:: text
+
+   SIGNOFF PASS fss_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS fss_top: 31 passed; not applicable: frozen, antenna, faults

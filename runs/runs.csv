@@ -119,3 +119,5 @@ trunk-3,2ea51da,fss_top,grt,-0.3,-0.4,-3.0,0,,8893.7
 trunk-3,2ea51da,fss_top,route,-14.6,-42.2,-11.0,,0,
 grt-ref,2ea51da,fss_top,grt_initial,1.8,0.0,-7.8,0,,
 grt-ref,2ea51da,fss_top,grt,5.9,0.0,-15.7,0,,8896.5
+rebuild-1.1,9e1624a,fss_bank,final,65.2,0.0,8.4,,0,3914.9
+rebuild-1.1,9e1624a,fss_top,final,19.5,0.0,2.1,,0,9032.1

@@ -30,14 +30,14 @@ PASS**, with the lock compared and with `signoff run --release`:
   flat timing with the banks' netlists passes (+2.2 ps). Its hand-off views
   are in `handoff/fss_top`.
 
-`make` at this commit rebuilds these layouts. A build of this commit from
-an empty build folder has not been run: its stages before the top's global
-route have the same inputs, byte for byte, as the build of commit `566a897`
-that supplied them (run record "Repeatability of the top's stages"). The
-changed global-route stage wrote the same database three times, and the
-detailed route twice, at 4 and 8 threads; the top's ECO, closing and later
-stages have run once on this flow. Release 1.0 (commit `95f7719`) is kept
-in git.
+`make` at this commit rebuilds these layouts, and did so from an empty
+build folder: `make -j2 signoff THREADS=8` in a fresh clone of commit
+`9e1624a`, whose flow is the release's, wrote every stage's database,
+extraction, GDS and view of both levels byte for byte as the release build
+(dates in the SPEF and GDS aside), and both levels gave SIGNOFF PASS with
+the lock compared (run `rebuild-1.1`, run record "Repeatability of the
+top's stages", section "Release 1.1 from an empty build folder"). Release
+1.0 (commit `95f7719`) is kept in git.
 
 ## Targets and results
 
@@ -80,8 +80,8 @@ RTL with their hand-off views in `handoff/` (checked by sign-off's rebuilt
 check), and the flow, whose generic stages name nothing of this design (flow
 guide, section "Reusing the flow for a new block"). Every stage of the bank
 repeats byte for byte, routing, ECO and views included, on a newly set-up
-machine too, and so do the top's stages up to its detailed route on this
-flow (run record "Repeatability of the top's stages").
+machine too, and so does every stage of the top on this flow, from
+synthesis to its views (run record "Repeatability of the top's stages").
 
 Open, each with its figure and cause in `signoff/pending`: skew over all
 registers against the project's 30 ps, the RC fit's per-net share, and the
@@ -95,7 +95,13 @@ global-route stages: the second, with equal stages on every branch, took the
 top's own skew from 65.9 to 36.9 ps at SS and 38.8 to 29.0 ps at FF, but
 hold buffers on two link input ports made global route read -14.5 ps (run
 records "Designed clock trunk at the top, first trial" and "Designed clock
-trunk at the top, second trial"). In the bank, a tree built per clock-gate domain took the skew over
+trunk at the top, second trial"). The third puts the registers at input
+ports on taps of their own, aimed 8 ps ahead of the mean at FF where no port
+net ties them to an output register; it met setup at the tree stage and read
++6.2 ps at the first global route and -14.6 ps at detailed route, against
++1.8 and -19.1 ps for the release tree, but has not yet been taken through
+the ECO, closing and sign-off (run record "Designed clock trunk at the top,
+third trial"). In the bank, a tree built per clock-gate domain took the skew over
 all registers from 71.0 to 47.4 ps at SS through routing and ECO (run record
 "Bank tree by clock-gate domain, trial"); it moves the bank's view window
 23 ps later, so it enters the flow only with a rebuilt top. The bank's own
@@ -153,9 +159,6 @@ Known weaknesses:
   never reads, because a time-out's verdict is fixed.
 - The flat timing check counts only drivers with a load among those without
   parasitics, and its 2% share allows about 3,400 of them at the top.
-- The top's ECO, closing and later stages have run once on this flow and
-  were not compared byte for byte between two builds, so a rebuild must pass
-  sign-off again before its views replace the committed ones.
 
 ## Using the repository
 
