@@ -513,6 +513,18 @@ banks within 8 ps of their target. The stage prints each bank's arrival
 against its target. The views must therefore come from the bank's routed database, with its own
 tree (see Timing views below).
 
+The top's tree is not yet a designed trunk. Three trunks built from the
+floorplan were tried outside the flow (run records "Designed clock trunk at
+the top, first trial" to "third trial"). The third leads every branch
+through seven ``BUFx16f`` stages from a root at the die centre to taps of
+about 300 registers, balances branches at SS with wire, and puts the
+registers at input ports, where no port net also reaches an output
+register, on taps of their own aimed 8 ps ahead of the mean at FF, where
+their hold is checked. It reached detailed routing at -14.6 ps against
+-19.1 ps for the builder's tree. Taking it into the flow needs the ECO's
+port-leaf delay to spare the led taps, its list of scan, test and reset
+ports moved into the top's own settings, and the top rebuilt from its tree.
+
 The port budgets count from the clock's mean register arrival, and sign-off
 holds every register on a port path within 50 ps of that mean at each corner.
 The top's own tree settings (``flow/fss_top/cts.tcl``) therefore look at the
@@ -576,6 +588,15 @@ the plain route took the release build's stage from +1.8 to -43.2 ps (run
 record "Global-route repair at the top"). Carried to sign-off, the present stage read
 +5.7 ps and the detailed route -19.1 ps, against +19.5 ps at sign-off (run
 record "Top on the slew-only global-route repair").
+
+The stage reads the constraints before any parasitics are estimated, so the
+register that the port budgets count from, the one nearest the clock's mean,
+is chosen on the cells' delays alone: on the release's tree it lies 6.8 ps
+before the mean at SS and 10.8 ps before it at FF on the placement estimate.
+The later stages read the constraints after their parasitics, as sign-off
+does. Reading them again after the first route changed the release tree's
+stage only a little (+5.9 against +5.7 ps, hold -15.7 against -10.7 ps; run
+record "Designed clock trunk at the top, third trial") and was not adopted.
 
 ``flow/scripts/route.tcl`` runs the detailed router on the global route's
 guides and fails on any violation that it leaves. The kit's technology LEF
