@@ -196,3 +196,11 @@ read the release's figures (top setup +19.5 ps, hold +2.1 ps, 184.0 mW):
 
    SIGNOFF PASS fss_bank: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS fss_top: 31 passed; not applicable: frozen, antenna, faults
+
+The project's own checks then ran (``make own-checks``, at the end of
+``make signoff``) and gave the release's results: scan shift, flat timing,
+layout targets and the bank's stage margins pass; the skew over all
+registers (bank 71.0 and 48.8 ps, top 126.2 and 93.6 ps at SS and FF), the
+per-net RC fit (bank 67.8%, top 71.0% of nets within 15% at SS) and the
+top's detailed-route margin (38.6 ps from sign-off, margin 30 ps) fail, as
+listed in ``signoff/pending``, so ``make signoff`` ended with an error.
