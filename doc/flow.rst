@@ -492,18 +492,12 @@ targets in the floorplan and scan check (physical design guide, section
    * - ``scan.tcl``
      - ``scan_chains`` (clock, scan-in and scan-out port of each chain),
        ``scan_pin_edge``, ``scan_lane_width`` and ``first_stage_pattern``
-   * - ``place.tcl``, ``cts.tcl``, ``grt.tcl``, ``eco.tcl``, ``close.tcl``,
-       ``swap.tcl``, ``extract.tcl``
+   * - ``place.tcl``, ``grt.tcl``, ``eco.tcl``, ``close.tcl``, ``swap.tcl``,
+       ``extract.tcl``
      - optional settings of one stage, which that stage sources after its
        defaults (for example the top's ``after_global_placement`` and
        ``eco_repair`` procedures, and its M8 and M9 resistance for
        extraction)
-   * - ``trunk.tcl``
-     - optional: the clock tree stage then builds a designed trunk
-       (``flow/scripts/trunk.tcl``) instead of the tree builder's tree, with
-       the settings ``trunk_clock``, ``trunk_local_clocks``,
-       ``trunk_unled_ports``, ``trunk_port_lead`` and ``trunk_stages``
-       (physical design guide, section "Clock tree")
 
 .. list-table::
    :header-rows: 1
@@ -540,10 +534,9 @@ targets in the floorplan and scan check (physical design guide, section
 
 A level with hardened blocks reads each block's abstract and timing views
 from ``build/BLOCK``, which make builds first, and merges each block's GDS
-into its own. Its clock tree stage feeds every block's clock pin by the
-latency in the block's view: through a chain of its own from the trunk's
-root where the level has a trunk, else hung on the builder's tree (physical
-design guide, section "Clock tree").
+into its own. Its clock tree stage hangs every block's clock pin on the tree
+by the latency in the block's view (physical design guide, section "Clock
+tree").
 
 Besides its floorplan and constraints, a new block decides these figures,
 each derived as it is for this design:

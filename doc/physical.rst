@@ -447,17 +447,14 @@ Clock tree
 ``flow/scripts/cts.tcl`` builds the tree of each level from its placed
 database, with both corners loaded (SS, 0.63 V, 100 C and FF, 0.77 V, 25 C).
 Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), whose
-resistance is about a third of the platform's clock estimate. The bank's
-tree is the tree builder's, from the set-up's LVT clock buffers,
-``BUFx12_ASAP7_75t_L`` in the tree and ``BUFx16f_ASAP7_75t_L`` at its root,
-with sink clustering and no non-default rule. The top's is a designed trunk
-(below): a level gets one where it has trunk settings of its own
-(``flow/LEVEL/trunk.tcl``), and the builder then makes only the local trees
-below the trunk's taps and clock gates.
+resistance is about a third of the platform's clock estimate. The tree uses
+the set-up's LVT clock buffers, ``BUFx12_ASAP7_75t_L`` in the tree and
+``BUFx16f_ASAP7_75t_L`` at its root, with sink clustering and no
+non-default rule.
 
 The SRAMs' clock pins are taken off the clock net before the tree is built,
 because the tree builder would otherwise put them on a macro tree of their
-own. After the builder's tree, each SRAM gets a ``BUFx12`` leaf buffer of its own, fed
+own. After the tree, each SRAM gets a ``BUFx12`` leaf buffer of its own, fed
 from the net above the nearest leaf of the register tree of its clock net. The
 builder gives the plain registers of a net that also feeds clock gates a tree
 of their own (``clk_regs`` for ``clk``), whose leaves arrive with the
@@ -470,42 +467,6 @@ on the tree as macro sinks, they made the builder balance the register tree
 against them with a chain of delay buffers, which overshot by about 190 ps
 and left the registers behind clock gates 330 ps earlier than the others
 (run record "Top clock tree and routing, first pass").
-
-The top's trunk
-~~~~~~~~~~~~~~~
-
-``flow/scripts/trunk.tcl`` builds the top's clock from the floorplan, with
-the settings of ``flow/fss_top/trunk.tcl`` (clock ``clk``, local clock
-``hclk``, lead and stages). The banks' outlines divide the die into the west
-region, the hub between the banks and the east region. The registers of
-``clk`` in each region are split into taps of about 300, and the registers
-that a functional input port reaches go on taps of their own (662 registers
-on three taps: the parsers' at the west edge, the link receive registers in
-the hub and the install registers at the east edge), unless that port also
-reaches a register at an output: hold repair buffers a port's net once for
-all its loads, so a lead gains nothing there and costs setup on every led
-register. Ten ports are left out that way (``link_tx_ready`` and nine AHB
-inputs), as are the scan, test and reset inputs. Every tap is fed from a
-root ``BUFx16f`` at the die centre through a chain of seven ``BUFx16f``
-stages with the same wire a stage (47.9 um), set by the farthest tap; every
-clock-gate group through one stage fewer, the gate being the last; a gate
-whose registers lie in two groups far apart gets two arms of equal length.
-No clock gate is copied. Branches are then balanced with wire at SS to the
-registers' mean, and the input-port taps at FF to 8 ps ahead of the mean
-there, because their inputs' hold is checked at FF and sign-off's input
-budgets count from the mean: a lead set at SS kept a third of itself or
-less at FF. The builder makes the local trees below the taps, the gates and
-``hclk``. Each bank's pin is fed by a chain of its own that starts beside
-the root from the port buffer's net, one stage ahead, and is aimed by wire
-and buffer count at the top registers' mean less the bank's internal
-latency from its view (``max_clock_tree_path``). Each SRAM's clock is fed
-from the trunk node that gives the arrival chosen from its read and write
-slack: half their difference from the mean, at most 60 ps early and 20 ps
-short of its inputs' hold slack. The stage prints every branch's arrival at
-both corners, the banks' arrivals against their targets and each SRAM's
-choice. The run records "Designed clock trunk at the top, first trial" to
-"third trial" give the trials that led to it and their figures against the
-builder's tree.
 
 The builder starts its H-tree at the centre of the sinks, which the symmetric
 floorplan puts near the die centre, and the stage prints where each clock's
@@ -538,8 +499,7 @@ that share a leaf need no hold buffer, and at the top the endpoints within
 10 ps of a hold miss fell from 6,869 to 2,975. The last flop is never a
 synchronizer's first stage, as at placement.
 
-In a level with blocks and no trunk, ``flow/scripts/cts_blocks.tcl`` then
-hangs the blocks; the top used it until its trunk. A bank's
+At the top, ``flow/scripts/cts_blocks.tcl`` then hangs the banks. A bank's
 registers are clocked with the top's when its clock pin arrives earlier than
 the top registers' mean arrival (at SS) by the bank's internal latency, which
 the ``max_clock_tree_path`` arc of its Liberty view gives. Even the clock
@@ -553,17 +513,42 @@ banks within 8 ps of their target. The stage prints each bank's arrival
 against its target. The views must therefore come from the bank's routed database, with its own
 tree (see Timing views below).
 
+The top's tree is not yet a designed trunk. Three trunks built from the
+floorplan were tried outside the flow (run records "Designed clock trunk at
+the top, first trial" to "third trial"). The third leads every branch
+through seven ``BUFx16f`` stages from a root at the die centre to taps of
+about 300 registers, balances branches at SS with wire, and puts the
+registers at input ports, where no port net also reaches an output
+register, on taps of their own aimed 8 ps ahead of the mean at FF, where
+their hold is checked. It reached detailed routing at -14.6 ps against
+-19.1 ps for the builder's tree. Commit ``5fca8ad`` took it into the flow,
+with the ECO's port-leaf delay sparing the led taps and the scan, test and
+reset ports named in the top's own settings, and the top was rebuilt from
+its tree (run record "Designed clock trunk at the top, in the flow"). Its
+ECO read -14.3 ps against the builder tree's -31.9 ps, but sign-off failed
+on two pins' slew, on a 146 um wire whose driver the slew stage could only
+make stronger, and on one hold endpoint that the slew stage's routes moved
+to -0.55 ps, and flat timing read -5.4 and -8.1 ps on bank crossings. The
+next commit took the trunk out of the flow again. Before it returns, the
+slew stage needs repeaters for wires that a stronger driver cannot carry,
+a hold reading after its routes, and the closing stage more margin on the
+bank crossings.
+
 The port budgets count from the clock's mean register arrival, and sign-off
-holds every register on a port path within 50 ps of that mean at each corner:
-those that the inputs reach and those from which the outputs' fan-in starts,
-1,284 at the top, as sign-off counts them (``flow/scripts/port_clock.tcl``).
-The top's own tree settings (``flow/fss_top/cts.tcl``) report the worst of
-them after the trunk. Before the trunk they delayed each leaf whose earliest
-port register lay more than 15 ps before the mean by one ``BUFx12``, because
-the builder's tree reached the merge unit's 400 egress registers at the east
-edge through a branch two buffers shorter than the rest (28 ps before the
-mean at the tree, 82 ps at worst after routing, run ``top-closure``); on the
-trunk that step would undo the input-port taps' lead, and it is not made.
+holds every register on a port path within 50 ps of that mean at each corner.
+The top's own tree settings (``flow/fss_top/cts.tcl``) therefore look at the
+registers at the ports last: those that the inputs reach and those from which
+the outputs' fan-in starts, 1,284 at the top, as sign-off counts them
+(``flow/scripts/port_clock.tcl``). Each leaf whose earliest port register
+lies more than 15 ps before the mean gets one ``BUFx12`` in series at its leaf
+buffer's input, in up to three timed passes, unless its latest port register
+would then pass the mean by more than 15 ps. The tree after the late branches
+were moved up reached the merge unit's 400 egress registers at the east edge
+through a branch two buffers shorter than the rest, 28 ps before the mean
+here and 53 ps before it (82 ps at worst) after routing, in the run
+``top-closure``. The step put 45 buffers on 43 leaves and left the worst
+port register 27.9 ps from the mean. The target lies inside the limit
+because routing made the egress branch earlier still against the rest.
 
 After the tree the stage sets ``::clock_tree_built`` and reads the
 constraints again, so that the clocks are propagated and the port budgets
@@ -699,10 +684,7 @@ bank output registers into the top 10.3 ps worse than the banks' views did
 (-1.3 against +9.0 ps), and the views' clock-to-output at FF is about 216 ps.
 Before that repair, the top's ``eco_repair`` gives each leaf whose port
 registers the route reads more than 20 ps before the clock's mean one more
-``BUFx12`` at its leaf buffer, as the tree stage did for the builder's tree,
-except a leaf below one of the trunk's input-port taps
-(``clkbuf_trunk_tap_REGION_port_*``), which is led on purpose and is
-reported as kept, and it repairs slew
+``BUFx12`` at its leaf buffer, as the tree stage does, and it repairs slew
 with the test controls free, so that ``scan_en``'s nets to clock gates that
 timing repair cloned get buffers. From the tree to the global route the
 install and egress registers fell from 11 and 13 ps before the mean to 35

@@ -19,10 +19,8 @@ PNR_VIEWS_$(1) := $(foreach child,$(PNR_BLOCKS_$(1)),$(call PNR_VIEWS,$(child)))
 PNR_BLOCK_GDS_$(1) := $(foreach child,$(PNR_BLOCKS_$(1)),$(BUILD)/$(child)/final.gds)
 PNR_CTS_BLOCKS_$(1) := $(if $(PNR_BLOCKS_$(1)),flow/scripts/cts_blocks.tcl flow/scripts/block_latency.tcl)
 PNR_PLACE_BLOCKS_$(1) := $(if $(PNR_BLOCKS_$(1)),flow/scripts/block_latency.tcl)
-# The level's own tree and ECO settings, with the generic procedures that the level's settings source; a level
-# with trunk settings of its own also uses the trunk builder
-PNR_CTS_OWN_$(1) := $(wildcard flow/$(1)/cts.tcl) $(wildcard flow/$(1)/trunk.tcl) \
-  $(if $(wildcard flow/$(1)/trunk.tcl),flow/scripts/trunk.tcl) $(PNR_OWN_SOURCES_$(1))
+# The level's own tree and ECO settings, with the generic procedures that the level's settings source
+PNR_CTS_OWN_$(1) := $(wildcard flow/$(1)/cts.tcl) $(PNR_OWN_SOURCES_$(1))
 PNR_ECO_OWN_$(1) := $(wildcard flow/$(1)/eco.tcl) $(PNR_OWN_SOURCES_$(1))
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level_settings,$(level))))

@@ -121,3 +121,9 @@ grt-ref,2ea51da,fss_top,grt_initial,1.8,0.0,-7.8,0,,
 grt-ref,2ea51da,fss_top,grt,5.9,0.0,-15.7,0,,8896.5
 rebuild-1.1,9e1624a,fss_bank,final,65.2,0.0,8.4,,0,3914.9
 rebuild-1.1,9e1624a,fss_top,final,19.5,0.0,2.1,,0,9032.1
+trunk-flow,5fca8ad,fss_top,cts,3.0,0.0,6.8,,,
+trunk-flow,5fca8ad,fss_top,grt,-0.3,-0.4,-3.0,0,,8893.7
+trunk-flow,5fca8ad,fss_top,route,-14.6,-42.2,-11.0,,0,
+trunk-flow,5fca8ad,fss_top,eco,-14.3,-25.6,-24.5,,0,
+trunk-flow,5fca8ad,fss_top,close,18.9,0.0,-6.0,,0,
+trunk-flow,5fca8ad,fss_top,final,17.4,0.0,-0.6,,0,

@@ -20,8 +20,6 @@ set eco_fresh_global_route 1
 # without the buffer.
 # Up to the run top-closure the moves also never saw a register at an output, because they left out the outputs'
 # fan-in start points by direction, and a register's clock pin is an input.
-# The trunk's input-port taps (clkbuf_trunk_tap_REGION_port_*) are aimed ahead of the mean on purpose, up to
-# 21.5 ps at SS in run trunk-3, and their leaves are left alone.
 source [file join flow scripts port_clock.tcl]
 
 # Repair slew with the test controls free, and hold with the banks' arcs 10% early rather than the constraints' 5%
@@ -35,7 +33,7 @@ source [file join flow scripts port_clock.tcl]
 # The port registers' leaves are delayed first, on the routed parasitics, so that hold repair sees their new clocks.
 proc eco_repair { } {
   set clock_buffer [lsearch -inline -regexp $::tech(clock_buffers) {^BUFx12_}]
-  delay_early_port_leaves clk slow 20.0 25.0 1 $clock_buffer {} clkbuf_port_eco clkbuf_trunk_tap_*_port_*
+  delay_early_port_leaves clk slow 20.0 25.0 1 $clock_buffer {} clkbuf_port_eco
   free_test_controls
   repair_design -slew_margin 10 -cap_margin 10
   hold_test_controls

@@ -46,101 +46,93 @@ if { [llength $block_clocks] > 0 } {
 set clock_buffer [lsearch -inline -regexp $::tech(clock_buffers) {^BUFx12_}]
 set root_buffer [lsearch -inline -regexp $::tech(clock_buffers) {^BUFx16f_}]
 
-# A level with trunk settings of its own gets a designed trunk (flow/scripts/trunk.tcl), which also feeds its SRAMs
-# and hardened blocks; any other level gets the builder's tree
-set trunk [file exists flow/$level/trunk.tcl]
-if { $trunk } {
-  source flow/$level/trunk.tcl
-  source [file join [file dirname [info script]] trunk.tcl]
-} else {
-  # Build the tree from the set-up's LVT clock buffers
-  # The builder starts its H-tree at the centre of the sinks, which a symmetric floorplan puts at the die centre.
-  clock_tree_synthesis -buf_list $clock_buffer -root_buf $root_buffer \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
-  set_propagated_clock [all_clocks]
+# Build the tree from the set-up's LVT clock buffers
+# The builder starts its H-tree at the centre of the sinks, which a symmetric floorplan puts at the die centre.
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $root_buffer \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
 
-  # Report where the tree of each clock port starts
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if { $net == "NULL" || [llength [get_clocks -quiet [$bterm getName]]] == 0 } {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      step [format "clock %s starts at %s, %.1f, %.1f um" [$bterm getName] [[$iterm getInst] getName] \
-        [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    }
+# Report where the tree of each clock port starts
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [llength [get_clocks -quiet [$bterm getName]]] == 0 } {
+    continue
   }
-
-  # Give each SRAM a leaf buffer of its own, fed from the net above the nearest leaf of its clock net's register tree
-  # The builder puts the plain registers of a net that also feeds clock gates on a tree of its own (NET_regs),
-  # whose leaves are the latest, and the leaves of the net's own tree feed only clock gates. An SRAM's clock pin
-  # is 25 fF, and hung on a leaf with registers it slows their clock edge past the slew limit; a sibling of that
-  # leaf buffer arrives with the leaf and carries the pin alone.
-  set leaf_buffer [lsearch -inline -regexp $::tech(clock_buffers) {^BUFx12_}]
-  set index 0
-  foreach {inst old_net} $sram_clocks {
-    set pin [$inst findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    set best NULL
-    foreach root [list ${old_net}_regs $old_net] {
-      set best_distance 1e12
-      foreach net [$block getNets] {
-        if { ![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> leaf_root] || $leaf_root != $root } {
-          continue
-        }
-        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        lassign [[$driver getInst] getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if { $distance < $best_distance } {
-          set best_distance $distance
-          set best $net
-          set best_driver [$driver getInst]
-        }
-      }
-      if { $best != "NULL" } {
-        break
-      }
-    }
-    if { $best == "NULL" } {
-      error "no leaf of the tree of $old_net for SRAM [$inst getName]"
-    }
-    set parent [[$best_driver findITerm A] getNet]
-    if { $parent == "NULL" } {
-      error "leaf buffer [$best_driver getName] has no input net"
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] clkbuf_sram_$index]
-    set leaf [odb::dbNet_create $block clknet_sram_$index]
-    $leaf setSigType CLOCK
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $leaf
-    $pin connect $leaf
-    step [format "SRAM %s on its own leaf buffer from %s, beside leaf %s (%.1f um from the pin)" [$inst getName] \
-      [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
-    incr index
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    step [format "clock %s starts at %s, %.1f, %.1f um" [$bterm getName] [[$iterm getInst] getName] \
+      [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
-  global_connect
-
-  # Legalize the tree's buffers, some of which the builder leaves over a macro, far from any row
-  detailed_placement -max_displacement {150 100}
-  estimate_parasitics -placement
-
-  # Read the constraints again with the tree built, so that the port budgets count from the registers
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-
-  # Move leaf buffers that lie far from their registers to the registers' centre
-  source [file join [file dirname [info script]] clock_balance.tcl]
-  set moved [centre_leaf_buffers 15.0]
-  detailed_placement -max_displacement {150 100}
-  estimate_parasitics -placement
-  step "$moved leaf buffers moved to the centre of their registers"
 }
+
+# Give each SRAM a leaf buffer of its own, fed from the net above the nearest leaf of its clock net's register tree
+# The builder puts the plain registers of a net that also feeds clock gates on a tree of its own (NET_regs),
+# whose leaves are the latest, and the leaves of the net's own tree feed only clock gates. An SRAM's clock pin
+# is 25 fF, and hung on a leaf with registers it slows their clock edge past the slew limit; a sibling of that
+# leaf buffer arrives with the leaf and carries the pin alone.
+set leaf_buffer [lsearch -inline -regexp $::tech(clock_buffers) {^BUFx12_}]
+set index 0
+foreach {inst old_net} $sram_clocks {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best NULL
+  foreach root [list ${old_net}_regs $old_net] {
+    set best_distance 1e12
+    foreach net [$block getNets] {
+      if { ![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> leaf_root] || $leaf_root != $root } {
+        continue
+      }
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      lassign [[$driver getInst] getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best $net
+        set best_driver [$driver getInst]
+      }
+    }
+    if { $best != "NULL" } {
+      break
+    }
+  }
+  if { $best == "NULL" } {
+    error "no leaf of the tree of $old_net for SRAM [$inst getName]"
+  }
+  set parent [[$best_driver findITerm A] getNet]
+  if { $parent == "NULL" } {
+    error "leaf buffer [$best_driver getName] has no input net"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] clkbuf_sram_$index]
+  set leaf [odb::dbNet_create $block clknet_sram_$index]
+  $leaf setSigType CLOCK
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  $pin connect $leaf
+  step [format "SRAM %s on its own leaf buffer from %s, beside leaf %s (%.1f um from the pin)" [$inst getName] \
+    [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  incr index
+}
+global_connect
+
+# Legalize the tree's buffers, some of which the builder leaves over a macro, far from any row
+detailed_placement -max_displacement {150 100}
+estimate_parasitics -placement
+
+# Read the constraints again with the tree built, so that the port budgets count from the registers
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Move leaf buffers that lie far from their registers to the registers' centre
+source [file join [file dirname [info script]] clock_balance.tcl]
+set moved [centre_leaf_buffers 15.0]
+detailed_placement -max_displacement {150 100}
+estimate_parasitics -placement
+step "$moved leaf buffers moved to the centre of their registers"
 
 # Move late branches of each clock's tree to earlier tree nets, a few passes at most
 foreach bterm [$block getBTerms] {
@@ -163,8 +155,8 @@ source flow/$level/scan.tcl
 restitch_scan_chains $scan_chains $first_stage_pattern $work/reports/5_scan_chains.txt
 estimate_parasitics -placement
 
-# Hang the hardened blocks on the tree, unless the trunk feeds them
-if { !$trunk && [llength $block_clocks] > 0 } {
+# Hang the hardened blocks on the tree
+if { [llength $block_clocks] > 0 } {
   source [file join [file dirname [info script]] cts_blocks.tcl]
 }
 # Apply the level's own tree settings

@@ -77,11 +77,10 @@ proc port_register_spread { clock_name corner limit } {
 # would then pass the mean by more than the tolerance (the stage delay is taken as step ps). Late leaves are left
 # to the tree's own balancing, which moves late branches to earlier nets. The command estimate (a list) estimates
 # the parasitics afresh after each pass; where it is empty, as on a global route that the new buffers' nets are
-# not yet part of, one pass is made. The new buffers are named prefix_N. A leaf below a buffer whose name matches
-# the pattern led is left alone: a designed trunk aims such leaves ahead of the mean on purpose. The caller
-# legalizes the new buffers. Returns the number of buffers added.
+# not yet part of, one pass is made. The new buffers are named prefix_N. The caller legalizes them. Returns the
+# number of buffers added.
 proc delay_early_port_leaves { clock_name corner tolerance step max_passes buffer_master estimate
-                               {prefix clkbuf_port} {led {}} } {
+                               {prefix clkbuf_port} } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   if { $master == "NULL" } {
@@ -108,19 +107,12 @@ proc delay_early_port_leaves { clock_name corner tolerance step max_passes buffe
     }
 
     set delayed 0
-    set kept 0
     dict for {net_name span} $leaves {
       lassign $span low high count
       if { $low >= $mean - $tolerance || $high + $step > $mean + $tolerance } {
         continue
       }
       set net [$block findNet $net_name]
-      if { $led != {} && [clock_net_below $net $led] } {
-        incr kept
-        step [format "port registers on %s (%d): %+.1f to %+.1f ps from the mean, led on purpose, kept" $net_name \
-          $count [expr {$low - $mean}] [expr {$high - $mean}]]
-        continue
-      }
       set driver ""
       foreach iterm [$net getITerms] {
         if { [$iterm isOutputSignal] } {
@@ -151,8 +143,7 @@ proc delay_early_port_leaves { clock_name corner tolerance step max_passes buffe
       step [format "port registers on %s (%d): %+.1f to %+.1f ps from the mean, buffer %s before %s" $net_name \
         $count [expr {$low - $mean}] [expr {$high - $mean}] $name [$driver getName]]
     }
-    step [format "pass %d: %d leaves of %s delayed, %d led leaves kept, mean arrival %.1f ps" $pass $delayed \
-      $clock_name $kept $mean]
+    step [format "pass %d: %d leaves of %s delayed, mean arrival %.1f ps" $pass $delayed $clock_name $mean]
     global_connect
     if { $delayed == 0 || [llength $estimate] == 0 } {
       break
@@ -160,25 +151,4 @@ proc delay_early_port_leaves { clock_name corner tolerance step max_passes buffe
     {*}$estimate
   }
   return $added
-}
-
-# Whether a clock net lies below a buffer whose name matches a pattern, following buffers' inputs up the tree
-# The walk ends at a driver that is not a buffer (a clock gate, a port) or after 64 buffers.
-proc clock_net_below { net pattern } {
-  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
-      return 0
-    }
-    if { [string match $pattern [$driver getName]] } {
-      return 1
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
 }

@@ -99,9 +99,16 @@ trunk at the top, second trial"). The third puts the registers at input
 ports on taps of their own, aimed 8 ps ahead of the mean at FF where no port
 net ties them to an output register; it met setup at the tree stage and read
 +6.2 ps at the first global route and -14.6 ps at detailed route, against
-+1.8 and -19.1 ps for the release tree, but has not yet been taken through
-the ECO, closing and sign-off (run record "Designed clock trunk at the top,
-third trial"). In the bank, a tree built per clock-gate domain took the skew over
++1.8 and -19.1 ps for the release tree (run record "Designed clock trunk at
+the top, third trial"). Taken into the flow at commit `5fca8ad` and through
+every stage (run `trunk-flow`, run record "Designed clock trunk at the top,
+in the flow"), it reached the ECO at -14.3 ps, where the release tree reads
+-31.9 ps, but sign-off failed on two pins' slew (355.9 ps against 320 ps on
+a 146 um wire, whose driver the slew stage can only make stronger) and one
+hold endpoint (-0.55 ps, after the slew stage's routes), and flat timing
+read -5.4 and -8.1 ps on bank crossings. The next commit took it out of the
+flow again; what it needs is a repeater step in the slew stage, a hold
+reading after that stage's routes and more margin on bank crossings. In the bank, a tree built per clock-gate domain took the skew over
 all registers from 71.0 to 47.4 ps at SS through routing and ECO (run record
 "Bank tree by clock-gate domain, trial"); it moves the bank's view window
 23 ps later, so it enters the flow only with a rebuilt top. The bank's own
