@@ -114,10 +114,44 @@ Sign-off
    FAIL  slack        34 of 36 items passed, 446 s
            fail hold/func/FF: -0.000551 ns (at least 0), u_merge/g_buffer[2].u_queue/g_entry[0].value[74]$_DFF_P_/QN to u_merge/g_buffer[1].u_queue/g_entry[0].value[13]$_DFF_P_/SI; 1 of 25424 endpoints miss, by 0.000551 ns in all
 
-The lock, rebuilt, placement, design, structure, crossings, equivalence,
-bench, coverage, macros, corners, parasitics, power, gate-level simulation
-and LVS checks passed. The slew miss has the same two pins at TT and FF, and
-the hold miss is the same endpoint in the shift mode.
+The verdict was ``SIGNOFF FAIL fss_top (not signed off): 27 passed; failed:
+slack, electrical, levels``. The lock, rebuilt, placement, design,
+structure, crossings, equivalence, bench, coverage, macros, corners,
+parasitics, power, static drop, DRC, gate-level simulation, LVS and goals
+checks passed. The slew miss has the same two pins at TT and FF, and the
+hold miss is the same endpoint in the shift mode. The levels check failed
+because the bank's own sign-off ran at the same time, on 3 cores, into a
+folder that it had emptied first (``fss_bank: no run of its own has judged
+this GDS``); the bank's run then gave ``SIGNOFF PASS fss_bank: 30 passed``.
+That fault is this run's procedure, which ``make signoff`` avoids by running
+the bank first. For the same reason the top's power (51.3 mW) and static
+drop (1.20%) are not comparable with the release's, which count the banks
+from their own run, and are not given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, top
+     - Release 1.1 (run ``slew-repair``)
+     - This run
+   * - setup at SS, hold at FF
+     - +19.5, +2.1 ps
+     - +17.4, -0.55 ps
+   * - port-register skew at SS and FF (limit 50 ps)
+     - 28.2, 16.8 ps
+     - 34.7, 28.1 ps (``g_ingress[0].u_ingress/hub_desc[176]``)
+   * - clock slew at TT
+     - 47.9 ps
+     - 44.1 ps
+   * - hold buffers (port, shift, bank crossing, SRAM, functional)
+     - 7,148 (2,872, 1,468, 1,123, 15, 1,670)
+     - 7,798 (3,227, 1,662, 899, 0, 2,010)
+   * - cell area, wire length
+     - 9,032 um2, 916,619 um
+     - 9,080 um2, 918,325 um
+   * - detailed route against sign-off (margin 30 ps)
+     - 38.6 ps below
+     - 32.0 ps below
 
 - Slew: ``u_crossbar/place14526``, a buffer of the placement's design
   repair at (36.4, 104.5) um, drives ``u_crossbar/net14525`` to two loads
@@ -150,9 +184,13 @@ Own checks of this run
    * - skew over all registers at nominal arrival, SS and FF
      - 126.2 and 93.6 ps (361.4 to 487.6 ps at SS)
      - 140.7 and 101.9 ps (325.1 to 465.8 ps at SS)
+   * - RC fit on the global-route estimate, nets within 15% at SS
+     - 71.0%, total +0.4%
+     - 70.8%, a factor of 0.998 matches the total
    * - scan shift, layout targets
      - met
      - met
+
 The earliest clock pin of the routed trunk is the owner-table SRAM of
 ingress 0, whose arrival the trunk chose 56.5 ps before the registers' mean
 at SS for its read and write slack, and the latest a merge queue entry
