@@ -29,7 +29,6 @@ module fss_crossbar #(
   input  logic [3:0]                       bank_slots_low,
   input  logic [3:0]                       bank_init_done,
   input  logic                             tables_clear,
-  output logic                             slots_low,
   output logic                             traffic_enable
 );
 
@@ -56,6 +55,7 @@ module fss_crossbar #(
   logic [3:0]                       take_first;
   logic [3:0][SLOT_W-1:0]           selected;
   logic [3:0][HASH_W-1:0]           selected_hash;
+  logic [3:0]                       slots_low;
 
   // one queue for each stream at the hub
   for (genvar s = 0; s < 2; s++) begin : g_stream
@@ -113,8 +113,10 @@ module fss_crossbar #(
       end
     end
 
+    // A head waits while its bank is busy or low on hold-queue slots; the
+    // other stream's heads for other banks go on.
     assign hold[s] = |(head_older[s] & bank_match[s]);
-    assign go[s] = head_valid[s] & ~hold[s] & ~bank_busy[head_bank[s]];
+    assign go[s] = head_valid[s] & ~hold[s] & ~bank_busy[head_bank[s]] & ~slots_low[head_bank[s]];
   end
 
   // switch the heads onto the bank inputs
@@ -131,15 +133,15 @@ module fss_crossbar #(
     assign bank_sig[b] = selected_hash[b][33:10];
   end
 
-  // return credits and bank status towards the edges
+  // return credits towards the edges, and register the banks' status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= '0;
-      slots_low <= 1'b0;
+      slots_low <= '0;
       traffic_enable <= 1'b0;
     end else begin
       credit <= go;
-      slots_low <= |bank_slots_low;
+      slots_low <= bank_slots_low;
       traffic_enable <= (&bank_init_done) & tables_clear;
     end
   end

@@ -14,7 +14,6 @@ module fss_ingress #(
 
   // ready controls
   input  logic                        traffic_enable,
-  input  logic                        slots_low,
   input  logic                        bubble_request,
   input  logic                        table_hold,
   input  logic                        credit,
@@ -71,7 +70,7 @@ module fss_ingress #(
     port_desc <= prs_desc;
   end
 
-  assign allow = traffic_enable & ~slots_low & ~bubble_request & ~table_hold;
+  assign allow = traffic_enable & ~bubble_request & ~table_hold;
 
   fss_port_ready #(
     .DEPTH(DEPTH)

@@ -71,7 +71,6 @@ module fss_top (
   logic [1:0]               credit;
   logic [1:0]               bubble_request;
   logic                     traffic_enable;
-  logic                     slots_low;
   logic [NODE_W-1:0]        node_id;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0][63:0]         table_read_copy;
@@ -188,7 +187,6 @@ module fss_top (
       .prs_desc        (prs_desc[s]),
       .prs_ready       (prs_ready[s]),
       .traffic_enable  (traffic_enable),
-      .slots_low       (slots_low),
       .bubble_request  (bubble_request[s]),
       .table_hold      (table_hold),
       .credit          (credit[s]),
@@ -248,7 +246,6 @@ module fss_top (
     .bank_slots_low(bank_slots_low),
     .bank_init_done(bank_init_done),
     .tables_clear  (tables_clear),
-    .slots_low     (slots_low),
     .traffic_enable(traffic_enable)
   );
 

@@ -107,6 +107,7 @@ module fss_tracker #(
   rx_phase_t              rx_phase;
   logic                   key_equal;
   logic                   key_equal_q;
+  logic                   rx_rewritten;
   logic                   response_match;
   logic                   response_accept;
   logic                   response_stale;
@@ -323,9 +324,12 @@ module fss_tracker #(
 
   // Read the record, compare the key, then decide. The compare result is
   // registered, because the record RAM's output leaves too little of the
-  // cycle to reach the link's ready through the pop.
+  // cycle to reach the link's ready through the pop. A query write to the
+  // response's index after the read would pair the old record's key with the
+  // new query's open flag and generation, so such a response is stale: it
+  // answers a query that the write has replaced.
   assign key_equal = (ram_read_data[KEY_W-1:0] == rx_key);
-  assign response_match = key_equal_q && open[rx_index] && (gen[rx_index] == rx_gen);
+  assign response_match = key_equal_q && !rx_rewritten && open[rx_index] && (gen[rx_index] == rx_gen);
   assign response_accept = (rx_phase == RX_DECIDE) && response_match && slot_free;
   assign response_stale = (rx_phase == RX_DECIDE) && !response_match;
 
@@ -334,6 +338,17 @@ module fss_tracker #(
   always_ff @(posedge clk) begin
     if (rx_phase == RX_MATCH) begin
       key_equal_q <= key_equal;
+    end
+  end
+
+  // Note a query write to the response's index from the cycle after its read
+  // until its decision. The write cannot fall in the read's own cycle, since
+  // a response is scheduled only when no bank is granted.
+  always_ff @(posedge clk) begin
+    if (rx_phase == RX_READ) begin
+      rx_rewritten <= 1'b0;
+    end else if (open_write && (open_index == rx_index)) begin
+      rx_rewritten <= 1'b1;
     end
   end
   assign rx_pop = response_accept | response_stale | malformed_now;

@@ -37,7 +37,7 @@ module fss_tracker_records (
   output logic [63:0]                   send_pending,
   output logic [63:0]                   expired,
 
-  // lowest-numbered record waiting for each kind of work
+  // next record waiting for each kind of work, in turn
   output logic                          send_found,
   output logic [5:0]                    send_index,
   output logic                          expire_found,
@@ -48,6 +48,8 @@ module fss_tracker_records (
   logic [63:0]      cancel_hit;
   logic [6:0]       send_first;
   logic [6:0]       expire_first;
+  logic [5:0]       send_pointer;
+  logic [5:0]       expire_pointer;
 
   // Find the lowest set bit in two levels of eight.
   function automatic logic [6:0] first_set(input logic [63:0] bits);
@@ -125,9 +127,34 @@ module fss_tracker_records (
     end
   end
 
-  // register the next record to send and the next expired one
-  assign send_first = first_set(send_pending);
-  assign expire_first = first_set(expired);
+  // The first set bit at or above the pointer, else the first set bit.
+  function automatic logic [6:0] next_set(input logic [63:0] bits, input logic [5:0] pointer);
+    logic [63:0] upper;
+    logic [6:0]  from_pointer;
+    upper = bits & ~((64'd1 << pointer) - 64'd1);
+    from_pointer = first_set(upper);
+    next_set = from_pointer[6] ? from_pointer : first_set(bits);
+  endfunction
+
+  // Register the next record to send and the next expired one. Each pick
+  // starts after the record it last served, so that every record gets its
+  // turn when more sends or expiries are asked for than can be served.
+  assign send_first = next_set(send_pending, send_pointer);
+  assign expire_first = next_set(expired, expire_pointer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_pointer <= '0;
+      expire_pointer <= '0;
+    end else begin
+      if (issue) begin
+        send_pointer <= issue_index + 6'd1;
+      end
+      if (retry || (close && close_index == retry_index)) begin
+        expire_pointer <= retry_index + 6'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
