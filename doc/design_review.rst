@@ -33,8 +33,8 @@ First round
        or a whole time-out, and the rate falls well before that.
      - high
      - No reservation. A miss with no free entry leaves with verdict not
-       resolved and sends no query. Only hold-queue slots are counted at
-       the ingress.
+       resolved and sends no query. Only hold-queue slots are counted,
+       each bank's at the crossbar.
      - test ``r1_full_pending_table`` in run ``test=pending_full``
    * - R2
      - An entry retires while its flow is still in flight: a descriptor

@@ -311,18 +311,23 @@ Each bank has ``PENDING_ENTRIES`` (12) pending entries and a hold queue of
 queues every descriptor of the flow that arrives until it ends. It ends at
 the first of: a matching response, an install of its flow, or time-out
 after the last retry. It then releases its descriptors, up to one per
-cycle, and is free again once the last of them has left the bank.
+cycle, and is free again once the last of them has left the bank. Until
+the entry is free again, later descriptors of its flow are appended and
+leave with its verdict.
 
-Ready on both parser streams is withheld while any bank has fewer than 40
-free hold-queue slots. A held descriptor takes one slot and each open
-pending entry one more, so a bank holds at least 200 descriptors before
-ready falls. An accepted descriptor is never dropped.
+A descriptor for a bank with fewer than 40 free hold-queue slots waits
+inside the block, with the descriptors behind it on its stream, until the
+bank has 40 again, and its stream's ``prsN_ready`` falls once the wait
+reaches the port. The other stream's descriptors for other banks go on at
+full rate, unless an older descriptor for their bank waits. A held descriptor takes one slot and
+each open pending entry one more, so a bank holds at least 200 descriptors
+before it takes no more. An accepted descriptor is never dropped.
 
 A released descriptor waits for a free cycle on its egress stream, because
-descriptors from the lookup path go first. When one has waited more than
-``RELEASE_WAIT`` cycles, its stream's ``prsN_ready`` is withheld for one
-cycle, which frees an egress cycle later. The bank with released
-descriptors waiting takes no new descriptor.
+descriptors from the lookup path go first. While released descriptors wait
+for their stream, its ``prsN_ready`` is withheld for one cycle in every
+``RELEASE_WAIT`` + 1, and each such cycle frees an egress cycle later. The
+bank with released descriptors waiting takes no new descriptor.
 
 Cluster link
 ------------
@@ -379,7 +384,10 @@ number each time it times out, up to ``RETRIES`` retries. An attempt times
 out between ``(TICKS - 1) * TICK`` and ``TICKS * TICK + 8`` cycles after its
 transfer on ``link_tx``. After the last retry times out, the entry ends by
 time-out. Its descriptors are released with verdict ``8'hC1`` and the
-directory is not written. ``TICKS = 0`` turns time-outs off.
+directory is not written. ``TICKS = 0`` turns time-outs off. A query
+already on ``link_tx``, or the one queued behind it, may still be sent once
+after its entry has ended. It is not retried, and a response to it is
+stale.
 
 A response is accepted only when its type is ``2'b10``, its index names an
 open pending entry that no response, install or time-out has ended, and both
@@ -388,14 +396,16 @@ the flow into the directory with the response's owner and state and ends the
 pending entry. Every other response with type ``2'b10`` is dropped and
 counted as stale, and a message with another type is dropped and counted
 as malformed. A duplicate response to a retried query is therefore stale,
-and so is a response that arrives after the time-out of its query.
+and so is a response that arrives after the time-out of its query. A
+response that arrives before its query's first transfer on ``link_tx`` may
+be accepted or dropped as stale.
 
 Index, generation and key together name a query, and the block keeps no
 other record of it. Two limits follow:
 
 - A response sent before a core reset is stale unless a query opened since
   the reset has the same index, generation and key. That query asks about
-  the same flow, so the response is taken as its answer.
+  the same flow, so the response may be taken as its answer.
 - A response must arrive before its index has opened 15 further queries.
   An older one that meets a query of the same flow with the same
   generation is taken as that query's answer.
@@ -447,6 +457,12 @@ four cycles apart, so values from 1 to 3 act as 4.
 Where requests meet
 -------------------
 
+A response takes effect in its bank 2 to 24 cycles after its transfer on
+``link_rx``, an install 1 to 20 cycles after its transfer on ``ins``, and a
+last time-out within 24 cycles of its window. An entry is free within 16
+cycles after its last descriptor leaves, and a descriptor that is not held
+is decided 4 cycles before it leaves.
+
 .. list-table::
    :header-rows: 1
 
@@ -475,7 +491,7 @@ Where requests meet
        in between may use either
    * - a counter read against an increment
      - the read returns the count at one cycle within the transfer. Events in
-       that cycle may or may not be included
+       the 16 cycles before it may or may not be included
    * - a counter write against an increment
      - the counter is cleared. An event in the cycle of the clear may be lost
    * - an install or an ageing step on a set being looked up
@@ -542,7 +558,9 @@ row names read as 0 and ignore writes.
      - four buckets a word, below
 
 Unused bits of the RW registers read as 0. Configuration changes take effect
-within 8 cycles of the write's completion. Change ``TRACKER_CFG`` and
+within 8 cycles of the write's completion. A query carries the ``NODE_ID``
+of the cycle in which it is prepared, so the query on ``link_tx`` and the
+one queued behind it keep the old value. Change ``TRACKER_CFG`` and
 ``AGE_CFG`` only while no query is open and the directory holds nothing you
 rely on, because the block does not say which attempt or set uses which
 value.
@@ -624,7 +642,8 @@ cycles) until the core domain has completed it. ``ahb_hresp`` is OKAY,
 except for a wrong size or alignment, and for a transfer that finds the core
 domain in reset, which each end with a two-cycle ERROR response and have no
 effect. An owner-table access made while the tables are being cleared after
-a core reset waits until they are clear.
+a core reset waits until they are clear. ``hclk`` may stop between
+transfers while no reset is held.
 
 Resets
 ------

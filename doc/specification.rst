@@ -143,9 +143,10 @@ Flow control
   bank at any position, so each bank sees its descriptors in acceptance
   order even while one stream is blocked. The oldest descriptor can always
   move, so this cannot deadlock.
-- Hold-queue slots are counted at the ingress. Both streams withhold ready
-  while any bank reports ``slots_low``, which covers every descriptor that
-  can be in flight towards the bank.
+- The crossbar holds back a descriptor for a bank that reports
+  ``slots_low``, as for a busy bank, so only that bank's descriptors wait
+  and each stream stays in order. The 40 slots cover every descriptor that
+  can be between the crossbar and the hold queue.
 - A pending entry wins over the directory. A descriptor whose key matches
   an open entry is appended to its queue, whatever the directory says. An
   entry frees only when its last released descriptor has left the merge
@@ -169,7 +170,10 @@ Flow control
   its generation to come round.
 - The tracker compares a response's key with the key of its query as well
   as the generation, so a response from before a core reset cannot end a
-  query that reuses its index and generation.
+  query that reuses its index and generation. A query write to the
+  response's index between the record read and the decision makes the
+  response stale, so the key and the generation always come from one
+  record.
 - A bank with released descriptors waiting takes no new descriptor. The
   lookup pipeline cannot stall, so an append from a descriptor already in
   cycle 6 takes the single-port hold-queue RAM ahead of a release read, and
@@ -402,8 +406,13 @@ Hub and tracker
 ~~~~~~~~~~~~~~~
 
 Released descriptors are served in turn for each stream. A wait counter for
-each stream counts the cycles with a release waiting and none sent, and at
-``RELEASE_WAIT`` it requests a one-cycle bubble and starts again. The merge
+each stream counts the cycles with a release waiting, and at
+``RELEASE_WAIT`` it requests a one-cycle bubble and starts again, so bubbles
+come every ``RELEASE_WAIT`` + 1 cycles while releases wait. A bubble reaches
+the merge about ten cycles after its request, so a release sent within 15
+cycles of a request does not restart the count. A release sent later found
+room on the stream, and the count starts again, as it does when no release
+waits. The merge
 keeps a five-deep release queue for each bank, and only its head is a
 candidate, so a bank's releases leave in the order of its reads. It returns
 a credit as a registered pulse for each descriptor sent, so a bank with a
@@ -421,7 +430,10 @@ of time-outs on the update path to the banks. The key compare is registered
 and a response whose key differs is dropped at the decision too, so the
 record RAM's output reaches only that register. A record's timer starts one
 cycle after its ``link_tx`` transfer. The link transmits at most one
-message every three cycles.
+message every three cycles. The next record to send and the next expired
+record are each picked in turn, starting after the record served last, so
+every record gets its turn when more sends are asked for than the link
+carries. The bank's query register takes waiting entries in the same way.
 
 AHB slave and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
