@@ -23,9 +23,6 @@ module fss_merge (
 
   import fss_pkg::*;
 
-  // cycles from a bubble request until its free egress cycle can reach the merge, at most
-  localparam int BUBBLE_TRIP = 15;
-
   logic [3:0]                buffer_valid;
   logic [3:0]                buffer_stream;
   logic [3:0][EGR_W-1:0]     buffer_data;
@@ -40,7 +37,8 @@ module fss_merge (
   logic [1:0][3:0]           release_send;
   logic [1:0]                release_any;
   logic [1:0][7:0]           wait_count;
-  logic [1:0][3:0]           trip_count;
+  logic [1:0][3:0]           bubbles_due;
+  logic [1:0]                bubble_now;
 
   logic [1:0]                merge_valid_next;
   logic [1:0][EGR_W-1:0]     merge_data_next;
@@ -118,27 +116,29 @@ module fss_merge (
 
     // Request a parser bubble every RELEASE_WAIT + 1 cycles while releases
     // wait. A bubble reaches the merge some cycles after its request, so a
-    // release sent within BUBBLE_TRIP cycles of a request may be that bubble's
-    // and the count goes on across it; one sent later found room on the
-    // stream without a bubble, and the count starts again.
+    // release sent while requested bubbles are still due may be one of them,
+    // and the count goes on across it. A release sent with none due found
+    // room on the stream, and the count starts again.
+    assign bubble_now[s] = (wait_count[s] >= release_wait) && (|candidate[s]) && !(release_any[s] && bubbles_due[s] == '0);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         wait_count[s] <= '0;
-        trip_count[s] <= '0;
+        bubbles_due[s] <= '0;
         bubble_request[s] <= 1'b0;
       end else begin
-        bubble_request[s] <= 1'b0;
-        if (trip_count[s] != '0) begin
-          trip_count[s] <= trip_count[s] - 4'd1;
-        end
-        if (!(|candidate[s]) || (release_any[s] && trip_count[s] == '0)) begin
+        bubble_request[s] <= bubble_now[s];
+        if (!(|candidate[s]) || (release_any[s] && bubbles_due[s] == '0) || bubble_now[s]) begin
           wait_count[s] <= '0;
-        end else if (wait_count[s] >= release_wait) begin
-          wait_count[s] <= '0;
-          trip_count[s] <= 4'(BUBBLE_TRIP);
-          bubble_request[s] <= 1'b1;
         end else begin
           wait_count[s] <= wait_count[s] + 8'd1;
+        end
+        if (!(|candidate[s])) begin
+          bubbles_due[s] <= '0;
+        end else if (bubble_now[s] && !release_any[s] && bubbles_due[s] != '1) begin
+          bubbles_due[s] <= bubbles_due[s] + 4'd1;
+        end else if (!bubble_now[s] && release_any[s] && bubbles_due[s] != '0) begin
+          bubbles_due[s] <= bubbles_due[s] - 4'd1;
         end
       end
     end
