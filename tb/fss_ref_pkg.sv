@@ -227,6 +227,8 @@ package fss_ref_pkg;
     longint shown[$];
     longint busy_at_sent[$];
     bit overdue_reported;
+    bit turn_open;
+    longint turn_base[QUERY_INDEXES];
     logic [127:0] responses[$];
     longint response_at[$];
     int fate;
@@ -292,8 +294,10 @@ package fss_ref_pkg;
     int clean_count;
     int latency_histogram[64];
 
-    // Cycles with a message on link_tx, which delay a retry
+    // Link time of other messages, which delays a retry: four cycles for each
+    // transfer and one for each cycle that a message waits for ready
     longint link_busy;
+    longint transfers_of[QUERY_INDEXES];
 
     // Window in which every descriptor meets no conflict by construction
     longint exact_from;
@@ -1044,6 +1048,7 @@ package fss_ref_pkg;
       index = int'(message[109:104]);
       generation = int'(message[113:110]);
       attempt = int'(message[125:122]);
+      transfers_of[index]++;
       if (message[127:126] != 2'b01) begin
         error($sformatf("query type is %b, not 01", message[127:126]));
       end
@@ -1127,10 +1132,14 @@ package fss_ref_pkg;
         end
         record.sent.push_back(at);
         record.busy_at_sent.push_back(link_busy);
+        record.turn_open = 0;
       end
     endfunction
 
     // A query that nothing can have ended must be retried within its time-out
+    // and the link time of other messages. Records are sent in turn, so once
+    // its attempt has timed out no other query may be sent four times before
+    // its retry: one already on the link, one queued behind it, and one turn.
     function void check_retries(longint at);
       if (ticks() == 0 || in_reset) return;
       foreach (records[index]) begin
@@ -1140,17 +1149,33 @@ package fss_ref_pkg;
         record = records[index];
         if (record == null || record.fate != FATE_OPEN || record.overdue_reported || record.sent.size() > retries() ||
             record.shown.size() > record.sent.size()) continue;
-        last = record.sent[record.sent.size()-1];
-        if (at <= last + timeout_late() + (link_busy - record.busy_at_sent[record.busy_at_sent.size()-1]) + 4) continue;
         ended = record.valid_responses > 0;
         foreach (record.flow.installs[entry]) begin
           if (record.flow.installs[entry].at + UPDATE_MAX >= record.sent[0]) ended = 1;
         end
-        if (!ended) begin
-          error($sformatf("query index %0d generation %0d was not retried within %0d cycles of attempt %0d", index,
-                          record.generation, at - last, record.sent.size() - 1));
-          record.overdue_reported = 1;
+        if (ended) continue;
+        last = record.sent[record.sent.size()-1];
+
+        // count the other queries' transfers from the end of the time-out
+        if (!record.turn_open && at > last + timeout_late() + 1) begin
+          record.turn_open = 1;
+          record.turn_base = transfers_of;
         end
+        if (record.turn_open) begin
+          foreach (transfers_of[other]) begin
+            if (other != index && transfers_of[other] - record.turn_base[other] >= 4 && !record.overdue_reported) begin
+              error($sformatf("query index %0d generation %0d waited for retry %0d while index %0d was sent %0d times",
+                              index, record.generation, record.sent.size(), other,
+                              transfers_of[other] - record.turn_base[other]));
+              record.overdue_reported = 1;
+            end
+          end
+        end
+        if (record.overdue_reported) continue;
+        if (at <= last + timeout_late() + (link_busy - record.busy_at_sent[record.busy_at_sent.size()-1]) + 4) continue;
+        error($sformatf("query index %0d generation %0d was not retried within %0d cycles of attempt %0d", index,
+                        record.generation, at - last, record.sent.size() - 1));
+        record.overdue_reported = 1;
       end
     endfunction
 

@@ -198,6 +198,7 @@ module fss_tb;
   bit rx_drive_valid;
   logic [127:0] rx_drive_data;
   bit rx_taken;
+  longint rx_taken_at = -1;
   int tx_ready_mode;
   int tx_ready_percent;
   bit tx_ready_drive;
@@ -344,7 +345,9 @@ module fss_tb;
           stimulus.node_sees(link_tx_data, cycle);
         end
       end
-      if (link_tx_valid) model.link_busy++;
+      // A transfer holds the send path for three cycles, its shortest spacing,
+      // and a query write or a response read can take the record memory for one more
+      if (link_tx_valid) model.link_busy += link_tx_ready ? 4 : 1;
       if (cycle % 4 == 0) model.check_retries(cycle);
       tx_reset_window = !rst_n || cycle <= core_rise + 4;
       tx_last_valid = link_tx_valid;
@@ -355,6 +358,7 @@ module fss_tb;
       if (link_rx_valid && link_rx_ready && !in_reset_window) begin
         model.response(link_rx_data, cycle);
         rx_taken = 1'b1;
+        rx_taken_at = cycle;
       end
 
       model.snapshot(cycle);

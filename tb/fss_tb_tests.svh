@@ -519,6 +519,8 @@
     int serial;
     logic [127:0] query;
     logic [31:0] bubbles;
+    int release_waits[4] = '{0, 5, 16, 40};
+    int load_end_waits[3] = '{2, 12, 20};
     standard_setup();
 
     // Design review R3
@@ -568,6 +570,147 @@
     end
     reg_read(REG_COUNTERS + 4 * CNT_BUBBLES, bubbles);
     if (bubbles == 0) model.error("releases under full load made no bubble");
+
+    // Both egress streams are full of lookups while a backlog of 24 drains,
+    // so every release leaves in a bubble, one every RELEASE_WAIT + 1 cycles.
+    begin_test("release_drain_cadence");
+    foreach (release_waits[round]) begin
+      logic [103:0] held;
+      logic [103:0] loads0[$];
+      logic [103:0] loads1[$];
+      int serials[$];
+      int release_wait;
+      int bank;
+      longint respond;
+      longint last;
+      longint bound;
+      release_wait = release_waits[round];
+      bank = round % BANKS;
+      reg_write(REG_RELEASE_CFG, {24'($urandom), 8'(release_wait)});
+      held = silent_key(bank);
+      for (int index = 0; index < 24; index++) begin
+        serials.push_back(send(0, held));
+        expect_verdict(serials[index], response_code(held));
+      end
+      for (int index = 0; index < 3; index++) begin
+        loads0.push_back(local_key((bank + 1) % BANKS));
+        loads1.push_back(local_key((bank + 2) % BANKS));
+      end
+      wait_sent();
+      wait_query(held, query);
+      start_sources(loads0, loads1);
+      wait_cycles(100);
+      respond_at(answer_for(query), cycle);
+      while (rx_taken_at < cycle - 2) @(posedge clk);
+      respond = rx_taken_at;
+      bound = 24 * (release_wait + 1) + 30;
+      last = -1;
+      while (cycle < respond + 2 * bound + 100) begin
+        @(posedge clk);
+        last = 0;
+        foreach (serials[index]) begin
+          if (!has_left(serials[index])) last = -1;
+          else if (last >= 0 && left_at(serials[index]) > last) last = left_at(serials[index]);
+        end
+        if (last >= 0) break;
+      end
+      $display("  RELEASE_WAIT %0d: 24 releases behind full lookups took %0d cycles after the response (bound %0d)",
+               release_wait, last < 0 ? -1 : last - respond, bound);
+      if (last < 0 || last - respond > bound) begin
+        model.error($sformatf("RELEASE_WAIT %0d: 24 releases behind full lookups took %0d cycles, over %0d", release_wait,
+                              last < 0 ? -1 : last - respond, bound));
+      end
+      stop_sources();
+      wait_idle();
+    end
+
+    // With nothing else on the egress streams a drain requests no bubble
+    begin_test("release_drain_free_stream");
+    reg_write(REG_RELEASE_CFG, 32'd0);
+    for (int stream = 0; stream < 2; stream++) begin
+      logic [103:0] held;
+      logic [31:0] bubbles_first;
+      logic [31:0] bubbles_last;
+      held = silent_key(stream + 2);
+      for (int index = 0; index < 24; index++) begin
+        serial = send(index % 4 == 3 ? 1 - stream : stream, held);
+        expect_verdict(serial, response_code(held));
+      end
+      wait_sent();
+      wait_query(held, query);
+      wait_cycles(int'(COUNT_DELAY) + 4);
+      reg_read(REG_COUNTERS + 4 * CNT_BUBBLES, bubbles_first);
+      respond_at(answer_for(query), cycle);
+      wait_idle();
+      wait_cycles(int'(COUNT_DELAY) + 4);
+      reg_read(REG_COUNTERS + 4 * CNT_BUBBLES, bubbles_last);
+      $display("  drain of 24 on free streams: BUBBLES %0d before, %0d after", bubbles_first, bubbles_last);
+      if (bubbles_last != bubbles_first) begin
+        model.error($sformatf("a drain with free egress streams requested %0d bubbles", bubbles_last - bubbles_first));
+      end
+    end
+
+    // Stream 0's lookups stop while a backlog drains behind them. Its egress
+    // has room in every cycle from then on, so prs0_ready must not fall
+    // again. The watch starts 30 cycles after the last lookup was offered,
+    // when every lookup and every bubble asked for before has passed.
+    begin_test("release_drain_load_ends");
+    foreach (load_end_waits[round]) begin
+      logic [103:0] held;
+      logic [103:0] loads0[$];
+      logic [103:0] loads1[$];
+      int serials[$];
+      int release_wait;
+      int low_cycles;
+      int idle_cycles;
+      longint stop_at;
+      longint first_low;
+      longint last_low;
+      release_wait = load_end_waits[round];
+      reg_write(REG_RELEASE_CFG, {24'($urandom), 8'(release_wait)});
+      held = silent_key(1);
+      for (int index = 0; index < 120; index++) begin
+        serials.push_back(send(0, held));
+        expect_verdict(serials[index], response_code(held));
+      end
+      for (int index = 0; index < 3; index++) begin
+        loads0.push_back(local_key(2));
+        loads1.push_back(local_key(3));
+      end
+      wait_sent();
+      wait_query(held, query);
+      start_sources(loads0, loads1);
+      wait_cycles(100);
+      respond_at(answer_for(query), cycle);
+      wait_cycles(60);
+      source_on[0] = 1'b0;
+      stop_at = cycle;
+
+      // watch stream 0 until the backlog has left
+      low_cycles = 0;
+      idle_cycles = 0;
+      first_low = -1;
+      last_low = -1;
+      while (!has_left(serials[serials.size()-1]) && cycle < stop_at + 2000) begin
+        @(posedge clk);
+        if (cycle > stop_at + 30) begin
+          if (!prs0_ready) begin
+            low_cycles++;
+            if (first_low < 0) first_low = cycle;
+            last_low = cycle;
+          end
+          if (!egr0_valid) idle_cycles++;
+        end
+      end
+      $display("  RELEASE_WAIT %0d: lookups stopped at %0d, backlog left at %0d, prs0_ready low in %0d cycles, egress 0 idle in %0d",
+               release_wait, stop_at, left_at(serials[serials.size()-1]), low_cycles, idle_cycles);
+      if (low_cycles > 0) begin
+        model.error($sformatf("RELEASE_WAIT %0d: prs0_ready withheld in %0d cycles from %0d to %0d, while releases had egress 0 to themselves",
+                              release_wait, low_cycles, first_low, last_low));
+      end
+      stop_sources();
+      wait_idle();
+    end
     reg_write(REG_RELEASE_CFG, 32'd16);
   endtask
 
@@ -931,6 +1074,71 @@
       expect_verdict(serial, known_code(flow_key));
       wait_idle();
       set_tracker(256, 4, 2);
+    end
+
+    // A flow ends by install, and a new flow opens its index with the next
+    // generation. An answer with the first flow's key that names the new
+    // generation comes around the new flow's acceptance, and must be stale
+    // in every cycle.
+    begin_test("stale_answer_next_generation");
+    begin
+      logic [31:0] stale_before;
+      logic [31:0] stale_after;
+      int aimed;
+      int sent;
+      aimed = 0;
+      sent = 0;
+      reg_read(REG_COUNTERS + 4 * CNT_STALE, stale_before);
+      for (int offset = -2; offset <= 24; offset++) begin
+        logic [103:0] first;
+        logic [103:0] flow_key;
+        logic [127:0] first_query;
+        logic [127:0] stale;
+        longint at;
+        int bank;
+        bank = (offset + 2) % BANKS;
+
+        // open and end the first flow's entry
+        first = silent_key(bank);
+        serial = send(0, first);
+        expect_verdict(serial, install_code(first));
+        wait_query(first, first_query);
+        install_at(first, model.flow_of(first).answer_owner, model.flow_of(first).answer_state, cycle);
+        wait_idle();
+        wait_cycles(20);
+
+        // answer the first flow's key with the next generation around the new flow
+        flow_key = silent_key(bank);
+        at = cycle + 20;
+        stale = response_message(first, int'(first_query[109:104]), int'(first_query[113:110] + 4'd1), 4'd7, 2'd3,
+                                 6'($urandom));
+        respond_at(stale, at + offset);
+        sent++;
+        send_at(1, flow_key, at, serial);
+        expect_verdict(serial, response_code(flow_key));
+        wait_query(flow_key, query, 200);
+        while (cycle < at + offset + 2) @(posedge clk);
+        if (rx_taken_at - accepted_at(serial) == offset &&
+            query[113:104] == {first_query[113:110] + 4'd1, first_query[109:104]}) begin
+          aimed++;
+        end
+        wait_cycles(40);
+        $display("  offset %0d: answer taken %0d cycles after acceptance, new query index %0d generation %0d, %s", offset,
+                 rx_taken_at - accepted_at(serial), query[109:104], query[113:110], has_left(serial) ? "left" : "held");
+        if (has_left(serial)) begin
+          model.error($sformatf("offset %0d: the new flow left with %s before its own answer, after an answer to flow %h",
+                                offset, verdict_name(verdict_of(serial)), first));
+        end
+        respond_at(answer_for(query), cycle);
+        wait_idle();
+      end
+      wait_cycles(int'(COUNT_DELAY) + 4);
+      reg_read(REG_COUNTERS + 4 * CNT_STALE, stale_after);
+      $display("  %0d of %0d offsets placed as aimed, STALE rose by %0d", aimed, sent, stale_after - stale_before);
+      if (stale_after - stale_before != sent) begin
+        model.error($sformatf("STALE rose by %0d after %0d answers to ended flows", stale_after - stale_before, sent));
+      end
+      if (aimed < 20) model.error($sformatf("only %0d of %0d offsets placed the answer as aimed", aimed, sent));
     end
 
     // Cases from the protocol models
@@ -1683,6 +1891,50 @@
       answer_delay_min = 4;
       answer_delay_max = 12;
     end
+
+    // Every entry of banks 0 to 2 stays open and asks for a send after each
+    // attempt, which keeps the link busy. A new flow's query must still get
+    // its turn, behind at most one send of each other record.
+    begin_test("query_turn_among_retries");
+    begin
+      logic [103:0] keys[$];
+      logic [103:0] none[$];
+      logic [103:0] flow_key;
+      longint accepted;
+      longint first_sent;
+      longint bound;
+      set_tracker(1, 1, 7);
+      answer_mode = 0;
+      for (int bank = 0; bank < 3; bank++) begin
+        for (int index = 0; index < 40; index++) keys.push_back(key_with(bank, remote_sets[index % $size(remote_sets)]));
+      end
+      start_sources(keys, none);
+      wait_cycles(300);
+      flow_key = remote_key(3);
+      serial = send(1, flow_key);
+      expect_verdict(serial, VERDICT_TIMEOUT);
+      while (accepted_at(serial) < 0) @(posedge clk);
+      accepted = accepted_at(serial);
+
+      // each attempt waits at most one time-out and one send of each of 47 other records
+      bound = 8 * (9 + 47 * 3);
+      while (!has_left(serial) && cycle < accepted + bound + 100) @(posedge clk);
+      first_sent = query_time(flow_key);
+      $display("  new flow accepted at %0d: first query after %0d cycles, %0d transfers, left after %0d cycles (bound %0d)",
+               accepted, first_sent < 0 ? -1 : first_sent - accepted, queries_of(flow_key),
+               has_left(serial) ? left_at(serial) - accepted : -1, bound);
+      if (first_sent < 0 || first_sent > accepted + 9 + 47 * 3 + 30) begin
+        model.error($sformatf("the new flow's query was not sent within %0d cycles among the retries", 9 + 47 * 3 + 30));
+      end
+      if (!has_left(serial) || left_at(serial) > accepted + bound + 100) begin
+        model.error($sformatf("the new flow's entry did not end by time-out within %0d cycles", bound + 100));
+      end else if (queries_of(flow_key) != 8) begin
+        model.error($sformatf("the new flow's query was sent %0d times, not 8", queries_of(flow_key)));
+      end
+      stop_sources();
+      wait_idle(4000);
+      answer_mode = 1;
+    end
     set_tracker(256, 4, 2);
   endtask
 
@@ -1870,9 +2122,11 @@
       set_tracker(256, 4, 2);
     end
 
-    // A held descriptor takes one slot and each open entry one more, so ready
-    // must stay up with exactly 40 free slots and fall at 39. Each bank is
-    // filled to that edge with its own number of open entries.
+    // A held descriptor takes one slot and each open entry one more. With
+    // exactly 40 free slots the bank still takes descriptors, and at 39 its
+    // descriptors wait inside the block while the other stream's descriptors
+    // for other banks go on. Each bank is filled to that edge with its own
+    // number of open entries.
     begin_test("hold_queue_threshold");
     begin
       set_tracker(256, 0, 2);
@@ -1881,11 +2135,15 @@
         int entries;
         int held;
         int low_cycles;
-        int withheld_after;
-        longint taken;
+        int probe;
+        int waiting;
+        int passing;
+        int stream;
+        longint low_from;
 
         // open the entries, then add to the first flow until 40 slots are free
         entries = 1 + 3 * (BANKS - 1 - bank);
+        stream = bank % 2;
         for (int index = 0; index < entries; index++) begin
           flows.push_back(silent_key(bank));
           serial = send(index % 2, flows[index]);
@@ -1899,7 +2157,10 @@
         end
         wait_sent();
         wait_cycles(30);
+
+        // with 40 free the bank takes a descriptor at the fixed latency
         low_cycles = 0;
+        probe = send(stream, local_key(bank));
         for (int step = 0; step < 40; step++) begin
           @(posedge clk);
           if (!prs0_ready || !prs1_ready) low_cycles++;
@@ -1908,40 +2169,103 @@
           model.error($sformatf("bank %0d with %0d held and %0d entries (40 slots free): ready low in %0d of 40 cycles",
                                 bank, held, entries, low_cycles));
         end
+        if (!has_left(probe) || left_at(probe) - accepted_at(probe) != LATENCY_NOMINAL) begin
+          model.error($sformatf("bank %0d with 40 slots free: a local descriptor took %0d cycles", bank,
+                                has_left(probe) ? left_at(probe) - accepted_at(probe) : -1));
+        end
 
         // add one descriptor, which leaves 39 free
-        serial = send(bank % 2, flows[0]);
+        serial = send(stream, flows[0]);
         expect_verdict(serial, install_code(flows[0]));
         held++;
         for (int step = 0; step < 20 && accepted_at(serial) < 0; step++) @(posedge clk);
         if (accepted_at(serial) < 0) begin
           model.error($sformatf("bank %0d: the descriptor that leaves 39 slots free was not taken", bank));
         end
-        withheld_after = -1;
-        taken = accepted_count[0] + accepted_count[1];
+        low_from = accepted_at(serial);
+        wait_cycles(16);
+
+        // the bank's descriptor waits, the other stream's for another bank does not
+        waiting = send(stream, local_key(bank));
+        passing = send(1 - stream, local_key((bank + 1) % BANKS));
+        low_cycles = 0;
         for (int step = 0; step < 80; step++) begin
           @(posedge clk);
-          if (!prs0_ready && !prs1_ready) begin
-            if (withheld_after < 0) withheld_after = step;
-          end else if (withheld_after >= 0) begin
-            model.error($sformatf("bank %0d: ready rose again %0d cycles after it was withheld at 39 free slots", bank,
-                                  step - withheld_after));
-            break;
-          end
-          if (step == 30) serial = send(1 - bank % 2, local_key((bank + 1) % BANKS));
+          if (stream == 0 ? !prs1_ready : !prs0_ready) low_cycles++;
         end
-        $display("  bank %0d, %0d entries: ready up with %0d held, withheld %0d cycles after descriptor %0d", bank,
-                 entries, held - 1, withheld_after, held);
-        if (withheld_after < 0 || withheld_after > 16) begin
-          model.error($sformatf("bank %0d: ready not withheld within 16 cycles at 39 free slots", bank));
+        $display("  bank %0d, %0d entries: %0d held at 39 free slots, descriptor for the bank %s after 80 cycles", bank,
+                 entries, held, has_left(waiting) ? "left" : "waits");
+        if (accepted_at(waiting) < 0) begin
+          model.error($sformatf("bank %0d: stream %0d did not take a descriptor while the bank had 39 free slots", bank,
+                                stream));
+        end else if (has_left(waiting)) begin
+          model.error($sformatf("bank %0d with 39 free slots took a descriptor, which left %0d cycles after acceptance",
+                                bank, left_at(waiting) - accepted_at(waiting)));
         end
-        if (accepted_count[0] + accepted_count[1] != taken) begin
-          model.error("a descriptor was taken while a hold queue had 39 free slots");
+        if (!has_left(passing) || left_at(passing) - accepted_at(passing) != LATENCY_NOMINAL) begin
+          model.error($sformatf("bank %0d with 39 free slots: stream %0d's descriptor for bank %0d took %0d cycles", bank,
+                                1 - stream, (bank + 1) % BANKS,
+                                has_left(passing) ? left_at(passing) - accepted_at(passing) : -1));
         end
+        if (low_cycles > 0) begin
+          model.error($sformatf("bank %0d with 39 free slots: stream %0d's ready low in %0d of 80 cycles", bank,
+                                1 - stream, low_cycles));
+        end
+
+        // The bank counts as busy while it is low on slots, so the waiting
+        // descriptor met a bank conflict.
         close_entries(flows);
         wait_idle(4000);
+        model.mark_busy(bank, low_from, has_left(waiting) ? left_at(waiting) : cycle);
       end
       set_tracker(256, 4, 2);
+    end
+
+    // Stream 0 offers one unanswered flow every cycle, which fills its bank's
+    // hold queue, and stream 1 offers local flows of the other banks every
+    // cycle. Only stream 0 may wait: stream 1 keeps its full rate throughout.
+    begin_test("low_bank_other_stream");
+    begin
+      logic [103:0] flow_key;
+      logic [103:0] only[$];
+      logic [103:0] others[$];
+      longint start[2];
+      longint taken[2];
+      longint ready_low_start;
+      longint low_from;
+      int bank;
+      bank = 1;
+      flow_key = silent_key(bank);
+      only.push_back(flow_key);
+      for (int index = 0; index < 16; index++) others.push_back(local_key((bank + 1 + index % 3) % BANKS));
+      start[0] = accepted_count[0];
+      start[1] = accepted_count[1];
+      ready_low_start = ready_low_cycles[1];
+      low_from = cycle;
+      start_sources(only, others);
+      for (int step = 0; step < 4000; step++) begin
+        @(posedge clk);
+        if (step % 1000 == 999) begin
+          $display("  cycle %0d: stream 0 took %0d, stream 1 took %0d, stream 1 ready low in %0d cycles", step + 1,
+                   accepted_count[0] - start[0], accepted_count[1] - start[1], ready_low_cycles[1] - ready_low_start);
+        end
+      end
+      stop_sources();
+      taken[0] = accepted_count[0] - start[0];
+      taken[1] = accepted_count[1] - start[1];
+      if (taken[0] > 1000) begin
+        model.error($sformatf("stream 0 took %0d descriptors of one unanswered flow in 4000 cycles; its bank never ran low",
+                              taken[0]));
+      end
+      if (taken[1] < 3990) begin
+        model.error($sformatf("stream 1 took only %0d of 4000 descriptors for other banks while bank %0d was low on slots",
+                              taken[1], bank));
+      end
+      close_entries(only);
+      wait_idle(4000);
+
+      // the bank was busy while low on slots, so its waiting descriptors met a conflict
+      model.mark_busy(bank, low_from, cycle);
     end
 
     // Spare hold-queue slots come from both ends of the free map, and each allocation
@@ -2438,6 +2762,82 @@
       respond_at(answer_for(new_query), cycle);
       wait_idle();
     end
+
+    // An answer to the query that the last reset discarded arrives around the
+    // acceptance of a new flow, which opens the same index with the same
+    // generation. It names the other flow's key, so it must be stale in every
+    // cycle, also when it is read before the new query's record is written.
+    begin_test("stale_answer_after_reset");
+    begin
+      logic [103:0] previous;
+      logic [103:0] flow_key;
+      logic [127:0] stale;
+      logic [31:0] count;
+      int bank;
+      int set;
+      int aimed;
+      bank = 2;
+      set = directed_sets[5];
+      aimed = 0;
+      reset_to_one_set(set);
+      previous = silent_directed_key(bank, set);
+      void'(send(0, previous));
+      wait_query(previous, query);
+      for (int offset = -2; offset <= 24; offset++) begin
+        longint at;
+        reset_to_one_set(set);
+        flow_key = silent_directed_key(bank, set);
+        at = cycle + 20;
+        stale = response_message(previous, 16 * bank, 1, 4'd9, 2'd3, 6'($urandom));
+        respond_at(stale, at + offset);
+        send_at(0, flow_key, at, serial);
+        expect_verdict(serial, response_code(flow_key));
+        wait_query(flow_key, query, 200);
+        while (cycle < at + offset + 2) @(posedge clk);
+        if (rx_taken_at - accepted_at(serial) != offset) begin
+          model.note($sformatf("offset %0d missed: descriptor accepted at %0d, answer taken at %0d", offset,
+                               accepted_at(serial), rx_taken_at));
+        end else if (query[113:104] != {4'd1, 6'(16 * bank)}) begin
+          model.note($sformatf("offset %0d missed: the new flow's query has index %0d generation %0d", offset,
+                               query[109:104], query[113:110]));
+        end else begin
+          aimed++;
+        end
+
+        // the new flow stays held, and the answer counts as stale
+        wait_cycles(int'(COUNT_DELAY) + 40);
+        $display("  offset %0d: answer taken %0d cycles after acceptance, new query index %0d generation %0d, %s", offset,
+                 rx_taken_at - accepted_at(serial), query[109:104], query[113:110], has_left(serial) ? "left" : "held");
+        if (has_left(serial)) begin
+          model.error($sformatf("offset %0d: the new flow left with %s before its own answer, after an answer to flow %h",
+                                offset, verdict_name(verdict_of(serial)), previous));
+        end
+        reg_read(REG_COUNTERS + 4 * CNT_STALE, count);
+        if (count != 1) model.error($sformatf("offset %0d: STALE reads %0d after one answer to another flow", offset, count));
+        reg_read(REG_COUNTERS + 4 * CNT_RESPONSES, count);
+        if (count != 0) model.error($sformatf("offset %0d: RESPONSES reads %0d after one answer to another flow", offset, count));
+        previous = flow_key;
+      end
+      $display("  %0d of 27 offsets placed as aimed", aimed);
+      if (aimed < 20) model.error($sformatf("only %0d of 27 offsets placed the answer as aimed", aimed));
+
+      // the last flow leaves on its own answer
+      respond_at(answer_for(query), cycle);
+      wait_idle();
+      clear_key_use();
+      standard_setup();
+    end
+  endtask
+
+  // Core reset, then the node identifier and one remote set of owners
+  task automatic reset_to_one_set(int set);
+    logic [31:0] word;
+    core_reset(32);
+    wait_ready();
+    clear_key_use();
+    reg_write(REG_NODE_ID, {28'b0, NODE});
+    for (int bank = 0; bank < BANKS; bank++) word[8*bank +: 8] = {1'b1, 3'($urandom), owner_of_set(set, bank)};
+    reg_write(REG_OWNER_TABLE + 12'(4 * set), word);
   endtask
 
   // A little traffic of every kind after a reset
