@@ -279,8 +279,8 @@ its bank is busy, another descriptor enters its bank in that cycle, or it
 waits behind a descriptor that meets one (its own stream's earlier
 descriptor, or an older descriptor of the other stream for the same bank).
 A bank is busy in its directory write cycles, its ageing cycles, its
-initialization after reset, and while it has released descriptors waiting
-to leave.
+initialization after reset, while it has released descriptors waiting to
+leave, and while it has fewer than 40 free hold-queue slots.
 
 Every bank takes descriptors in acceptance order. Descriptors of one flow
 therefore leave in acceptance order. This holds across the two egress
