@@ -433,7 +433,7 @@ cycle after its ``link_tx`` transfer. The link transmits at most one
 message every three cycles. The next record to send and the next expired
 record are each picked in turn, starting after the record served last, so
 every record gets its turn when more sends are asked for than the link
-carries. The bank's query register takes waiting entries in the same way.
+carries.
 
 AHB slave and registers
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -69,7 +69,6 @@ module fss_bank_out
   logic [ENTRIES-1:0]       query_wait;
   logic [ENTRIES-1:0]       query_pick;
   logic [ENTRY_W-1:0]       query_index;
-  logic [ENTRY_W-1:0]       query_pointer;
   logic                     query_load;
   logic                     query_clk;
   logic [KEY_W-1:0]         query_key_pick;
@@ -154,22 +153,12 @@ module fss_bank_out
     end
   end
 
-  // Pick the entry whose query waits in turn: the lowest at or above the
-  // pointer, else the lowest. An entry that an install ends before its query
-  // is taken can open and wait again, so a fixed order could keep a higher
-  // entry's query waiting without bound.
+  // pick the lowest entry whose query waits
   always_comb begin
     query_pick = '0;
     query_index = '0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
       if (query_wait[entry]) begin
-        query_pick = '0;
-        query_pick[entry] = 1'b1;
-        query_index = ENTRY_W'(entry);
-      end
-    end
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (query_wait[entry] && ENTRY_W'(entry) >= query_pointer) begin
         query_pick = '0;
         query_pick[entry] = 1'b1;
         query_index = ENTRY_W'(entry);
@@ -196,12 +185,10 @@ module fss_bank_out
   always_ff @(posedge clk) begin
     if (reset) begin
       query_wait <= '0;
-      query_pointer <= '0;
       qry_valid <= 1'b0;
     end else begin
       query_wait <= (query_wait & ~(query_load ? query_pick : '0) & ~install_end) | alloc_entry;
       if (query_load) begin
-        query_pointer <= query_index + ENTRY_W'(1);
         qry_valid <= 1'b1;
       end else if (qry_ready) begin
         qry_valid <= 1'b0;
