@@ -127,3 +127,11 @@ trunk-flow,5fca8ad,fss_top,route,-14.6,-42.2,-11.0,,0,
 trunk-flow,5fca8ad,fss_top,eco,-14.3,-25.6,-24.5,,0,
 trunk-flow,5fca8ad,fss_top,close,18.9,0.0,-6.0,,0,
 trunk-flow,5fca8ad,fss_top,final,17.4,0.0,-0.6,,0,
+port-faults,5492769,fss_bank,place,82.1,0.0,,,,
+port-faults,5492769,fss_bank,cts,32.6,0.0,12.9,,,
+port-faults,5492769,fss_bank,grt,48.2,0.0,2.5,0,,
+port-faults,5492769,fss_bank,route,67.9,0.0,1.3,,0,
+port-faults,5492769,fss_bank,final,65.2,0.0,8.4,,0,3914.9
+port-faults,5492769,fss_top,place,33.4,0.0,,,,7901.8
+port-faults,5492769,fss_top,cts,-33.0,-1843.9,5.7,,,
+port-faults,5492769,fss_top,grt_initial,-34.0,-2367.8,-12.1,0,,

@@ -1,0 +1,172 @@
+Four faults at the ports, and the top laid out again
+====================================================
+
+Four faults were found by driving the block's ports with legal input and
+comparing the result with the requirements and the interface specification.
+Each was mended at its cause in the top's RTL, and each has a test in the
+testbench that fails on the RTL before the mend (commit ``3945cbc``) and
+passes after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause and mend
+     - Test (run)
+   * - A stale answer with another flow's key ended a new pending entry
+       (verdict ``8'h79``, no query sent)
+     - The tracker read the record, and a query write to the same index
+       before the decision gave the old key the new query's open flag and
+       generation. A write to the response's index after its read now
+       makes the response stale (commit ``ddc43b7``).
+     - ``stale_answer_after_reset`` (``resets``),
+       ``stale_answer_next_generation`` (``races``)
+   * - Queries of higher-numbered records waited without bound for the link
+     - The next send and the next expiry were the lowest-numbered record.
+       Both picks now start after the record served last.
+     - ``query_turn_among_retries`` (``timeouts``)
+   * - One bank's full hold queue stopped both parser streams
+     - The banks' ``slots_low`` were ORed into one signal that withheld
+       ready on both streams. The crossbar now holds back only the heads
+       bound for a bank that is low on slots.
+     - ``low_bank_other_stream``, ``hold_queue_threshold``
+       (``pending_full``)
+   * - A drain behind full-rate lookups took about n x (``RELEASE_WAIT`` +
+       11) cycles
+     - The merge's wait counter restarted at each release. It now goes on
+       while requested bubbles are still due, and restarts at a release
+       sent with none due (commit ``e411ac6``).
+     - ``release_drain_cadence``, ``release_drain_free_stream``,
+       ``release_drain_load_ends`` (``release_load``)
+
+The merge's first mend (commit ``ddc43b7``) kept the count going for 15
+cycles after each bubble request. ``release_drain_load_ends`` failed on it:
+with ``RELEASE_WAIT`` 2 and 12, ``prs0_ready`` was withheld in 29 and 8
+cycles after the lookups had stopped, because each request fell inside the
+last window. The count of bubbles still due replaced the window.
+
+.. code-block:: text
+
+   RTL before the mends (3945cbc), with the new tests:
+     stale_answer_after_reset: left with response(owner 9 state 3) ... released after a response, but no query was sent
+     query_turn_among_retries: the new flow's query was not sent within 180 cycles among the retries
+     low_bank_other_stream:    stream 1 took only 664 of 4000
+     release_drain_cadence:    66, 276, 660 and 1,236 cycles against bounds of 54, 174, 438 and 1,014
+   Present RTL:
+     RELEASE_WAIT 16: 24 releases behind full lookups took 430 cycles after the response (bound 438)
+     drain of 24 on free streams: BUBBLES 173 before, 173 after
+     RELEASE_WAIT 12: lookups stopped at 7221, backlog left at 7349, prs0_ready low in 0 cycles
+     bench: 16 of 16 items passed
+
+The bench's figures are as before: ``release_rate`` 1000, ``pair_rate``
+2000, ``bank_rate`` 1000 and ``pass_latency`` 10.
+
+The bank's query pick
+---------------------
+
+The bank's query register also takes the lowest-numbered waiting entry.
+Commit ``ddc43b7`` made it take entries in turn as well, and commit
+``5492769`` took that back. Port traffic built to keep the bank's lower
+entries opening again (11 silent flows, a new miss every cycle, installs
+timed at the load of each lower query, 0 to 36 flows in the other banks)
+ran 528 times on both picks. The highest entry's query was loaded at most 14
+cycles later with the fixed order and reached ``link_tx`` at most 3 cycles
+later, because an ended entry comes back no sooner than 16 cycles after its
+query was loaded while the register drains every 2 to 4 cycles, and the
+tracker's send pick sets the order on the link. No port test tells the two
+picks apart, the turn pointer left a mutant that no test can catch, and the
+round-robin bank's views moved its clock tree path from 259.2 to 233.5 ps at
+SS, which changed the top's bank targets. The bank's release pick serves a
+backlog that cannot grow while it drains, since the bank then takes no new
+descriptor, so it keeps its order too.
+
+Layout
+------
+
+The machine's build folder was empty, so both levels were built from their
+RTL at commit ``5492769`` (run ``port-faults``). The bank's RTL is release
+1.1's. Its stages gave release 1.1's figures (run ``port-clock``) at every
+stage, and its LEF and three Liberty views are byte for byte the committed
+hand-off views less their generator line:
+
+.. code-block:: text
+
+   [22:17:36] placed WNS 82.1 ps, TNS 0.0 ps at the slow corner
+   [22:19:11] 5_cts: WNS 32.6 ps, TNS 0.0 ps, hold 12.9 ps
+   [22:22:13] 6_grt: WNS 48.2 ps, TNS 0.0 ps, hold 2.5 ps, slew 0
+   [22:36:19] 6_route: WNS 67.9 ps, TNS 0.0 ps, hold 1.3 ps, slew 3
+   [22:50:47] 6_final: WNS 65.2 ps, TNS 0.0 ps, hold 8.4 ps, slew 0
+
+The top was started on those views while the bank was built, with make told
+to take the four view files as current (``-o``), and ran on 12 threads. Its
+synthesis, placement and tree stages were run again in a clone on 8 threads
+and wrote the same bytes (``synth.v`` ``888ca572...``, ``4_place.odb``
+``5be94017...``, ``5_cts.odb`` ``9569360f...``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, WNS, TNS and hold (ps)
+     - Release 1.1 (runs ``port-clock`` and ``slew-repair``)
+     - This run
+   * - cells at synthesis
+     - 39,246
+     - 39,901
+   * - placement
+     - +53.7
+     - +33.4 (the AHB bridge's ``max_delay`` paths)
+   * - tree
+     - +30.5, 0, +8.2
+     - -33.0, -1,843.9, +5.7
+   * - global route, first reading
+     - +1.8, 0, -7.8
+     - -34.0, -2,367.8, -12.1
+   * - registers' mean arrival after the port-register step
+     - 452.6
+     - 495.9
+
+Every failing path at the tree and global-route stages starts at
+``link_tx_ready`` and ends at the tracker's ``link_tx_data`` and
+``staging_data`` registers, which the port's ready chooses to load or hold.
+Their clock arrives about 74 ps before the port budget's reference register
+at SS, and hold repair put two buffers on the port's net ahead of the
+fan-out. Because the first global route misses setup, the stage took its
+repair branch, on the plain route, as in run ``port-clock``.
+
+The global-route stage's setup repair on the plain route ended at -28.5 ps,
+on ``u_tracker/staging_data``, and its hold repair then found 1,901
+endpoints, the worst -49.3 ps at the records SRAM's write data
+(``u_tracker/u_records_ram/u_ram/wd_in``). The stage was still in that
+repair when this record was written, so the top's later stages, its
+sign-off, flat timing and the own checks have not run on the mended RTL.
+The top's committed hand-off views are still release 1.1's, and sign-off's
+rebuilt check at the top fails until the new layout is signed off and its
+views are refreshed.
+
+Sign-off of the bank
+--------------------
+
+``signoff run signoff/fss_bank.toml`` at commit ``5492769``, in the build
+folder of this run, after ``make handoff-bank``:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... setup_slack_ns=0.06517 hold_slack_ns=0.00838 ... cell_area_um2=3914.9 power_mw=33.241
+   SIGNOFF PASS fss_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A first bank run in the same folder read the hand-off views of the
+round-robin bank and failed only its rebuilt check. The figures were not
+recorded in the sign-off table, which keeps release 1.1's rows until the
+top is signed off as well.
+
+Not run
+-------
+
+- The top's stages from the global route's repair on, its GDS and views,
+  and its sign-off.
+- Flat timing, the clock-tree, RC-fit, stage-margin and hold-buffer checks,
+  all of which need the routed top.
+- The protocol models, whose message model decides a response in one step
+  and so has no place for the tracker's read and decision apart.

@@ -12,8 +12,29 @@ one hardened partition, the directory bank `fss_bank`, placed four times.
 
 ## Status
 
-This is **release 1.1**, at commit `604bca2`. Both levels give **SIGNOFF
-PASS**, with the lock compared and with `signoff run --release`:
+The RTL at this commit mends four faults seen at the ports: a stale answer
+that could end a new pending entry, queries of higher-numbered records that
+could wait without bound for the link, one bank's full hold queue that
+stopped both parser streams, and release bubbles that lost their cadence
+behind full-rate lookups. Each has a test that fails on the RTL before the
+mends and passes now, and the bench's rates and latency are as before (run
+record "Four faults at the ports, and the top laid out again").
+
+Only the top's RTL changed. The bank, built again from an empty build
+folder on a new machine (run `port-faults`, commit `5492769`), gave release
+1.1's layout byte for byte (its hand-off manifest is the committed one) and
+**SIGNOFF PASS** (30 passed) at this commit. The top's new layout is **not
+finished and not signed off**: its tree stage read -33.0 ps and its first
+global route -34.0 ps, all on `link_tx_ready` into the tracker's output and
+staging registers, against +30.5 and +1.8 ps for release 1.1, so its global
+route took the repair branch. The top's figures in the table below are
+therefore release 1.1's, of the RTL before the mends, and its committed
+hand-off views are release 1.1's too; sign-off's rebuilt check at the top
+fails until the new layout is signed off and its views are refreshed.
+
+Release 1.1 (commit `604bca2`) is the last signed-off layout. Both levels
+gave **SIGNOFF PASS** there, with the lock compared and with `signoff run
+--release`:
 
 - `fss_bank` was built from the RTL with an empty build folder at commit
   `566a897` and is, stage for stage, the layout of release 1.0 (run
@@ -41,7 +62,7 @@ top's stages", section "Release 1.1 from an empty build folder"). Release
 
 ## Targets and results
 
-| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`) | `fss_top` (run `slew-repair`, commit `863979d`) | State |
+| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`; the same layout in run `port-faults`, commit `5492769`) | `fss_top` (run `slew-repair`, commit `863979d`, RTL before the port mends) | State |
 |---|---|---|---|---|
 | setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +65.2 ps (sign-off) | +19.5 ps (sign-off) | met |
 | hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +8.4 ps (sign-off) | +2.1 ps at FF (sign-off) | met |
@@ -63,10 +84,10 @@ top's stages", section "Release 1.1 from an empty build folder"). Release
 | `bench_pass_latency` | at most 12 cycles | 10 | 10 | met |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off) | 29 of 30, 19 of 20 (sign-off) | met |
 | coverage | 90% of lines and branches | 100%, 100% (sign-off) | 98.9%, 98.5% (sign-off) | met |
-| cells at synthesis | plan 23,000 and 33,000 (ceiling 66,000 at the top) | 24,252 | 39,246 of its own | met |
+| cells at synthesis | plan 23,000 and 33,000 (ceiling 66,000 at the top) | 24,252 | 39,246 of its own (39,901 with the port mends, run `port-faults`) | met |
 | hold buffers (report) | | 1,899: 96 port, 432 shift, 359 SRAM, 1,012 functional | 7,148: 2,872 port, 1,468 shift, 1,123 bank crossing, 15 SRAM, 1,670 functional | |
 | power at TT | | 33.2 mW | 184.0 mW with the four banks | |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`) | **SIGNOFF PASS** (and with `--release`) | signed off |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`); again at commit `5492769` (30 passed) | **SIGNOFF PASS** (and with `--release`) at release 1.1; the top with the port mends is not laid out to the end | bank signed off, top open |
 
 Figures of both sign-off runs are in `runs/signoff.csv`, and each stage's
 figures in `runs/runs.csv`. Throughput figures come from the testbench,
@@ -166,6 +187,17 @@ Known weaknesses:
   never reads, because a time-out's verdict is fixed.
 - The flat timing check counts only drivers with a load among those without
   parasitics, and its 2% share allows about 3,400 of them at the top.
+- The bank's query register still takes the lowest-numbered waiting entry.
+  Port traffic built to keep lower entries opening again delayed the highest
+  entry's query by at most 3 cycles on `link_tx` in 528 trials, because
+  ended entries come back more slowly than the register drains, so no test
+  covers the order.
+- The tracker's record memory serves bank query writes ahead of response
+  reads and link sends. Query writes are bounded by entries opening, and no
+  test loads all four banks' query ports at once.
+- The message-protocol model decides a response in one step, so it does not
+  model the tracker's record read and decision apart, where the stale-answer
+  fault lay.
 
 ## Using the repository
 
