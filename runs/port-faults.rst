@@ -129,8 +129,17 @@ Every failing path at the tree and global-route stages starts at
 ``link_tx_ready`` and ends at the tracker's ``link_tx_data`` and
 ``staging_data`` registers, which the port's ready chooses to load or hold.
 Their clock arrives about 74 ps before the port budget's reference register
-at SS, and hold repair put two buffers on the port's net ahead of the
-fan-out. Because the first global route misses setup, the stage took its
+at SS. The tree stage's hold repair also put two buffers (``hold24616``
+ahead of the input buffer, ``hold24617`` after it) on the one branch that
+feeds both ``tx_ready_previous``, which samples the port directly and needs
+the hold delay, and the NOR that starts the load decision, which is on the
+setup path: a reading of ``5_cts.odb`` on the placement estimate gives the
+NOR's branch and ``tx_ready_previous/D`` the same driver
+(``rebuffer22353``), and the two buffers add 103.5 ps at SS to the failing
+path. A hold buffer for ``tx_ready_previous`` on a branch of its own would
+leave the setup path without them. A trial that took the two buffers off
+the tree database with ``remove_buffers`` left the timer reading -16,822 ps
+and was stopped, so that remedy is untried. Because the first global route misses setup, the stage took its
 repair branch, on the plain route, as in run ``port-clock``.
 
 The global-route stage's setup repair on the plain route ended at -28.5 ps,
