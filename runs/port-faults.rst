@@ -145,9 +145,20 @@ repair branch, on the plain route, as in run ``port-clock``.
 The global-route stage's setup repair on the plain route ended at -28.5 ps,
 on ``u_tracker/staging_data``, and its hold repair then found 1,901
 endpoints, the worst -49.3 ps at the records SRAM's write data
-(``u_tracker/u_records_ram/u_ram/wd_in``). The stage was still in that
-repair when this record was written, so the top's later stages, its
-sign-off, flat timing and the own checks have not run on the mended RTL.
+(``u_tracker/u_records_ram/u_ram/wd_in``). The repair took two hours on 12
+threads, against 66 minutes for the same branch in run ``port-clock``, and
+its resistance-aware route after the repair read better than that run's:
+
+.. code-block:: text
+
+   [00:45:49] 6_grt: WNS -12.2 ps, TNS -24.3 ps, hold -6.3 ps, hold TNS -241.8 ps, slew 194
+   [01:20:18] 6_route: WNS -20.6 ps, TNS -209.8 ps, hold -17.6 ps, hold TNS -539.1 ps, slew 248
+
+Release 1.1's detailed route read -19.1 ps, -187.1 ps and -19.9 ps (run
+``slew-repair``), and its ECO and closing stages took that to +19.5 ps. The
+ECO stage was running when this record was written, so the top's later
+stages, its sign-off, flat timing and the own checks have not run on the
+mended RTL.
 The top's committed hand-off views are still release 1.1's, and sign-off's
 rebuilt check at the top fails until the new layout is signed off and its
 views are refreshed.

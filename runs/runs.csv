@@ -135,3 +135,5 @@ port-faults,5492769,fss_bank,final,65.2,0.0,8.4,,0,3914.9
 port-faults,5492769,fss_top,place,33.4,0.0,,,,7901.8
 port-faults,5492769,fss_top,cts,-33.0,-1843.9,5.7,,,
 port-faults,5492769,fss_top,grt_initial,-34.0,-2367.8,-12.1,0,,
+port-faults,5492769,fss_top,grt,-12.2,-24.3,-6.3,0,,
+port-faults,5492769,fss_top,route,-20.6,-209.8,-17.6,,0,
