@@ -155,8 +155,14 @@ its resistance-aware route after the repair read better than that run's:
    [01:20:18] 6_route: WNS -20.6 ps, TNS -209.8 ps, hold -17.6 ps, hold TNS -539.1 ps, slew 248
 
 Release 1.1's detailed route read -19.1 ps, -187.1 ps and -19.9 ps (run
-``slew-repair``), and its ECO and closing stages took that to +19.5 ps. The
-ECO stage was running when this record was written, so the top's later
+``slew-repair``), and its ECO and closing stages took that to +19.5 ps.
+This run's ECO stage read worse than release 1.1's (-31.9 ps):
+
+.. code-block:: text
+
+   [02:07:39] 6_eco: WNS -60.2 ps, TNS -684.6 ps, hold 2.2 ps, hold TNS 0.0 ps, slew 147
+
+The closing stage was running when this record was written, so the top's later
 stages, its sign-off, flat timing and the own checks have not run on the
 mended RTL.
 The top's committed hand-off views are still release 1.1's, and sign-off's

@@ -137,3 +137,4 @@ port-faults,5492769,fss_top,cts,-33.0,-1843.9,5.7,,,
 port-faults,5492769,fss_top,grt_initial,-34.0,-2367.8,-12.1,0,,
 port-faults,5492769,fss_top,grt,-12.2,-24.3,-6.3,0,,
 port-faults,5492769,fss_top,route,-20.6,-209.8,-17.6,,0,
+port-faults,5492769,fss_top,eco,-60.2,-684.6,2.2,,0,

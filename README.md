@@ -28,8 +28,9 @@ finished and not signed off**: its tree stage read -33.0 ps and its first
 global route -34.0 ps, all on `link_tx_ready` into the tracker's output and
 staging registers, against +30.5 and +1.8 ps for release 1.1, so its global
 route took the repair branch. After it, global route read -12.2 ps and
-detailed route -20.6 ps (release 1.1: -19.1 ps); the ECO and closing stages
-have not yet run. The top's figures in the table below are
+detailed route -20.6 ps (release 1.1: -19.1 ps) and the ECO -60.2 ps
+(release 1.1: -31.9 ps); the closing stage and those after it have not yet
+finished. The top's figures in the table below are
 therefore release 1.1's, of the RTL before the mends, and its committed
 hand-off views are release 1.1's too; sign-off's rebuilt check at the top
 fails until the new layout is signed off and its views are refreshed.
