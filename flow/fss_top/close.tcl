@@ -27,3 +27,11 @@ set close_block_hold_margin 10.0
 set close_block_setup_margin 7.0
 set close_block_slew_factor 0.17
 set close_block_view_slew 16.0
+
+# Move setup-critical loads ahead of the tree stage's hold buffers
+# The tree stage's hold repair buffered link_tx_ready's net for the tracker's tx_ready_previous register, whose clock
+# comes about 20 ps after the port budget's reference at FF, and left the load decision's NOR behind the same two
+# buffers (hold24617 and rebuffer22353 on the run port-faults), which put about 71 ps at SS on the paths into
+# link_tx_data and staging_data. On that run's ECO database the NOR moved onto the first buffer's input net read
+# setup -32.6 to +39.5 ps and hold 56.8 to 18.5 ps through it.
+set close_split_hold_branches 1

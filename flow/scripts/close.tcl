@@ -52,6 +52,11 @@ set close_slew_limit 320.0
 set close_slew_margin 10.0
 # Clock cells farther than this (um) from the nearest strap of a supply that reaches their row are moved to it
 set close_strap_distance 3.0
+# With close_split_hold_branches, a load that misses close_setup_target behind a delay buffer of the tree stage's
+# hold repair is moved onto that buffer's input net, where its hold slack at the fast corner stays at least
+# close_split_hold_floor (ps)
+set close_split_hold_branches 0
+set close_split_hold_floor 15.0
 if { [file exists flow/$level/close.tcl] } {
   source flow/$level/close.tcl
 }
@@ -71,6 +76,81 @@ remove_fillers
 set_global_route_layers
 global_route {*}$::global_route_args -start_incremental
 set before [placement_snapshot 1]
+
+# Setup-critical loads behind hold buffers: the tree stage's hold repair buffers a net for the register that needs
+# the delay, and can leave other loads of the same net, whose paths are long, behind the same buffers. Each such
+# load is moved ahead of the nearest hold buffer on its branch (named holdN by the repair), onto that buffer's input
+# net, and is moved back unless its setup slack then grows and its hold slack stays at close_split_hold_floor or
+# more. No cell is added or moved; the old and new nets are routed again with the rest.
+proc buffer_branch_loads { pin depth } {
+  set loads {}
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+    set cell [get_cells -of_objects $load]
+    if { [regexp {^(BUF|HB)} [get_property $cell ref_name]] } {
+      lappend loads {*}[buffer_branch_loads [get_pins -of_objects $cell -filter "direction==output"] \
+        [expr {$depth + 1}]]
+    } else {
+      lappend loads [list $load $depth]
+    }
+  }
+  return $loads
+}
+proc split_hold_branches { setup_below hold_floor } {
+  # The nearest hold buffer of each load behind one whose output misses setup_below
+  set nearest [dict create]
+  foreach cell [get_cells -quiet hold*] {
+    if { ![regexp {^hold[0-9]+$} [get_full_name $cell]] || ![regexp {^(BUF|HB)} [get_property $cell ref_name]] } {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    set slack [get_property $output slack_max]
+    if { $slack eq "" || $slack >= $setup_below } {
+      continue
+    }
+    foreach entry [buffer_branch_loads $output 0] {
+      lassign $entry load depth
+      set name [get_full_name $load]
+      if { ![dict exists $nearest $name] || [lindex [dict get $nearest $name] 1] > $depth } {
+        dict set nearest $name [list $cell $depth]
+      }
+    }
+  }
+  set nets [dict create]
+  dict for {name entry} $nearest {
+    set load [get_pins $name]
+    set setup [get_property $load slack_max]
+    if { $setup eq "" || $setup >= $setup_below } {
+      continue
+    }
+    set hold [get_property $load slack_min]
+    set cell [lindex $entry 0]
+    set iterm [sta::sta_to_db_pin $load]
+    set old_net [$iterm getNet]
+    set new_net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]]
+    $iterm disconnect
+    $iterm connect $new_net
+    set setup_after [get_property $load slack_max]
+    set hold_after [get_property $load slack_min]
+    if { $hold_after eq "" || $hold_after < $hold_floor || $setup_after eq "" || $setup_after <= $setup } {
+      $iterm disconnect
+      $iterm connect $old_net
+      step [format "load %s stays behind %s: setup %.1f to %s ps, hold %.1f to %s ps" $name \
+        [get_full_name $cell] $setup $setup_after $hold $hold_after]
+      continue
+    }
+    dict set nets [$old_net getName] $old_net
+    dict set nets [$new_net getName] $new_net
+    step [format "load %s moved ahead of %s onto %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name \
+      [get_full_name $cell] [$new_net getName] $setup $setup_after $hold $hold_after]
+  }
+  return $nets
+}
+set split_nets [dict create]
+if { $close_split_hold_branches } {
+  set split_nets [split_hold_branches $close_setup_target $close_split_hold_floor]
+  step "[dict size $split_nets] nets changed by loads moved ahead of hold buffers"
+}
+
 set hold_buffers 0
 for { set round 1 } { $round <= $close_hold_buffers_max } { incr round } {
   # Read every path before changing the netlist, since a change frees the paths found before it
@@ -292,6 +372,9 @@ foreach inst $pinned {
   $inst setPlacementStatus PLACED
 }
 lassign [changed_nets $before 1] touched neighbours
+dict for {name net} $split_nets {
+  dict set touched $name $net
+}
 step "$swapped cells swapped, $hold_buffers hold buffers, $repeaters repeaters, $moved clock cells moved; [dict size $touched] nets touched, $neighbours of them beside new or moved cells"
 reroute_nets $touched 0 $fill_cells $work/reports/6_close $work/6_close_failed.odb
 estimate_parasitics -global_routing
