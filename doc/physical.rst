@@ -719,7 +719,16 @@ views and hand-off). It then puts a delay buffer
 (``BUFx2_ASAP7_75t_R``) before each endpoint between registers whose hold
 slack at FF is below +5 ps, or below +15 ps on paths launched in a bank
 (see Timing views and hand-off), where setup has at least 30 ps, up to three
-rounds; hold on paths from and to ports is left to the port budgets, since a
+rounds. Ahead of those buffers, at the top (``close_split_hold_branches`` in
+``flow/fss_top/close.tcl``), each load that misses +10 ps behind a delay buffer
+of the tree stage's hold repair (``holdN``) is moved onto the nearest such
+buffer's input net, and moved back unless its setup slack grows and its hold
+slack at FF stays at +15 ps or more: that repair buffers a net for the register
+that needs the delay and can leave a long path's first gate behind the same
+buffers. On run ``port-faults`` it moved the tracker's load-decision NOR on
+``link_tx_ready`` ahead of two buffers meant for ``tx_ready_previous``, from
++6.8 to +78.0 ps in the stage's reading, hold 18.5 ps (run record "Four faults
+at the ports, and the top laid out again"). Hold on paths from and to ports is left to the port budgets, since a
 session with both corners loaded read those up to 11 ps worse than sign-off's
 sessions of one corner each (the fourth pass: ``link_rx_data[14]`` into
 ``rx_port_data[14]`` at -10.9 ps, while sign-off's worst five hold paths were

@@ -35,3 +35,17 @@ set close_block_view_slew 16.0
 # link_tx_data and staging_data. On that run's ECO database the NOR moved onto the first buffer's input net read
 # setup -32.6 to +39.5 ps and hold 56.8 to 18.5 ps through it.
 set close_split_hold_branches 1
+
+# Stronger drivers on paths that the swaps leave below their setup target
+# On the run with the load moved ahead of the hold buffers, sign-off read +4.8 ps, but flat timing read -10.5 ps at
+# bank 1's r5_desc[118] and -8.1 ps at its r5_desc[115]: the paths from the crossbar's read_slot into in_desc[118]
+# and in_desc[115] read +6.5 and +7.1 ps through the views at SS, below their target of 10 ps plus the bank input
+# margin, with every cell already SLVT. Their worst stage was a BUFx2 driving 39.4 fF at a slew of 227 ps.
+set close_size_slew 60.0
+
+# Delay buffers on input-port paths below 8 ps at FF in this session's reading
+# On the same run, flat timing read -2.4 ps of hold in shift mode at FF from scan_in[18] into
+# u_ahb/u_counters/pending[119]/SI, where sign-off read +4.8 ps: flat timing's port budgets count from a reference
+# register among the banks' registers as well, 7 ps earlier there. The port hold stage's swaps had already made
+# every cell on that path RVT.
+set close_port_hold_target 8.0

@@ -57,6 +57,13 @@ set close_strap_distance 3.0
 # close_split_hold_floor (ps)
 set close_split_hold_branches 0
 set close_split_hold_floor 15.0
+# With close_size_slew set (ps), each endpoint that the swaps leave below its setup target gets, on its worst path,
+# the stronger master of the same function and flavour that gives the most setup slack through each driver whose
+# output slew at SS exceeds close_size_slew, kept only where that slack grows by close_size_gain (ps) or more
+set close_size_slew ""
+set close_size_gain 1.0
+# With close_port_hold_target set (ps), paths from an input port to a register below it at FF get delay buffers too
+set close_port_hold_target ""
 if { [file exists flow/$level/close.tcl] } {
   source flow/$level/close.tcl
 }
@@ -151,17 +158,118 @@ if { $close_split_hold_branches } {
   step "[dict size $split_nets] nets changed by loads moved ahead of hold buffers"
 }
 
+# Setup by stronger drivers, where the swaps leave an endpoint below its target: a driver with a slow output edge
+# on the worst path, typically a small cell on a long wire, gets the stronger master of its function and flavour
+# that gives the most setup slack through its output. A resized cell is legalized and its nets are routed again
+# with the rest.
+proc stronger_masters { master } {
+  if { ![regexp {^([A-Za-z0-9]+?)x([0-9p]+)(f?)_(ASAP7_75t_(R|L|SL))$} [$master getName] -> base drive suffix tail] } {
+    return {}
+  }
+  set strength [string map {p .} $drive]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if { ![regexp "^${base}x(\[0-9p\]+)f?_${tail}\$" [$other getName] -> other_drive]
+           || [string map {p .} $other_drive] <= $strength } {
+        continue
+      }
+      set allowed 1
+      foreach pattern $::dont_use_cells {
+        if { [string match $pattern [$other getName]] } {
+          set allowed 0
+        }
+      }
+      if { $allowed } {
+        lappend found [$other getName]
+      }
+    }
+  }
+  return $found
+}
+proc size_for_setup { target rounds margins slew_floor gain } {
+  set widest 0.0
+  foreach margin [dict values $margins] {
+    set widest [expr {max($widest, $margin)}]
+  }
+  set sized 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    # Read every path before changing the netlist, since a change frees the paths found before it
+    set paths {}
+    foreach path [endpoint_paths max slow [expr {$target + $widest}]] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set extra [expr {[dict exists $margins $endpoint] ? [dict get $margins $endpoint] : 0.0}]
+      if { [get_property $path slack] < $target + $extra } {
+        lappend paths $path
+      }
+    }
+    set drivers [dict create]
+    foreach path $paths {
+      foreach pair [path_data_cells $path] {
+        lassign $pair inst pin
+        set slew [get_property $pin slew_max]
+        if { $slew ne "" && $slew > $slew_floor && ![dict exists $drivers [$inst getName]] } {
+          dict set drivers [$inst getName] [list $inst [get_full_name $pin] $slew]
+        }
+      }
+    }
+    set changed 0
+    dict for {name entry} $drivers {
+      lassign $entry inst pin_name slew
+      set original [[$inst getMaster] getName]
+      set before [get_property [get_pins $pin_name] slack_max]
+      set best $original
+      set best_slack $before
+      foreach candidate [stronger_masters [$inst getMaster]] {
+        replace_cell $name $candidate
+        set slack [get_property [get_pins $pin_name] slack_max]
+        if { $slack ne "" && $slack > $best_slack } {
+          set best $candidate
+          set best_slack $slack
+        }
+      }
+      if { $best != $original && $best_slack >= $before + $gain } {
+        replace_cell $name $best
+        incr changed
+        step [format "setup: %s from %s to %s, output slew %.1f ps, slack through it %.1f to %.1f ps" $name \
+          $original $best $slew $before $best_slack]
+      } else {
+        replace_cell $name $original
+      }
+    }
+    incr sized $changed
+    step [format "sizing round %d: %d endpoints below %+.1f ps or their margin above it, %d drivers stronger, WNS now %.1f ps" \
+      $round [llength $paths] $target $changed [sta::worst_slack -max]]
+    if { $changed == 0 } {
+      break
+    }
+  }
+  return $sized
+}
+set sized 0
+if { $close_size_slew ne "" } {
+  set sized [size_for_setup $close_setup_target $close_setup_rounds $block_margins $close_size_slew $close_size_gain]
+}
+
 set hold_buffers 0
 for { set round 1 } { $round <= $close_hold_buffers_max } { incr round } {
   # Read every path before changing the netlist, since a change frees the paths found before it
   set misses {}
-  foreach path [endpoint_paths min fast [expr {$close_hold_target + $close_block_hold_margin}]] {
+  set hold_bound [expr {$close_hold_target + $close_block_hold_margin}]
+  if { $close_port_hold_target ne "" } {
+    set hold_bound [expr {max($hold_bound, $close_port_hold_target)}]
+  }
+  foreach path [endpoint_paths min fast $hold_bound] {
     set pin [get_property $path endpoint]
     set start [get_property $path startpoint]
+    set slack [get_property $path slack]
     if { [get_property $start is_port] || [get_property $pin is_port] } {
+      if { $close_port_hold_target ne "" && [get_property $start is_port] && ![get_property $pin is_port]
+           && $slack < $close_port_hold_target } {
+        lappend misses [list $pin $slack]
+      }
       continue
     }
-    set slack [get_property $path slack]
     set target $close_hold_target
     if { [get_property [get_cells -of_objects $start] ref_name] in $close_block_masters } {
       set target [expr {$close_hold_target + $close_block_hold_margin}]
@@ -375,7 +483,7 @@ lassign [changed_nets $before 1] touched neighbours
 dict for {name net} $split_nets {
   dict set touched $name $net
 }
-step "$swapped cells swapped, $hold_buffers hold buffers, $repeaters repeaters, $moved clock cells moved; [dict size $touched] nets touched, $neighbours of them beside new or moved cells"
+step "$swapped cells swapped, $sized drivers stronger, $hold_buffers hold buffers, $repeaters repeaters, $moved clock cells moved; [dict size $touched] nets touched, $neighbours of them beside new or moved cells"
 reroute_nets $touched 0 $fill_cells $work/reports/6_close $work/6_close_failed.odb
 estimate_parasitics -global_routing
 report_stage_timing 6_close_estimate
