@@ -409,10 +409,10 @@ Released descriptors are served in turn for each stream. A wait counter for
 each stream counts the cycles with a release waiting, and at
 ``RELEASE_WAIT`` it requests a one-cycle bubble and starts again, so bubbles
 come every ``RELEASE_WAIT`` + 1 cycles while releases wait. A bubble reaches
-the merge about ten cycles after its request, so a release sent within 15
-cycles of a request does not restart the count. A release sent later found
-room on the stream, and the count starts again, as it does when no release
-waits. The merge
+the merge about ten cycles after its request, so a release sent while
+requested bubbles are still due may be one of them and does not restart the
+count. A release sent with none due found room on the stream, and the count
+starts again, as it does when no release waits. The merge
 keeps a five-deep release queue for each bank, and only its head is a
 candidate, so a bank's releases leave in the order of its reads. It returns
 a credit as a registered pulse for each descriptor sent, so a bank with a
