@@ -162,12 +162,10 @@ This run's ECO stage read worse than release 1.1's (-31.9 ps):
 
    [02:07:39] 6_eco: WNS -60.2 ps, TNS -684.6 ps, hold 2.2 ps, hold TNS 0.0 ps, slew 147
 
-The closing stage was running when this record was written, so the top's later
-stages, its sign-off, flat timing and the own checks have not run on the
-mended RTL.
-The top's committed hand-off views are still release 1.1's, and sign-off's
-rebuilt check at the top fails until the new layout is signed off and its
-views are refreshed.
+Its closing stage ended at -1.6 ps (TNS -7.8 ps, hold +2.4 ps), and the
+final stage read -2.0 ps, -11.7 ps and +2.4 ps. Sign-off's timing alone on
+that layout read -0.7 ps on five endpoints, all from ``link_tx_ready`` into
+``link_tx_data``: the same two hold buffers of the tree stage stand on them.
 
 Sign-off of the bank
 --------------------
@@ -187,12 +185,77 @@ round-robin bank and failed only its rebuilt check. The figures were not
 recorded in the sign-off table, which keeps release 1.1's rows until the
 top is signed off as well.
 
+The load ahead of the hold buffers (run ``hold-split``)
+-------------------------------------------------------
+
+Commit ``85ed42e`` lets the closing stage move a load that misses its setup
+target behind a tree-stage hold buffer onto the nearest such buffer's input
+net (physical design document, section "Closing, swap and port hold stages
+(top)"). It was run on run ``port-faults``' ECO database. The stage moved the
+tracker's load-decision NOR (``_08183_/B``) ahead of ``hold24617``, from
++6.8 to +78.0 ps of setup in its own reading, with hold from 56.9 to
+18.5 ps. Its extraction then read -12.1 ps (TNS -12.1 ps, hold +1.5 ps) on
+one path from the crossbar's ``read_slot`` into bank 0, which the swap
+stage took to +1.5 ps; the slew stage needed two sessions (``DRT-1231`` in
+the first), and the port hold stage swapped ``input19677`` to RVT. The final
+stage read +1.4 ps, TNS 0 and hold +3.6 ps.
+
+``signoff run signoff/fss_top.toml`` on that layout passed 29 checks and
+failed only the rebuilt check, since the committed views were release
+1.1's: setup +4.8 ps (``link_tx_ready`` into ``staging_data[38]``), hold
++4.8 ps (``scan_in[18]`` into ``u_ahb/u_counters/pending[119]/SI``), cell
+area 9,518.3 um2, power 185.289 mW at TT, 39,901 cells at synthesis and
+52,150 timed endpoints. The bank's sign-off at the same commit passed
+(29 passed). The project's own checks on it:
+
+- scan shift: passed at both levels; layout targets: passed (SLVT 18.9% at
+  the top);
+- flat timing: failed. Setup at SS read -10.5 ps at bank 1's
+  ``u_lookup/r5_desc[118]``, from the crossbar's ``read_slot[0]`` through a
+  ``BUFx2`` (``wire32960``) at 227 ps of slew on 39.4 fF, -8.1 ps at its
+  ``r5_desc[115]``, -2.8 ps at bank 3's ``r5_desc[115]`` and -2.4 ps at bank
+  1's ``r5_desc[169]/SI``; through the views the same paths read +6.5 and
+  +7.1 ps, below their target of 10 ps plus the bank input margin, with
+  every cell already SLVT. Hold in shift mode at FF read -2.4 ps from
+  ``scan_in[18]`` into ``pending[119]/SI``, where sign-off read +4.8 ps:
+  flat timing's port budgets count from a reference register among the
+  banks' registers too, 7 ps earlier there;
+- skew over all registers: 165.3 ps at SS and 105.9 ps at FF at the top
+  (release 1.1: 126.2 and 93.6 ps), 71.0 and 48.8 ps in the bank;
+- RC fit: totals within 5% at both levels, 72.1% of the top's nets within
+  15%.
+
+Because flat timing failed, this layout was not taken as the hand-off.
+
+Stronger drivers and port hold (trial at commit ``078a22a``)
+------------------------------------------------------------
+
+Commit ``078a22a`` adds two steps to the closing stage: drivers with an
+output slew over 60 ps on the worst path of an endpoint that the swaps
+leave below its target get the strongest master of the same function and
+flavour that improves the slack at the pin by 1 ps or more, and paths from
+input ports below 8 ps of hold at FF get delay buffers. A trial in a clone
+of the ``hold-split`` build, from the ECO database on, sized 14 drivers
+(among them ``wire32960``, ``wire32961`` and ``wire32964``, from ``BUFx2``
+to ``BUFx12f``) and put four hold buffers, one of them before
+``pending[119]/SI``. The stage's extraction read +1.0 ps, TNS 0 and hold
++5.6 ps, and the swap stage left +1.0 ps (``staging_data[38]``) and
++5.6 ps. Inside the stage's own session the timer read -1,189.4 ps after
+the sizing; a single ``replace_cell`` on the same database did not repeat
+it, and the extraction that follows reads the written database, so that
+reading is not taken as the stage's result, but its cause is not known.
+The slew stage was running when the machine was replaced, and that build
+folder was lost with it.
+
+The figures of this section and the one before were read from those
+builds' logs and reports, which did not survive the machine's replacement.
+
 Not run
 -------
 
-- The top's stages from the global route's repair on, its GDS and views,
-  and its sign-off.
-- Flat timing, the clock-tree, RC-fit, stage-margin and hold-buffer checks,
-  all of which need the routed top.
+- The top at commit ``078a22a`` or later to the end: its slew, port hold
+  and final stages, GDS and views, sign-off with the lock compared, flat
+  timing and the own checks. Until then the committed top views are
+  release 1.1's and sign-off's rebuilt check at the top fails.
 - The protocol models, whose message model decides a response in one step
   and so has no place for the tracker's read and decision apart.

@@ -23,17 +23,23 @@ record "Four faults at the ports, and the top laid out again").
 Only the top's RTL changed. The bank, built again from an empty build
 folder on a new machine (run `port-faults`, commit `5492769`), gave release
 1.1's layout byte for byte (its hand-off manifest is the committed one) and
-**SIGNOFF PASS** (30 passed) at this commit. The top's new layout is **not
-finished and not signed off**: its tree stage read -33.0 ps and its first
-global route -34.0 ps, all on `link_tx_ready` into the tracker's output and
-staging registers, against +30.5 and +1.8 ps for release 1.1, so its global
-route took the repair branch. After it, global route read -12.2 ps and
-detailed route -20.6 ps (release 1.1: -19.1 ps) and the ECO -60.2 ps
-(release 1.1: -31.9 ps); the closing stage and those after it have not yet
-finished. The top's figures in the table below are
-therefore release 1.1's, of the RTL before the mends, and its committed
-hand-off views are release 1.1's too; sign-off's rebuilt check at the top
-fails until the new layout is signed off and its views are refreshed.
+**SIGNOFF PASS** (30 passed) at this commit; a second rebuild from an empty
+folder at commit `078a22a` wrote the same hand-off views again. The top's
+new layout is **not signed off**. Run `port-faults` (commit `5492769`) ended
+at -2.0 ps in its final stage, on `link_tx_ready` behind two hold buffers of
+the tree stage. Run `hold-split` (commit `85ed42e`) moved that load ahead of
+the buffers in the closing stage and reached +1.4 ps; sign-off passed all
+its checks but the rebuilt check (setup +4.8 ps, hold +4.8 ps), but flat
+timing failed (-10.5 ps on a crossbar path into bank 1, -2.4 ps of shift
+hold from `scan_in[18]`), so it was not taken. The closing stage of commit
+`078a22a` makes weak drivers on such paths stronger and buffers input-port
+hold paths; a trial of it read +1.0 ps and hold +5.6 ps after its closing
+and swap stages, and the machine was replaced before its later stages ran
+(run record "Four faults at the ports, and the top laid out again"). The
+top's figures in the table below are therefore release 1.1's, of the RTL
+before the mends, and its committed hand-off views are release 1.1's too;
+sign-off's rebuilt check at the top fails until a new layout is signed off
+and its views are refreshed.
 
 Release 1.1 (commit `604bca2`) is the last signed-off layout. Both levels
 gave **SIGNOFF PASS** there, with the lock compared and with `signoff run
@@ -90,7 +96,7 @@ top's stages", section "Release 1.1 from an empty build folder"). Release
 | cells at synthesis | plan 23,000 and 33,000 (ceiling 66,000 at the top) | 24,252 | 39,246 of its own (39,901 with the port mends, run `port-faults`) | met |
 | hold buffers (report) | | 1,899: 96 port, 432 shift, 359 SRAM, 1,012 functional | 7,148: 2,872 port, 1,468 shift, 1,123 bank crossing, 15 SRAM, 1,670 functional | |
 | power at TT | | 33.2 mW | 184.0 mW with the four banks | |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`); again at commit `5492769` (30 passed) | **SIGNOFF PASS** (and with `--release`) at release 1.1; the top with the port mends is not laid out to the end | bank signed off, top open |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`); again at commit `5492769` (30 passed) | **SIGNOFF PASS** (and with `--release`) at release 1.1; the top with the port mends is not signed off | bank signed off, top open |
 
 Figures of both sign-off runs are in `runs/signoff.csv`, and each stage's
 figures in `runs/runs.csv`. Throughput figures come from the testbench,
