@@ -728,11 +728,27 @@ that needs the delay and can leave a long path's first gate behind the same
 buffers. On run ``port-faults`` it moved the tracker's load-decision NOR on
 ``link_tx_ready`` ahead of two buffers meant for ``tx_ready_previous``, from
 +6.8 to +78.0 ps in the stage's reading, hold 18.5 ps (run record "Four faults
-at the ports, and the top laid out again"). Hold on paths from and to ports is left to the port budgets, since a
-session with both corners loaded read those up to 11 ps worse than sign-off's
-sessions of one corner each (the fourth pass: ``link_rx_data[14]`` into
-``rx_port_data[14]`` at -10.9 ps, while sign-off's worst five hold paths were
-all between registers). Each net whose loads miss the slew limit on the
+at the ports, and the top laid out again"). Before the hold buffers, at the top (``close_size_slew``, 60 ps), each
+endpoint that the swaps leave below its setup target, bank input margin
+included, has each driver on its worst path whose output slew at SS exceeds
+60 ps tried on every stronger master of the same function and flavour; the
+best is kept where the slack at the driver's pin grows by 1 ps or more
+(``close_size_gain``). Swaps cannot mend a path whose cells are all SLVT,
+such as one from the crossbar's ``read_slot`` into bank 1's
+``in_desc[118]``, whose ``BUFx2`` drove 39.4 fF at 227 ps of slew (run
+record "Four faults at the ports, and the top laid out again"). Hold on
+paths to output ports is left to the port budgets, and so is hold on paths
+from input ports below a level's port hold target
+(``close_port_hold_target``, 8 ps at the top): paths
+from an input port to a register below that target at FF get delay buffers
+too, under the same setup condition. The target stays below the other
+paths' because a session with both corners loaded read port paths up to
+11 ps worse than sign-off's sessions of one corner each (the fourth pass:
+``link_rx_data[14]`` into ``rx_port_data[14]`` at -10.9 ps, while
+sign-off's worst five hold paths were all between registers); at the top it
+covers a shift path from ``scan_in[18]``, which flat timing, whose port
+budgets count from a reference register 7 ps earlier, read at -2.4 ps where
+sign-off read +4.8 ps. Each net whose loads miss the slew limit on the
 extraction, or come within 10% of it (288 ps against the kit's 320 ps), more
 than 60 um from its driver, gets a ``BUFx16f`` repeater
 halfway, moved onto the nearest macro edge inside the core: all 16 such nets of
