@@ -250,6 +250,29 @@ folder was lost with it.
 The figures of this section and the one before were read from those
 builds' logs and reports, which did not survive the machine's replacement.
 
+Rebuild on a new machine (commit ``078a22a``)
+---------------------------------------------
+
+The build folder was lost with the machine, so both levels were built again
+from an empty folder at commit ``078a22a`` with ``make -j2 handoff
+THREADS=8`` (run ``driver-sizing``). The bank wrote the committed hand-off
+views byte for byte, with
+the same stage figures as above, and ``signoff run signoff/fss_bank.toml``
+in that folder gave SIGNOFF PASS (30 passed; setup +65.2 ps, hold +8.4 ps).
+The top, on 8 threads where run ``port-faults`` ran on 12, read the same
+figures at every stage that finished before this record was written:
+
+.. code-block:: text
+
+   [16:12:32] placed WNS 33.4 ps, TNS 0.0 ps at the slow corner
+   [16:24:10] 5_cts: WNS -33.0 ps, TNS -1843.9 ps, hold 5.7 ps
+   [16:31:45] 6_grt_initial: WNS -34.0 ps, TNS -2367.8 ps, hold -12.1 ps
+   [19:01:53] 6_grt: WNS -12.2 ps, TNS -24.3 ps, hold -6.3 ps, slew 194
+   [19:51:50] 6_route: WNS -20.6 ps, TNS -209.8 ps, hold -17.6 ps, slew 248
+
+The global-route stage's repair branch took 2 hours 30 minutes of the
+run; its ECO stage was running when this record was written.
+
 Not run
 -------
 

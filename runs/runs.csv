@@ -143,3 +143,8 @@ port-faults,5492769,fss_top,final,-2.0,-11.7,2.4,,,
 hold-split,85ed42e,fss_top,close,-12.1,-12.1,1.5,,,
 hold-split,85ed42e,fss_top,final,1.4,0.0,3.6,,,
 driver-sizing-trial,078a22a,fss_top,close,1.0,0.0,5.6,,,
+driver-sizing,078a22a,fss_bank,final,65.2,0.0,8.4,,0,3914.9
+driver-sizing,078a22a,fss_top,cts,-33.0,-1843.9,5.7,,,
+driver-sizing,078a22a,fss_top,grt_initial,-34.0,-2367.8,-12.1,0,,
+driver-sizing,078a22a,fss_top,grt,-12.2,-24.3,-6.3,0,,
+driver-sizing,078a22a,fss_top,route,-20.6,-209.8,-17.6,,0,

@@ -34,8 +34,11 @@ timing failed (-10.5 ps on a crossbar path into bank 1, -2.4 ps of shift
 hold from `scan_in[18]`), so it was not taken. The closing stage of commit
 `078a22a` makes weak drivers on such paths stronger and buffers input-port
 hold paths; a trial of it read +1.0 ps and hold +5.6 ps after its closing
-and swap stages, and the machine was replaced before its later stages ran
-(run record "Four faults at the ports, and the top laid out again"). The
+and swap stages, and the machine was replaced before its later stages ran.
+Built again from an empty folder at that commit (run `driver-sizing`), the
+top read run `port-faults`' figures at every stage through detailed routing
+(-20.6 ps), and its later stages have not yet run to the end (run record
+"Four faults at the ports, and the top laid out again"). The
 top's figures in the table below are therefore release 1.1's, of the RTL
 before the mends, and its committed hand-off views are release 1.1's too;
 sign-off's rebuilt check at the top fails until a new layout is signed off
