@@ -528,7 +528,7 @@ targets in the floorplan and scan check (physical design guide, section
      - 10
    * - ``PNR_ECO_OUT_LEVEL``
      - the database that the ECO writes: ``final``, or ``6_eco`` for the
-       closing, swap and port hold stages after it
+       closing, swap, slew and port hold stages after it
      - ``final``
      - ``6_eco``
 

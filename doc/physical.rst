@@ -529,10 +529,10 @@ ECO read -14.3 ps against the builder tree's -31.9 ps, but sign-off failed
 on two pins' slew, on a 146 um wire whose driver the slew stage could only
 make stronger, and on one hold endpoint that the slew stage's routes moved
 to -0.55 ps, and flat timing read -5.4 and -8.1 ps on bank crossings. The
-next commit took the trunk out of the flow again. Before it returns, the
-slew stage needs repeaters for wires that a stronger driver cannot carry,
-a hold reading after its routes, and the closing stage more margin on the
-bank crossings.
+next commit took the trunk out of the flow again. The slew stage has since
+gained repeaters for long wires (see Closing, swap and port hold stages);
+before the trunk returns, that stage needs a hold reading after its routes,
+and the closing stage more margin on the bank crossings.
 
 The port budgets count from the clock's mean register arrival, and sign-off
 holds every register on a port path within 50 ps of that mean at each corner.
@@ -799,6 +799,31 @@ limit one flavour faster. It fails if any cell changed its layout
 or place, and writes ``final.odb``, whose extraction is then that of
 ``6_close.odb`` with the new flavours. A swap reads the timing afresh, so each
 round reads all of its paths before it changes a cell.
+
+The slew stage (``flow/scripts/slew_fix.tcl``) then reads ``final.odb`` with
+the closing stage's extraction. Each net with a standard cell's pin over the
+kit's limit less 16 ps (304 ps against 320 ps) gets the strongest master of
+its driver's function and flavour, or, where the kit has none, a ``BUFx12``
+beside the driver for all its loads. Each net into a bank's input whose slew
+at the pin exceeds 150 ps, on a path within 100 ps of its setup limit in the
+banks' views, gets a ``BUFx12`` repeater halfway between its driver and the
+pin. The changed cells are legalized with the rest locked, and their nets and
+their neighbours' are routed again, as in the closing stage. The database is
+then extracted, and a second round on that extraction mends the pins that are
+still over the limit itself: a net whose farthest load lies more than 60 um
+from its driver gets a ``BUFx16f`` repeater halfway, any other the stronger
+driver. Both rules come from run ``driver-sizing`` (run record "Four faults
+at the ports, and the top laid out again"). With the limit alone, sign-off
+read 329.4 ps at ``u_tracker/_09982_/B2``, which the stage had read at
+311.4 ps before its routes moved the net's neighbours; with the 16 ps margin
+a 146 um net along the die's lower edge (``u_table/wire30749/A``) came out at
+321.7 ps after the same routes, which the second round takes. Flat timing
+read -5.1 ps from ``scan_in[4]`` into bank 1's ``r5_desc[169]/SI``, where the
+views read +58.6 ps: a ``BUFx16f`` 174 um away gave a 269 ps edge at the
+bank's pin, so that the bank's input buffer took 85 ps, beyond what the
+closing stage's bank input margin (7 ps plus 0.17 ps for each ps of slew
+above 16 ps, 50 ps there) allows. With the repeaters on that input and
+13 others flat timing read +2.0 ps.
 
 Paths from and to ports are mended last, by the port hold stage
 (``flow/scripts/port_hold.tcl``), because the port budgets count from the

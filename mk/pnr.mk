@@ -180,9 +180,11 @@ $(BUILD)/$(1)/6_close.spef: $(call pnr_hashes,$(1),$(PNR_SETUP_$(1)) flow/script
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(call pnr_hashes,$(1), \
   $(PNR_SETUP_$(1)) flow/scripts/route_setup.tcl flow/scripts/flat_names.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl \
   flow/scripts/swap.tcl $(wildcard flow/$(1)/swap.tcl) flow/scripts/slew_fix.tcl flow/scripts/port_hold.tcl \
-  $(BUILD)/$(1)/6_close.odb $(BUILD)/$(1)/6_close.spef $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
+  flow/scripts/extract.tcl $(wildcard flow/$(1)/extract.tcl) $(BUILD)/$(1)/6_close.odb $(BUILD)/$(1)/6_close.spef $(SDC_$(1)) $(PNR_TECH) $(PNR_VIEWS_$(1)))
 	$(call pnr_stage,$(1),swap,6_swap)
 	$(call pnr_routing_stage,$(1),slew_fix,6_slew)
+	$(call pnr_stage,$(1),extract,6_slew_extract,STAGE=final)
+	$(call pnr_routing_stage,$(1),slew_fix,6_slew2,SLEW_ROUND=2)
 	$(call pnr_port_hold,$(1))
 endif
 

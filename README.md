@@ -227,7 +227,7 @@ project does not contain. `make model` also needs `rumur` (Debian package
 | `make place` | floorplan, power grid, scan and placement of both levels |
 | `make check-floorplan` | holds the placed design to its floorplan and scan targets |
 | `make four-state` | the Icarus check that no control output is unknown after reset |
-| `make route` | clock tree, routing, ECO (at the top also the closing, swap and port hold stages), extraction and GDS of both levels |
+| `make route` | clock tree, routing, ECO (at the top also the closing, swap, slew and port hold stages), extraction and GDS of both levels |
 | `make handoff` | GDS, DEF, LEF, Liberty by corner, netlist, SPEF and the SDC of every mode of both levels, with a checksum manifest, in `build/handoff` |
 | `make handoff-update` | copies the text views of a signed-off build into `handoff/`, which sign-off's rebuilt check compares |
 | `make hold-buffers` | counts each routed level's hold buffers by class into `build/LEVEL/reports/hold_buffers.txt` |
