@@ -13,8 +13,8 @@ from tech import read_tech  # noqa: E402
 failures = []
 
 # The repair stages after detailed routing that lead to the final database (the ECO, and at the top the closing,
-# swap and slew stages) have no margin of their own: the final stage's margin judges where they end, and their figures
-# are printed only
+# swap and slew stages, the slew stage's later rounds numbered after its name) have no margin of their own: the final
+# stage's margin judges where they end, and their figures are printed only
 REPAIR_STAGES = ("eco", "close", "swap", "slew")
 
 
@@ -84,7 +84,7 @@ def main():
     stages = {}
     reports = sorted(glob.glob(os.path.join(options.reports, "*_timing.txt")))
     for path in reports:
-        match = re.fullmatch(r"\d+_([a-z]+)(_[a-z]+)?_timing\.txt", os.path.basename(path))
+        match = re.fullmatch(r"\d+_([a-z]+)\d*(_[a-z]+)?_timing\.txt", os.path.basename(path))
         if match and match.group(1) in REPAIR_STAGES and match.group(1) not in margins:
             figures = read_stage_report(path)
             if "wns_ps" not in figures:
