@@ -271,14 +271,104 @@ figures at every stage that finished before this record was written:
    [19:51:50] 6_route: WNS -20.6 ps, TNS -209.8 ps, hold -17.6 ps, slew 248
 
 The global-route stage's repair branch took 2 hours 30 minutes of the
-run; its ECO stage was running when this record was written.
+run. The build folder survived the machine's next start, and the later
+stages ran from the detailed route on, again with run ``port-faults``' ECO
+figures and the trial's closing figures:
+
+.. code-block:: text
+
+   [22:30:15] 6_eco: WNS -60.2 ps, TNS -684.6 ps, hold 2.2 ps, slew 147
+   [23:09:28] 6_close: WNS 1.0 ps, TNS 0.0 ps, hold 5.6 ps, slew 14
+   [23:11:32] 6_swap: WNS 1.0 ps, TNS 0.0 ps, hold 5.6 ps, slew 11
+   [23:37:29] 6_final: WNS 0.8 ps, TNS 0.0 ps, hold 5.6 ps, slew 1
+
+The port hold stage found no port path below +2 ps at FF. Sign-off of that
+layout passed its timing (setup +1.0 ps, hold +5.6 ps) but failed the
+electrical check on one pin: ``u_tracker/_09982_/B2`` at 329.4 ps against
+320 ps, on a 42 um net from an ``INVx2``. The slew stage had read that pin at
+311.4 ps on the closing stage's extraction and left it, and its routes of
+the 466 nets around its six changed drivers moved the net. Flat timing
+failed at -5.1 ps at SS in func mode, from ``scan_in[4]`` into bank 1's
+``r5_desc[169]/SI``, where the banks' views read +58.6 ps: the ``BUFx16f``
+at the port drives 174 um of wire to the bank's pin, which sees a 269 ps
+edge, and the bank's input buffer behind it (``hold5950``) then takes 85 ps.
+The closing stage's bank input margin gives that pin 50 ps, and its sizing
+finds no stronger driver. Of the banks' 1,680 timed input pins, 663 had more
+than 150 ps of slew and 14 of them lay within 100 ps of their setup limit in
+the views. The same sign-off run also failed its levels check and counted
+52.3 mW of power: the bank's sign-off had been started in its own folder two
+seconds after the top's, so the top's run found that folder empty. A top
+run therefore follows the bank's.
+
+Slew stage in two rounds (run ``slew-rounds``, commit ``8c78a1b``)
+------------------------------------------------------------------
+
+Commit ``8c78a1b`` gives the slew stage a 16 ps margin below the kit's
+limit on standard cells' pins, a ``BUFx12`` repeater halfway along each net
+into a bank's input over 150 ps of slew on a path within 100 ps of its
+setup limit in the views, and a second round on an extraction of the first
+round's result, which mends pins still over the limit, with a ``BUFx16f``
+repeater halfway on nets longer than 60 um (physical design guide, section
+"Closing, swap and port hold stages (top)"). It ran on run
+``driver-sizing``'s closed database, from the swap stage on. The first
+round sized nine drivers stronger (``u_tracker/_08683_`` among them, from
+``INVx2`` to ``INVx13``), put three buffers beside registers and 14 repeaters
+on bank inputs (``u_bank1/scan_in[0]``, ``scan_in[2]``, ``scan_in[3]``,
+``in_desc[191]``, seven of bank 2's ``in_desc`` and three of bank 3's), and
+routed 1,294 nets again. Its extraction read one pin over the limit, at the
+far end of a 146 um net along the die's lower edge
+(``u_table/wire30749/A``, 321.7 ps), which the stage had read under 304 ps.
+The second round put ``slew2_repeater_0`` halfway along it and routed 16
+nets. A first pass of the same first round, before the second round was
+written, gave the same figures and flat timing +2.0 ps.
+
+.. code-block:: text
+
+   [01:32:30] 6_slew_extract: WNS 1.8 ps, TNS 0.0 ps, hold 5.6 ps, slew 1
+   [01:33:54] 1 pins over 320.0 ps of slew
+   [01:34:02] slew: u_table/wire30750 drives its 1 loads, 146.6 um away, through slew2_repeater_0 at (110.1, 3.0)
+   [01:53:23] 6_final: WNS 1.8 ps, TNS 0.0 ps, hold 5.6 ps, slew 0
+
+(The first line is printed by the extraction as ``6_final``, since it
+extracts ``final.odb``; it is named here by its log.)
+
+Sign-off of this layout, at commit ``8c78a1b``, after ``make
+handoff-update-top`` and with the bank's run of the same build folder
+finished first:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... cell_area_um2=9525.4 ... power_mw=185.32 ... setup_slack_ns=0.001994 hold_slack_ns=0.005634 timed_endpoints=52150
+   SIGNOFF PASS fss_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The bank's run in that folder gave SIGNOFF PASS (29 passed, with the record
+written). The project's own checks on this layout:
+
+- flat timing: passed. Setup at SS +2.0 ps (``link_tx_ready`` into
+  ``u_tracker/staging_data[38]``), hold at FF +4.0 ps (bank 0's
+  ``u_out/out_data[15]`` into the merge's queue); shift mode +788.1 ps and
+  +6.7 ps;
+- scan shift: 20 chains of the top shift end to end (28,161 flops);
+- layout targets: passed (SLVT 18.9% of 61,159 cells);
+- stage margins: passed at the top; the detailed route lies 22.6 ps below
+  sign-off (margin 30 ps), the global route 14.2 ps (margin 45 ps), the tree
+  35.0 ps (margin 50 ps);
+- skew over all registers: failed, 166.1 ps at SS and 104.7 ps at FF
+  (release 1.1: 126.2 and 93.6 ps);
+- RC fit: totals within 0.2% at global route, 71.9% of nets within 15% at
+  SS (71.7% at FF), against 90%.
+
+On the bank, in the same build folder: scan shift and layout targets
+passed, every stage lay within its margin, the skew over all registers read
+71.0 ps at SS and 48.8 ps at FF, and 67.8% of nets lay within 15% of the
+extraction at global route, as at release 1.1. The skew and the RC fit's
+per-net share stay open at both levels.
 
 Not run
 -------
 
-- The top at commit ``078a22a`` or later to the end: its slew, port hold
-  and final stages, GDS and views, sign-off with the lock compared, flat
-  timing and the own checks. Until then the committed top views are
-  release 1.1's and sign-off's rebuilt check at the top fails.
 - The protocol models, whose message model decides a response in one step
   and so has no place for the tracker's read and decision apart.

@@ -148,3 +148,7 @@ driver-sizing,078a22a,fss_top,cts,-33.0,-1843.9,5.7,,,
 driver-sizing,078a22a,fss_top,grt_initial,-34.0,-2367.8,-12.1,0,,
 driver-sizing,078a22a,fss_top,grt,-12.2,-24.3,-6.3,0,,
 driver-sizing,078a22a,fss_top,route,-20.6,-209.8,-17.6,,0,
+driver-sizing,078a22a,fss_top,eco,-60.2,-684.6,2.2,,,
+driver-sizing,078a22a,fss_top,close,1.0,0.0,5.6,,,
+driver-sizing,078a22a,fss_top,final,0.8,0.0,5.6,,,
+slew-rounds,8c78a1b,fss_top,final,1.8,0.0,5.6,,0,9525.4

@@ -23,16 +23,16 @@ fss_top,bench_pass_latency,10
 fss_top,bench_release_rate,1000
 fss_top,bench_workload_from_ns,2115
 fss_top,bench_workload_to_ns,6115
-fss_top,cell_area_um2,9032.08
+fss_top,cell_area_um2,9525.45
 fss_top,core_area_um2,93367.7
 fss_top,die_area_um2,94780.4
 fss_top,excepted_endpoints,3300
 fss_top,exceptions,16
-fss_top,hold_slack_ns,0.002146
+fss_top,hold_slack_ns,0.005634
 fss_top,max_delays_ns,1
 fss_top,period_ns,1
-fss_top,power_mw,184.029
-fss_top,setup_slack_ns,0.019451
-fss_top,synth_cells,39246
-fss_top,timed_endpoints,52054
-fss_top,wire_length_um,916619
+fss_top,power_mw,185.316
+fss_top,setup_slack_ns,0.001994
+fss_top,synth_cells,39901
+fss_top,timed_endpoints,52150
+fss_top,wire_length_um,943124

@@ -8,7 +8,7 @@ asked, and it holds a flow's descriptors in arrival order while the query is
 open. The block is built on ASAP7 at 1.0 GHz as a top level, `fss_top`, with
 one hardened partition, the directory bank `fss_bank`, placed four times.
 
-![fss_top routed, with the four banks as hardened blocks (run slew-repair, commit 863979d)](runs/fss_top-route.png)
+![fss_top routed, with the four banks as hardened blocks (run slew-rounds, commit 8c78a1b)](runs/fss_top-route.png)
 
 ## Status
 
@@ -20,33 +20,26 @@ behind full-rate lookups. Each has a test that fails on the RTL before the
 mends and passes now, and the bench's rates and latency are as before (run
 record "Four faults at the ports, and the top laid out again").
 
-Only the top's RTL changed. The bank, built again from an empty build
-folder on a new machine (run `port-faults`, commit `5492769`), gave release
-1.1's layout byte for byte (its hand-off manifest is the committed one) and
-**SIGNOFF PASS** (30 passed) at this commit; a second rebuild from an empty
-folder at commit `078a22a` wrote the same hand-off views again. The top's
-new layout is **not signed off**. Run `port-faults` (commit `5492769`) ended
-at -2.0 ps in its final stage, on `link_tx_ready` behind two hold buffers of
-the tree stage. Run `hold-split` (commit `85ed42e`) moved that load ahead of
-the buffers in the closing stage and reached +1.4 ps; sign-off passed all
-its checks but the rebuilt check (setup +4.8 ps, hold +4.8 ps), but flat
-timing failed (-10.5 ps on a crossbar path into bank 1, -2.4 ps of shift
-hold from `scan_in[18]`), so it was not taken. The closing stage of commit
-`078a22a` makes weak drivers on such paths stronger and buffers input-port
-hold paths; a trial of it read +1.0 ps and hold +5.6 ps after its closing
-and swap stages, and the machine was replaced before its later stages ran.
-Built again from an empty folder at that commit (run `driver-sizing`), the
-top read run `port-faults`' figures at every stage through detailed routing
-(-20.6 ps), and its later stages have not yet run to the end (run record
-"Four faults at the ports, and the top laid out again"). The
-top's figures in the table below are therefore release 1.1's, of the RTL
-before the mends, and its committed hand-off views are release 1.1's too;
-sign-off's rebuilt check at the top fails until a new layout is signed off
-and its views are refreshed.
+Only the top's RTL changed. The bank, built again from an empty build folder
+(runs `port-faults`, commit `5492769`, and `driver-sizing`, commit
+`078a22a`), gave release 1.1's layout and hand-off views byte for byte and
+**SIGNOFF PASS** (30 passed). The top was laid out again from its RTL in
+run `driver-sizing` (commit `078a22a`) and finished from its closing stage
+on by the slew stage of commit `8c78a1b` (run `slew-rounds`), which aims
+16 ps below the slew limit, puts repeaters on slow bank inputs near their
+setup limit and mends in a second round what its own routes push over the
+limit. At that commit the top gives **SIGNOFF PASS** (30 passed) with the
+lock compared: setup +2.0 ps, hold +5.6 ps, and flat timing with the banks'
+netlists passes (+2.0 ps setup, +4.0 ps hold). Its hand-off views in
+`handoff/fss_top` are that layout's. The layout before the slew stage's
+change (run `driver-sizing`, final +0.8 ps) failed sign-off on one pin's
+slew and flat timing at -5.1 ps; run hold-split (commit `85ed42e`) had
+failed flat timing too (run record "Four faults at the ports, and the top
+laid out again").
 
-Release 1.1 (commit `604bca2`) is the last signed-off layout. Both levels
-gave **SIGNOFF PASS** there, with the lock compared and with `signoff run
---release`:
+Release 1.1 (commit `604bca2`) is the last release, with the RTL before
+the port mends. Both levels gave **SIGNOFF PASS** there, with the lock
+compared and with `signoff run --release`:
 
 - `fss_bank` was built from the RTL with an empty build folder at commit
   `566a897` and is, stage for stage, the layout of release 1.0 (run
@@ -61,11 +54,16 @@ gave **SIGNOFF PASS** there, with the lock compared and with `signoff run
   route where it meets setup and repairs only slew and capacitance on the
   placement estimate. Sign-off reads setup +19.5 ps and hold +2.1 ps, and
   flat timing with the banks' netlists passes (+2.2 ps). Its hand-off views
-  are in `handoff/fss_top`.
+  are in git at that commit.
 
-`make` at this commit rebuilds these layouts, and did so from an empty
-build folder: `make -j2 signoff THREADS=8` in a fresh clone of commit
-`9e1624a`, whose flow is the release's, wrote every stage's database,
+`make` at this commit rebuilds the bank's layout and the top's new one. The
+top's stages through its closing stage were built from an empty folder at
+commit `078a22a`, whose flow up to there is this commit's, and its swap,
+slew and port hold stages, final extraction, GDS and views at this commit;
+no single run from an empty folder at this commit has been made. Release
+1.1's layouts were rebuilt from an empty build folder: `make -j2 signoff
+THREADS=8` in a fresh clone of commit `9e1624a`, whose flow is the
+release's, wrote every stage's database,
 extraction, GDS and view of both levels byte for byte as the release build
 (dates in the SPEF and GDS aside), and both levels gave SIGNOFF PASS with
 the lock compared (run `rebuild-1.1`, run record "Repeatability of the
@@ -74,32 +72,32 @@ top's stages", section "Release 1.1 from an empty build folder"). Release
 
 ## Targets and results
 
-| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`; the same layout in run `port-faults`, commit `5492769`) | `fss_top` (run `slew-repair`, commit `863979d`, RTL before the port mends) | State |
+| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`; the same layout in runs `port-faults` and `driver-sizing`) | `fss_top` (runs `driver-sizing` and `slew-rounds`, commit `8c78a1b`) | State |
 |---|---|---|---|---|
-| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +65.2 ps (sign-off) | +19.5 ps (sign-off) | met |
-| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +8.4 ps (sign-off) | +2.1 ps at FF (sign-off) | met |
-| flat timing, both levels' netlists and SPEF (own check) | slack >= 0 | | setup +2.2 ps (from the crossbar into bank 3's `r5_desc[106]`), hold +2.1 ps | met |
+| setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +65.2 ps (sign-off) | +2.0 ps (sign-off) | met |
+| hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +8.4 ps (sign-off) | +5.6 ps (sign-off) | met |
+| flat timing, both levels' netlists and SPEF (own check) | slack >= 0 | | setup +2.0 ps (`link_tx_ready` into `staging_data[38]`), hold +4.0 ps at FF | met |
 | scan shift, 100 MHz | slack >= 0 | met (sign-off); chains shift end to end (own check) | met (sign-off); 20 chains shift end to end (own check) | met |
-| clock slew at TT | 60 ps | 26.3 ps (sign-off) | 47.9 ps (sign-off) | met |
-| port-register skew | 50 ps | 14.7 ps at SS (sign-off) | 28.2 ps at SS, 18.4 ps at TT, 16.8 ps at FF (sign-off) | met |
-| skew over all registers, nominal arrival (own check) | 30 ps | 71.0 ps SS, 48.8 ps FF | 126.2 ps SS, 93.6 ps FF | open |
-| SLVT share | at most 35% | 17.3% routed | 19.0% routed | met |
-| die area (goal) | bank 13,900 um2, top 95,000 um2 | 13,619.8 um2 (141.696 x 96.120 um), 52.6% routed | 94,780.4 um2 (441.558 x 214.650 um), 70.7% routed | met |
+| clock slew at TT | 60 ps | 26.3 ps (sign-off) | 26.5 ps (sign-off) | met |
+| port-register skew | 50 ps | 14.7 ps at SS (sign-off) | 35.8 ps at the worst corner (sign-off) | met |
+| skew over all registers, nominal arrival (own check) | 30 ps | 71.0 ps SS, 48.8 ps FF | 166.1 ps SS, 104.7 ps FF | open |
+| SLVT share | at most 35% | 17.3% routed | 18.9% routed | met |
+| die area (goal) | bank 13,900 um2, top 95,000 um2 | 13,619.8 um2 (141.696 x 96.120 um), 52.6% routed | 94,780.4 um2 (441.558 x 214.650 um), cell area 9,525.4 um2 | met |
 | static IR drop | bank 1.0%, top 2.0% | 0.51% (sign-off) | 1.68% (sign-off) | met |
 | slew, capacitance, fanout | Liberty and SDC limits | met (sign-off) | met (sign-off) | met |
 | DRC, LVS, router check | clean | clean (sign-off) | clean (sign-off) | met |
-| RC fit, resistance-aware global-route estimate, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.1% total, 67.8% within 15% | +0.4% total, 71.0% within 15% | total met, per net open |
-| stage WNS against its margin (own check) | within margin | every stage within | detailed route 38.6 ps from sign-off (margin 30), the rest within (global route 13.8 ps, margin 45) | bank met, top open |
+| RC fit, resistance-aware global-route estimate, nets over 20 um (own check) | 5% in total, 15% on nine in ten | +0.1% total, 67.8% within 15% | +0.2% total, 71.9% within 15% | total met, per net open |
+| stage WNS against its margin (own check) | within margin | every stage within | every stage within (detailed route 22.6 ps from sign-off, margin 30; global route 14.2 ps, margin 45) | met |
 | `bench_release_rate` (goal) | at least 950 | 1000 (sign-off, through the top's bench) | 1000 (sign-off) | met |
 | `bench_pair_rate` | at least 1980 | 2000 | 2000 | met |
 | `bench_bank_rate` | at least 990 | 1000 | 1000 | met |
 | `bench_pass_latency` | at most 12 cycles | 10 | 10 | met |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off) | 29 of 30, 19 of 20 (sign-off) | met |
 | coverage | 90% of lines and branches | 100%, 100% (sign-off) | 98.9%, 98.5% (sign-off) | met |
-| cells at synthesis | plan 23,000 and 33,000 (ceiling 66,000 at the top) | 24,252 | 39,246 of its own (39,901 with the port mends, run `port-faults`) | met |
-| hold buffers (report) | | 1,899: 96 port, 432 shift, 359 SRAM, 1,012 functional | 7,148: 2,872 port, 1,468 shift, 1,123 bank crossing, 15 SRAM, 1,670 functional | |
-| power at TT | | 33.2 mW | 184.0 mW with the four banks | |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`); again at commit `5492769` (30 passed) | **SIGNOFF PASS** (and with `--release`) at release 1.1; the top with the port mends is not signed off | bank signed off, top open |
+| cells at synthesis | plan 23,000 and 33,000 (ceiling 66,000 at the top) | 24,252 | 39,901 of its own | met |
+| hold buffers (report) | | 1,899: 96 port, 432 shift, 359 SRAM, 1,012 functional | not counted for this layout (release 1.1: 7,148: 2,872 port, 1,468 shift, 1,123 bank crossing, 15 SRAM, 1,670 functional) | |
+| power at TT | | 33.2 mW | 185.3 mW with the four banks | |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`); again at commit `5492769` (30 passed) | **SIGNOFF PASS** at commit `8c78a1b` (30 passed) | both signed off |
 
 Figures of both sign-off runs are in `runs/signoff.csv`, and each stage's
 figures in `runs/runs.csv`. Throughput figures come from the testbench,
@@ -117,12 +115,13 @@ machine too, and so does every stage of the top on this flow, from
 synthesis to its views (run record "Repeatability of the top's stages").
 
 Open, each with its figure and cause in `signoff/pending`: skew over all
-registers against the project's 30 ps, the RC fit's per-net share, and the
-top's detailed-route stage margin. The RC fit stands after three changes to
-the pre-route estimate (run record "Wire RC by layer"). The stage margin
-stands after four global-route repairs (run record "Global-route repair at
-the top"); the adopted one brought the global route within its margin and
-the detailed route from 46.6 to 38.6 ps below sign-off. The top's clock tree
+registers against the project's 30 ps, and the RC fit's per-net share. The
+RC fit stands after three changes to the pre-route estimate (run record
+"Wire RC by layer"). The top's stages now lie within their margins of
+sign-off (run `slew-rounds`: detailed route 22.6 ps below, margin 30 ps),
+because sign-off reads +2.0 ps where release 1.1 read +19.5 ps; release
+1.1's detailed route lay 38.6 ps below, after four global-route repairs
+(run record "Global-route repair at the top"). The top's clock tree
 is not yet a designed trunk. Two trunks were tried at the tree and
 global-route stages: the second, with equal stages on every branch, took the
 top's own skew from 65.9 to 36.9 ps at SS and 38.8 to 29.0 ps at FF, but
@@ -167,16 +166,19 @@ Known weaknesses:
   afterwards, not a designed trunk. Its skew over all registers is 126 ps at
   SS, against the project's 30 ps; the port registers, on which the port
   budgets depend, are within 28.2 ps of the mean (limit 50 ps).
-- The top's detailed route reads 38.6 ps below sign-off, outside its 30 ps
-  margin: hold is left to the ECO stage, whose repair reroutes most nets and
-  costs setup that the closing stage then recovers by flavour swaps.
+- The top's setup slack at sign-off is +2.0 ps and its hold slack +5.6 ps,
+  against +19.5 and +2.1 ps at release 1.1. Hold is left to the ECO stage,
+  whose repair reroutes most nets and costs setup (-60.2 ps after it) that
+  the closing stage then recovers by flavour swaps and stronger drivers.
 - The pre-route estimate matches the extraction in total at both levels, but
   only about 68% of nets lie within 15% of it, against 90%.
 - The timing views give one setup figure for each input, taken at a sharp
   edge and without the early derate on the block's clock. Flat timing read
-  paths into a bank's inputs up to 35 ps worse than the views did. The top's
-  closing stage keeps a margin for that on every bank input, and the slowest
-  of them passes flat by 2.2 ps. The top's own views are written the same
+  paths into a bank's inputs up to 35 ps worse than the views did, and
+  63.7 ps worse behind a 269 ps edge. The top's closing stage keeps a margin
+  for that on every bank input, and its slew stage puts repeaters on bank
+  inputs over 150 ps of slew within 100 ps of their setup limit; flat timing
+  then passes by 2.0 ps, on a path that ends at the top's own registers. The top's own views are written the same
   way: two of its inputs read 21 to 23 ps less setup and hold through the
   views than with the derates, so the chip must allow about 25 ps more at
   each input of `fss_top`, or time flat (integration notes, section
