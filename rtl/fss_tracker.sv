@@ -90,6 +90,8 @@ module fss_tracker #(
   logic [5:0]             send_index;
   logic                   expire_found;
   logic [5:0]             expire_index;
+  logic                   timeout_found;
+  logic [5:0]             timeout_index;
 
   // receive path
   logic                   rx_port_valid;
@@ -154,9 +156,10 @@ module fss_tracker #(
 
   // update slot towards the banks
   logic                   slot_free;
-  logic                   expire_live;
   logic                   expire_retry;
+  logic                   expire_last;
   logic                   expire_timeout;
+  logic                   timeout_turn;
 
   // Count the global tick; TICK of 0 counts as 1. A count left above a
   // newly written TICK ends at once, so the new period applies within a cycle.
@@ -188,6 +191,7 @@ module fss_tracker #(
     .rst_n       (rst_n),
     .tick        (tick),
     .ticks       (ticks),
+    .retries     (retries),
     .open_write  (open_write),
     .open_index  (open_index),
     .open_gen    (open_gen),
@@ -210,7 +214,9 @@ module fss_tracker #(
     .send_found  (send_found),
     .send_index  (send_index),
     .expire_found(expire_found),
-    .expire_index(expire_index)
+    .expire_index(expire_index),
+    .timeout_found(timeout_found),
+    .timeout_index(timeout_index)
   );
 
   // receive port register and queue
@@ -330,7 +336,8 @@ module fss_tracker #(
   // answers a query that the write has replaced.
   assign key_equal = (ram_read_data[KEY_W-1:0] == rx_key);
   assign response_match = key_equal_q && !rx_rewritten && open[rx_index] && (gen[rx_index] == rx_gen);
-  assign response_accept = (rx_phase == RX_DECIDE) && response_match && slot_free;
+  assign response_accept = (rx_phase == RX_DECIDE) && response_match && slot_free &&
+                           !(timeout_turn && expire_last && (timeout_index != rx_index));
   assign response_stale = (rx_phase == RX_DECIDE) && !response_match;
 
   // Hold the result while the decision waits for the update slot, since later
@@ -378,14 +385,28 @@ module fss_tracker #(
     end
   end
 
-  // expired attempts: retry, else end by time-out
-  assign expire_live = expire_found && expired[expire_index];
-  assign expire_retry = expire_live && (attempt[expire_index] < retries);
-  assign expire_timeout = expire_live && !expire_retry && slot_free && !response_accept;
+  // Expired attempts: retry, else end by time-out. A last time-out and a
+  // response that are both ready take the update slot in turn: a response goes
+  // first, unless it went ahead of a waiting time-out the last time. A
+  // response to the time-out's own query always goes first, because it came
+  // before that query was ended.
+  assign expire_retry = expire_found && expired[expire_index] && (attempt[expire_index] < retries);
+  assign expire_last = timeout_found && expired[timeout_index] && (attempt[timeout_index] >= retries);
+  assign expire_timeout = expire_last && slot_free && !response_accept;
   assign retry = expire_retry;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_turn <= 1'b0;
+    end else if (expire_timeout) begin
+      timeout_turn <= 1'b0;
+    end else if (response_accept && expire_last) begin
+      timeout_turn <= 1'b1;
+    end
+  end
+
   assign close = response_accept | expire_timeout;
-  assign close_index = response_accept ? rx_index : expire_index;
+  assign close_index = response_accept ? rx_index : timeout_index;
 
   // Update slot, shared by the four banks. A new update waits for the cycle
   // after the transfer, because the banks' ready arrives late across the hub
@@ -411,8 +432,8 @@ module fss_tracker #(
       trk_state <= rx_state;
     end else if (expire_timeout) begin
       trk_kind <= TRK_TIMEOUT;
-      trk_entry <= expire_index[3:0];
-      trk_gen <= gen[expire_index];
+      trk_entry <= timeout_index[3:0];
+      trk_gen <= gen[timeout_index];
       trk_owner <= '0;
       trk_state <= '0;
     end

@@ -7,6 +7,7 @@ module fss_tracker_records (
   // timing
   input  logic                          tick,
   input  logic [3:0]                    ticks,
+  input  logic [2:0]                    retries,
 
   // a bank opens a query
   input  logic                          open_write,
@@ -41,15 +42,20 @@ module fss_tracker_records (
   output logic                          send_found,
   output logic [5:0]                    send_index,
   output logic                          expire_found,
-  output logic [5:0]                    expire_index
+  output logic [5:0]                    expire_index,
+  output logic                          timeout_found,
+  output logic [5:0]                    timeout_index
 );
 
   logic [63:0][3:0] count;
   logic [63:0]      cancel_hit;
   logic [6:0]       send_first;
   logic [6:0]       expire_first;
+  logic [6:0]       timeout_first;
   logic [5:0]       send_pointer;
   logic [5:0]       expire_pointer;
+  logic [5:0]       timeout_pointer;
+  logic [63:0]      last;
 
   // Find the lowest set bit in two levels of eight.
   function automatic logic [6:0] first_set(input logic [63:0] bits);
@@ -136,22 +142,35 @@ module fss_tracker_records (
     next_set = from_pointer[6] ? from_pointer : first_set(bits);
   endfunction
 
-  // Register the next record to send and the next expired one. Each pick
-  // starts after the record it last served, so that every record gets its
-  // turn when more sends or expiries are asked for than can be served.
+  // Register the next record to send, the next expired one to retry and the
+  // next one to end by time-out. Each pick starts after the record it last
+  // served, so that every record gets its turn when more work is asked for
+  // than can be served. Retries have a pick of their own because a time-out
+  // waits for the update slot and a retry does not.
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      last[i] = (attempt[i] >= retries);
+    end
+  end
+
   assign send_first = next_set(send_pending, send_pointer);
-  assign expire_first = next_set(expired, expire_pointer);
+  assign expire_first = next_set(expired & ~last, expire_pointer);
+  assign timeout_first = next_set(expired & last, timeout_pointer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_pointer <= '0;
       expire_pointer <= '0;
+      timeout_pointer <= '0;
     end else begin
       if (issue) begin
         send_pointer <= issue_index + 6'd1;
       end
-      if (retry || (close && close_index == retry_index)) begin
+      if (retry) begin
         expire_pointer <= retry_index + 6'd1;
+      end
+      if (close && close_index == timeout_index) begin
+        timeout_pointer <= timeout_index + 6'd1;
       end
     end
   end
@@ -160,12 +179,15 @@ module fss_tracker_records (
     if (!rst_n) begin
       send_found <= 1'b0;
       expire_found <= 1'b0;
+      timeout_found <= 1'b0;
     end else begin
       send_found <= send_first[6];
       expire_found <= expire_first[6];
+      timeout_found <= timeout_first[6];
     end
     send_index <= send_first[5:0];
     expire_index <= expire_first[5:0];
+    timeout_index <= timeout_first[5:0];
   end
 
 endmodule
