@@ -1935,6 +1935,213 @@
       wait_idle(4000);
       answer_mode = 1;
     end
+
+    // Stream 0 offers a new bank 0 flow and the install port a new bank 0 flow
+    // in every cycle, and each bank 0 query is answered within a few cycles.
+    // Installs and ageing slow bank 0's tracker port, so a response nearly
+    // always waits for the update slot. Unanswered flows of banks 1 to 3 must
+    // still be retried and end by time-out while this load runs.
+    begin_test("timeout_behind_responses");
+    begin
+      logic [103:0] silent[$];
+      int silent_serials[$];
+      longint load_from;
+      longint load_end;
+      longint retry_bound;
+      longint release_bound;
+      longint spacing;
+      longint took;
+      longint worst_spacing;
+      longint worst_release;
+      int retries_in_load;
+      int releases_in_load;
+      int bank0_queries;
+      int bank0_retries;
+      set_tracker(32, 2, 2);
+      reg_write(REG_AGE_CFG, 32'd4);
+      answer_delay_min = 2;
+      answer_delay_max = 8;
+      load_from = cycle;
+      load_end = load_from + 2470;
+
+      fork
+        // load bank 0
+        while (cycle < load_end) begin
+          if (prs_queue[0].size() < 2) void'(send(0, remote_key(0)));
+          if (ins_queue.size() < 2) begin
+            logic [103:0] install_key;
+            install_key = invalid_key(0);
+            install_at(install_key, model.flow_of(install_key).answer_owner, model.flow_of(install_key).answer_state,
+                       cycle);
+          end
+          @(posedge clk);
+        end
+
+        // Send three unanswered flows, one for each of banks 1 to 3, every 20 to 60
+        // cycles while at most one such group is still held. Two open groups let
+        // one group's retries meet the other's last time-outs, and the limit keeps
+        // the link below its capacity.
+        begin
+          wait_cycles(400);
+          while (cycle < load_from + 2000) begin
+            int open_flows;
+            open_flows = 0;
+            foreach (silent_serials[index]) if (!has_left(silent_serials[index])) open_flows++;
+            if (open_flows <= 3) begin
+              for (int bank = 1; bank < BANKS; bank++) begin
+                silent.push_back(silent_key(bank));
+                silent_serials.push_back(send(1, silent[silent.size()-1]));
+                expect_verdict(silent_serials[silent_serials.size()-1], VERDICT_TIMEOUT);
+              end
+            end
+            wait_cycles($urandom_range(20, 60));
+          end
+        end
+      join
+      wait_idle(3000);
+      reg_write(REG_AGE_CFG, 32'd0);
+
+      // An attempt times out within TICKS * TICK + 8 cycles of its transfer, and a
+      // retry never waits for a time-out, so the retry then waits only for the
+      // link. Ahead of it are the query on the link, the one queued behind it and
+      // one send of each other open record, 12 of bank 0 and five unanswered (a
+      // new group comes only while at most three are held). No send order or link
+      // rate is given, so records are taken in turn at 4 cycles a transfer, as the
+      // reference model takes them.
+      retry_bound = 2 * 32 + 8 + (2 + 12 + 5) * 4;
+
+      // The last attempt times out within the same window. Responses keep the
+      // update slot taken, so its time-out ends the entry within 32 cycles of the
+      // window, and each of the 17 other open records whose expired query ends
+      // first adds up to 20. No time is given from an entry's end to its release,
+      // so 16 cycles are allowed on egress 1, which only these flows use.
+      release_bound = 2 * 32 + 8 + 32 + (12 + 5) * 20 + 16;
+
+      // check each unanswered flow
+      worst_spacing = 0;
+      worst_release = 0;
+      retries_in_load = 0;
+      releases_in_load = 0;
+      foreach (silent[index]) begin
+        for (int attempt = 1; attempt <= 2; attempt++) begin
+          if (query_time(silent[index], attempt) < 0) begin
+            model.error($sformatf("unanswered flow %0d of bank %0d sent no retry %0d", index, model.flow_of(silent[index]).bank,
+                                  attempt));
+            continue;
+          end
+          spacing = query_time(silent[index], attempt) - query_time(silent[index], attempt - 1);
+          if (spacing > worst_spacing) worst_spacing = spacing;
+          if (query_time(silent[index], attempt) < load_end) retries_in_load++;
+          if (spacing > retry_bound) begin
+            model.error($sformatf("retry %0d of unanswered flow %0d came %0d cycles after the previous attempt (bound %0d)",
+                                  attempt, index, spacing, retry_bound));
+          end
+        end
+        if (query_time(silent[index], 2) < 0 || !has_left(silent_serials[index])) continue;
+        took = left_at(silent_serials[index]) - query_time(silent[index], 2);
+        if (took > worst_release) worst_release = took;
+        if (left_at(silent_serials[index]) < load_end) releases_in_load++;
+        if (took > release_bound) begin
+          model.error($sformatf("unanswered flow %0d left %0d cycles after its last attempt (bound %0d)", index, took,
+                                release_bound));
+        end
+      end
+
+      // count bank 0 traffic
+      bank0_queries = 0;
+      bank0_retries = 0;
+      foreach (query_log[index]) begin
+        if (query_log[index].at >= load_from && query_log[index].at < load_end && query_log[index].message[109:108] == 2'd0) begin
+          if (query_log[index].message[125:122] == 4'd0) bank0_queries++;
+          else bank0_retries++;
+        end
+      end
+      $display("  load of cycles %0d to %0d: %0d bank 0 queries, %0d bank 0 retries, %0d unanswered flows", load_from,
+               load_end, bank0_queries, bank0_retries, silent.size());
+      $display("  %0d retries and %0d time-out releases during the load", retries_in_load, releases_in_load);
+      $display("  longest retry spacing %0d (bound %0d), longest release after the last attempt %0d (bound %0d)",
+               worst_spacing, retry_bound, worst_release, release_bound);
+
+      // Most unanswered flows must end while the load runs, or the slot was never contended.
+      if (releases_in_load * 2 < silent.size()) begin
+        model.error($sformatf("only %0d of %0d unanswered flows ended by time-out during the load", releases_in_load,
+                              silent.size()));
+      end
+      answer_delay_min = 4;
+      answer_delay_max = 12;
+    end
+
+    // Every pending entry of every bank waits for an unanswered query at once,
+    // so each one must reach its last time-out while all the others compete for
+    // the link and the update slot.
+    begin_test("timeout_every_entry");
+    for (int retries = 2; retries <= 3; retries++) begin
+      logic [103:0] keys[$];
+      int serials[$];
+      longint bound;
+      longint took;
+      longint worst;
+      longint first_from;
+      longint first_to;
+      int transfers;
+      set_tracker(8, 4, retries);
+
+      // open every entry
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int index = 0; index < ENTRIES; index++) keys.push_back(silent_key(bank));
+      end
+      foreach (keys[index]) begin
+        serials.push_back(send(index % 2, keys[index]));
+        expect_verdict(serials[index], VERDICT_TIMEOUT);
+      end
+
+      // Count from the entry's first query. Each attempt times out within
+      // TICKS * TICK + 8 cycles of its transfer, and a retry never waits for a
+      // time-out. The retry then waits for the query on the link, the one queued
+      // behind it and one send of each of the other 47 records. No send order or
+      // link rate is given, so records are taken in turn at 4 cycles a transfer, as
+      // the reference model takes them. Other time-outs keep the update slot
+      // taken, so the last time-out ends its entry within 32 cycles of its window,
+      // and each of the other 47 expired queries that ends first adds up to 20. No
+      // time is given from an entry's end to its release, so 16 cycles are allowed.
+      bound = (1 + retries) * (4 * 8 + 8) + retries * (2 + BANKS * ENTRIES - 1) * 4 + 32 + (BANKS * ENTRIES - 1) * 20 + 16;
+      wait_idle(int'(bound) + 1000);
+
+      // check every entry
+      worst = 0;
+      transfers = 0;
+      first_from = NEVER;
+      first_to = 0;
+      foreach (keys[index]) begin
+        int query_index;
+        query_index = int'(last_query(keys[index])[109:104]);
+        transfers += queries_of(keys[index]);
+        if (queries_of(keys[index]) == 0) begin
+          model.error($sformatf("flow %0d of bank %0d sent no query", index % ENTRIES, index / ENTRIES));
+          continue;
+        end
+        if (queries_of(keys[index]) != 1 + retries) begin
+          model.error($sformatf("query index %0d was sent %0d times with RETRIES %0d", query_index, queries_of(keys[index]),
+                                retries));
+          continue;
+        end
+        if (query_time(keys[index]) < first_from) first_from = query_time(keys[index]);
+        if (query_time(keys[index]) > first_to) first_to = query_time(keys[index]);
+        if (!has_left(serials[index])) begin
+          model.error($sformatf("the descriptor held on query index %0d did not leave", query_index));
+          continue;
+        end
+        took = left_at(serials[index]) - query_time(keys[index]);
+        if (took > worst) worst = took;
+        if (took > bound) begin
+          model.error($sformatf("the descriptor held on query index %0d left %0d cycles after the first query (bound %0d)",
+                                query_index, took, bound));
+        end
+      end
+      $display("  RETRIES %0d: %0d entries, %0d transfers, first queries in cycles %0d to %0d", retries, keys.size(),
+               transfers, first_from, first_to);
+      $display("  longest time from the first query to the time-out release %0d (bound %0d)", worst, bound);
+    end
     set_tracker(256, 4, 2);
   endtask
 
