@@ -458,8 +458,8 @@ Where requests meet
 -------------------
 
 A bank takes one install and one tracker update at a time, in turn with its
-ageing visits; the four banks share one install queue and the tracker's
-one update slot, and a bank's query goes ahead of a response's read of the
+ageing visits; the four banks share one install queue and the tracker's one
+update slot, and a bank's query goes ahead of a response's read of the
 tracker's record. So an update waits for those ahead of it. With nothing
 else waiting, a response writes its bank's directory 8 cycles after its
 transfer on ``link_rx``, and an install 5 cycles after its transfer on
@@ -469,15 +469,23 @@ ageing visit up to 4 cycles, an install up to 5, a response 2, a time-out or
 a stale response 1; an install ahead of it in the install queue, or an
 update ahead of a response in the update slot, the time until its own bank
 takes it, up to 11 cycles; a response ahead of it on ``link_rx`` 4 cycles;
-and each cycle in which a bank's query holds back a response's read 1
-cycle. Under any load an install writes the directory within 44 cycles of
-its transfer, and a response within 45 cycles of its transfer and the
-cycles in which queries held back its read and that of the response ahead
-of it. A last time-out ends its entry within 24 cycles of its window while
-the update slot is free; it also waits for the slot, where a response that
-is ready goes first. An entry is free within 16 cycles after its last
-descriptor leaves, and a descriptor that is not held is decided 4 cycles
-before it leaves.
+and each cycle in which a bank's query holds back a response's read 1 cycle.
+A response and a last time-out that are both ready take the update slot in
+turn, so a response can wait for one time-out, and so can the response ahead
+of it. A response to the time-out's own query goes first. Under any load an
+install writes the directory within 44 cycles of its transfer, and a
+response within 58 cycles of its transfer and the cycles in which queries
+held back its read and that of the response ahead of it.
+
+A last time-out ends its entry within 24 cycles of its window while the
+update slot is free, and within 32 cycles when it finds the slot taken,
+because it then waits for the update in the slot and for at most one
+response. Expired queries end by time-out one at a time, in order of query
+index from the one after the last that ended, and each expired query ahead
+of it in that order that ends first, by its time-out or by a response, adds
+up to 20 cycles. A retry never waits for a time-out. An entry is free within
+16 cycles after its last descriptor leaves, and a descriptor that is not
+held is decided 4 cycles before it leaves.
 
 .. list-table::
    :header-rows: 1

@@ -422,18 +422,20 @@ queue's head while the head's stream is taken, because an entry is one flow
 and its order must hold.
 
 The tracker keeps key, destination and generation of each record in the
-64x256, and open, generation, attempt, send request, expiry and a 4-bit
-tick count in flip-flops. It does one RAM operation per cycle, a query
-write first, then a response read, then a send read. A response takes
-three to four cycles (read, key compare, decision), and responses go ahead
-of time-outs on the update path to the banks. The key compare is registered
-and a response whose key differs is dropped at the decision too, so the
-record RAM's output reaches only that register. A record's timer starts one
-cycle after its ``link_tx`` transfer. The link transmits at most one
-message every three cycles. The next record to send and the next expired
-record are each picked in turn, starting after the record served last, so
-every record gets its turn when more sends are asked for than the link
-carries.
+64x256, and open, generation, attempt, send request, expiry and a 4-bit tick
+count in flip-flops. It does one RAM operation per cycle, a query write
+first, then a response read, then a send read. A response takes three to
+four cycles (read, key compare, decision). A response and a last time-out
+that both wait for the update path to the banks take it in turn, and a
+response to the time-out's own query goes first. The key compare is
+registered and a response whose key differs is dropped at the decision too,
+so the record RAM's output reaches only that register. A record's timer
+starts one cycle after its ``link_tx`` transfer. The link transmits at most
+one message every three cycles. The next record to send, the next expired
+record to retry and the next one to end by time-out are each picked in turn,
+starting after the record served last, so every record gets its turn when
+more work is asked for than can be served. A retry needs no update path and
+so never waits for a time-out.
 
 AHB slave and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
