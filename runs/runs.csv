@@ -152,3 +152,6 @@ driver-sizing,078a22a,fss_top,eco,-60.2,-684.6,2.2,,,
 driver-sizing,078a22a,fss_top,close,1.0,0.0,5.6,,,
 driver-sizing,078a22a,fss_top,final,0.8,0.0,5.6,,,
 slew-rounds,8c78a1b,fss_top,final,1.8,0.0,5.6,,0,9525.4
+slot-turns,192cfe8,fss_top,place,18.0,0.0,,,,8179.0
+slot-turns,192cfe8,fss_top,cts,-151.1,-1005.3,7.4,,,
+slot-turns,192cfe8,fss_top,grt_initial,,,,216,,

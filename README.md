@@ -12,7 +12,26 @@ one hardened partition, the directory bank `fss_bank`, placed four times.
 
 ## Status
 
-The RTL at this commit mends four faults seen at the ports: a stale answer
+The RTL at this commit mends a fault of the tracker's update slot: a last
+time-out could wait without bound behind responses into a slow bank, and
+while it waited no other query was retried or timed out. A response and a
+last time-out now take the slot in turn, a response to the time-out's own
+query still goes first, and retries have a pick of their own, so they never
+wait for a time-out. The interface specification states the resulting
+bounds (section "Where requests meet"), and two new tests,
+`timeout_behind_responses` and `timeout_every_entry`, fail on the RTL before
+the mend and pass now (run record "Time-outs behind responses at the update
+slot"). Only the tracker changed, so the bank is as below.
+
+**The top is not laid out or signed off at this RTL.** Its layout from this
+RTL (run `slot-turns`, commit `192cfe8`) placed at +18.0 ps, but its clock
+tree stage ended at -151.1 ps with 8,357 hold buffers, and global routing
+stopped with 216 overflows, all in the left channel beside the ingress
+SRAMs. The figures for `fss_top` below, its hand-off views in
+`handoff/fss_top` and its sign-off are those of the RTL before this mend
+(commit `8c78a1b`).
+
+The RTL before this mend mends four faults seen at the ports: a stale answer
 that could end a new pending entry, queries of higher-numbered records that
 could wait without bound for the link, one bank's full hold queue that
 stopped both parser streams, and release bubbles that lost their cadence
@@ -72,7 +91,7 @@ top's stages", section "Release 1.1 from an empty build folder"). Release
 
 ## Targets and results
 
-| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`; the same layout in runs `port-faults` and `driver-sizing`) | `fss_top` (runs `driver-sizing` and `slew-rounds`, commit `8c78a1b`) | State |
+| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`; the same layout in runs `port-faults` and `driver-sizing`) | `fss_top` (runs `driver-sizing` and `slew-rounds`, commit `8c78a1b`, RTL before the update-slot mend) | State |
 |---|---|---|---|---|
 | setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +65.2 ps (sign-off) | +2.0 ps (sign-off) | met |
 | hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +8.4 ps (sign-off) | +5.6 ps (sign-off) | met |
@@ -92,12 +111,12 @@ top's stages", section "Release 1.1 from an empty build folder"). Release
 | `bench_pair_rate` | at least 1980 | 2000 | 2000 | met |
 | `bench_bank_rate` | at least 990 | 1000 | 1000 | met |
 | `bench_pass_latency` | at most 12 cycles | 10 | 10 | met |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off) | 29 of 30, 19 of 20 (sign-off) | met |
-| coverage | 90% of lines and branches | 100%, 100% (sign-off) | 98.9%, 98.5% (sign-off) | met |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off) | 29 of 30, 19 of 20 (sign-off; the same at this RTL, function checks of `signoff run`) | met |
+| coverage | 90% of lines and branches | 100%, 100% (sign-off) | 98.9%, 98.5% (sign-off; 99.0%, 98.5% at this RTL, function checks) | met |
 | cells at synthesis | plan 23,000 and 33,000 (ceiling 66,000 at the top) | 24,252 | 39,901 of its own | met |
 | hold buffers (report) | | 1,899: 96 port, 432 shift, 359 SRAM, 1,012 functional | not counted for this layout (release 1.1: 7,148: 2,872 port, 1,468 shift, 1,123 bank crossing, 15 SRAM, 1,670 functional) | |
 | power at TT | | 33.2 mW | 185.3 mW with the four banks | |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`); again at commit `5492769` (30 passed) | **SIGNOFF PASS** at commit `8c78a1b` (30 passed) | both signed off |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`); again at commit `5492769` (30 passed) | **SIGNOFF PASS** at commit `8c78a1b` (30 passed), on the RTL before the update-slot mend; not signed off at this RTL | bank signed off; top open at this RTL |
 
 Figures of both sign-off runs are in `runs/signoff.csv`, and each stage's
 figures in `runs/runs.csv`. Throughput figures come from the testbench,
@@ -208,7 +227,20 @@ Known weaknesses:
   covers the order.
 - The tracker's record memory serves bank query writes ahead of response
   reads and link sends. Query writes are bounded by entries opening, and no
-  test loads all four banks' query ports at once.
+  test loads all four banks' query ports at once. With other seeds, which
+  the bench does not run, `query_turn_among_retries` fails in 10 of 40
+  (11 of 40 on the RTL before the update-slot mend): three banks' query
+  writes in consecutive cycles hold back sends for about 20 cycles, and a
+  retry comes later than the reference model allows.
+- `response_behind_timeouts` fails with seed 17 of 40 (none before the
+  update-slot mend): responses now wait behind time-outs, entries stay open
+  longer, and a flow the test expects to time out leaves `UNRESOLVED` with
+  its bank's pending entries all in use, which the reference model accepts.
+- The update slot gives one time-out for each response into a slow bank, so
+  with all responses going to a bank kept busy by installs, time-outs are
+  served about once every 12 cycles. At a higher rate of unanswered flows
+  the link, at one transfer every 3.5 cycles, is the limit, and retries came
+  up to 160 cycles apart.
 - The message-protocol model decides a response in one step, so it does not
   model the tracker's record read and decision apart, where the stale-answer
   fault lay.
