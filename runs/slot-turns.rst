@@ -198,12 +198,41 @@ the opposite of what the placement settings' comment records ("paths out of
 a bank were timed 278.5 ps later than the tree makes them"). This was not
 followed further, and the next layout of the top must settle it first.
 
-A trial of the tree stage alone, with the balancing reach raised from 20 to
-120 um and nothing else changed, took the port registers' worst spread to
-+60.9 ps (148 over 50 ps) and the tree's reading before repair to
--407.8 ps, hold -67.1 ps. It is not in the flow. The flow needs a tree that
-serves the edge channels from earlier nets, and the next layout of the top
-starts from this stage.
+Three trials from the same netlist at 7 threads, in a scratch build
+folder, tested the two causes. None is in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placed
+     - Port registers' spread after the tree
+     - Tree stage
+   * - flow as committed (reproduces the run's tree stage)
+     - +18.0 ps
+     - +95.7 ps, 388 of 1,284 over 50 ps
+     - -598.4 ps before repair, -151.1 ps after, 8,357 hold buffers
+   * - balancing reach 120 um, tree stage only
+     - +18.0 ps
+     - +60.9 ps, 148 over 50 ps
+     - -407.8 ps before repair
+   * - banks' launch latency 0 at placement
+     - -234.9 ps
+     - +111.4 ps, 445 over 50 ps
+     - -211.6 ps, 8,428 hold buffers
+   * - both
+     - -234.9 ps
+     - +56.1 ps, 53 over 50 ps
+     - -210.0 ps, 7,348 hold buffers
+
+With the banks' launch timed at the pin, placement read the bank 1 paths
+honestly (-234.9 ps to ``scan_out[5]``, -142.3 ps through ``in_busy``) but
+still put ``slots_low[1]`` and its AND at the right edge (x 435 um), so
+repair could not mend them. A wider reach of the balancing step brings the
+port registers near their limit but leaves over 7,000 hold buffers. The
+next layout of the top needs a tree that serves the edge channels from
+earlier nets and a placement that keeps the crossbar's bank-status logic
+between the banks, judged at the tree stage before global routing.
 
 .. figure:: fss_top-place-slot-turns.png
 
