@@ -125,15 +125,18 @@ in `signoff/pending` with their figures and causes.
 
 Closed: the specification and its review, the protocol models, the RTL and
 its testbench (every run passes, with coverage and mutants in CI), the
-constraints and the technology set-up, both levels' layouts at the present
-RTL with their hand-off views in `handoff/` (checked by sign-off's rebuilt
+constraints and the technology set-up, the bank's layout at the present
+RTL and the top's at the RTL before the update-slot mend, with their hand-off views in `handoff/` (checked by sign-off's rebuilt
 check), and the flow, whose generic stages name nothing of this design (flow
 guide, section "Reusing the flow for a new block"). Every stage of the bank
 repeats byte for byte, routing, ECO and views included, on a newly set-up
 machine too, and so does every stage of the top on this flow, from
 synthesis to its views (run record "Repeatability of the top's stages").
 
-Open, each with its figure and cause in `signoff/pending`: skew over all
+Open: the top's layout and sign-off at the present RTL, whose tree stage
+leaves the edge channels' port registers late and whose global route
+overflows (run record "Time-outs behind responses at the update slot").
+Also open, each with its figure and cause in `signoff/pending`: skew over all
 registers against the project's 30 ps, and the RC fit's per-net share. The
 RC fit stands after three changes to the pre-route estimate (run record
 "Wire RC by layer"). The top's stages now lie within their margins of
