@@ -59,23 +59,29 @@ handoff: handoff-bank handoff-top
 handoff-update: handoff-update-bank handoff-update-top
 
 # Run sign-off on each level, bank first, and then the project's own checks
-# Every level is judged even when one fails, and the target fails at the end.
-signoff-bank: gds-bank $(BANK_VIEWS) handoff-bank
+# Every level is built and judged even when another's build or sign-off fails, and the target fails at the end. A
+# level whose build stops gets no sign-off log, and the summary says so.
+signoff-bank: gds-bank views-bank handoff-bank
 	@mkdir -p $(BUILD)/signoff
 	nice $(SIGNOFF) run signoff/fss_bank.toml -j $(THREADS) --out $(BUILD)/signoff/fss_bank \
 	  2>&1 | tee $(BUILD)/signoff/fss_bank.log; test $${PIPESTATUS[0]} -eq 0
 
-signoff-top: gds-top handoff-top
+signoff-top: gds-top views-top handoff-top
 	@mkdir -p $(BUILD)/signoff
 	nice $(SIGNOFF) run signoff/fss_top.toml -j $(THREADS) --out $(BUILD)/signoff/fss_top \
 	  2>&1 | tee $(BUILD)/signoff/fss_top.log; test $${PIPESTATUS[0]} -eq 0
 
-signoff: handoff
+signoff:
 	@status=0; \
+	rm -f $(SIGNOFF_LEVELS:%=$(BUILD)/signoff/%.log); \
 	$(MAKE) --no-print-directory signoff-bank || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  echo "signoff: $$level $$(tail -1 $(BUILD)/signoff/$$level.log 2>/dev/null)"; \
+	  if [ -f $(BUILD)/signoff/$$level.log ]; then \
+	    echo "signoff: $$level $$(tail -1 $(BUILD)/signoff/$$level.log)"; \
+	  else \
+	    echo "signoff: $$level NOT SIGNED OFF: its build stopped before sign-off (see the output above)"; \
+	  fi; \
 	done; \
 	exit $$status
