@@ -399,15 +399,23 @@ stream 0 queue gathered at the hub end of the west channel (placed WNS
 
 While clocks are ideal, the top's settings also time each bank's clock pin
 early by the bank's internal clock latency, the ``max_clock_tree_path`` of its
-slow view (278.5 ps), which the clock tree stage later gives the pin. OpenSTA
-launches from a block's clock pin at the clock's edge and captures at it less
-the view's ``min_clock_tree_path`` (194.2 ps), so without this the placement
-timed paths out of a bank 278.5 ps too tightly and paths into a bank 84.3 ps
-too loosely: the second pass placed at +35.2 ps and fell to -196.2 ps after
-global routing, on paths into the banks. The pin's late latency (the launch of
-a setup path) is the whole latency, and its early latency (the capture) the
-difference of the two. ``flow/scripts/block_latency.tcl`` reads both from the
-view, for this and for the clock tree stage.
+slow view (259.2 ps at present), which the clock tree stage later gives the
+pin: the pin's late latency (the launch of a setup path) is minus the whole
+latency, and its early latency (the capture) the difference of the view's
+``min_clock_tree_path`` (192.5 ps) and that latency. With ideal clocks
+OpenSTA captures at a block's clock pin less the ``min_clock_tree_path``, so
+a path into a bank is captured the whole latency before the edge, as the tree
+then makes it. It launches from the pin without the clock-tree path, while
+with propagated clocks it adds that path, so a path out of a bank is launched
+the whole latency, about 260 ps, earlier at placement than after the tree,
+and placement reads such paths optimistically. A late latency of 0, which
+launches them as the tree does, was tried on the netlist of the present RTL:
+it placed at -234.9 ps and ended the tree stage at -209.5 ps with a TNS of
+-17,949 ps, against -151.1 and -577 ps with the settings above, failing on
+port outputs and link inputs as well as on bank crossings (run record "Clock
+feed for the edge channels"), so the settings stay.
+``flow/scripts/block_latency.tcl`` reads both latencies from the view, for
+this and for the clock tree stage.
 
 .. list-table::
    :header-rows: 1
@@ -534,10 +542,26 @@ gained repeaters for long wires (see Closing, swap and port hold stages);
 before the trunk returns, that stage needs a hold reading after its routes,
 and the closing stage more margin on the bank crossings.
 
+The builder's branch points avoid the banks, so they stand in the hub, and a
+branch for the narrow channels at the die's west and east edges can run up
+and down the hub and then cross a bank on one long wire: on the netlist of
+the present RTL the ingress port registers at the west edge hung from a
+chain of six branch buffers at x 183 um and a 176 um wire, and arrived 95 ps
+after the mean. The balancing step cannot move such a branch, because every
+net within its reach is as late. The top's own tree settings
+(``flow/fss_top/cts.tcl``) therefore first feed them through chains of their
+own (``flow/scripts/clock_feed.tcl``): each ungated tree buffer whose
+registers all arrive more than 40 ps after the mean and whose driver lies
+more than 80 um away joins a group with such buffers within 80 um of it, and
+a chain of ``BUFx16f`` buffers, one every 60 um, runs from the trunk of the
+register tree to the group's centre. The chain's first buffer then takes the
+ungated tree net near the trunk that brings the group nearest the mean,
+measured again after each move, in up to three passes (run record "Clock
+feed for the edge channels").
+
 The port budgets count from the clock's mean register arrival, and sign-off
 holds every register on a port path within 50 ps of that mean at each corner.
-The top's own tree settings (``flow/fss_top/cts.tcl``) therefore look at the
-registers at the ports last: those that the inputs reach and those from which
+The top's own tree settings then look at the registers at the ports: those that the inputs reach and those from which
 the outputs' fan-in starts, 1,284 at the top, as sign-off counts them
 (``flow/scripts/port_clock.tcl``). Each leaf whose earliest port register
 lies more than 15 ps before the mean gets one ``BUFx12`` in series at its leaf

@@ -11,7 +11,7 @@ SRAMS_fss_top := fakeram7_128x64 fakeram7_64x256
 PNR_BLOCKS_fss_top := fss_bank
 
 # Generic procedures that the top's own stage settings source (tree and ECO)
-PNR_OWN_SOURCES_fss_top := flow/scripts/port_clock.tcl
+PNR_OWN_SOURCES_fss_top := flow/scripts/port_clock.tcl flow/scripts/clock_feed.tcl
 
 # Hold repair margin (ps)
 PNR_HOLD_MARGIN_fss_top := 10

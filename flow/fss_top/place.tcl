@@ -6,14 +6,17 @@
 set place_max_displacement {150 100}
 
 # Time each bank's clock pin early by the bank's internal clock latency while clocks are ideal
-# The bank's view gives its inputs' setup and its outputs' delay from its clock pin with its internal tree inside
-# them, and the clock tree stage feeds the pin early by that tree's latency (max_clock_tree_path, 278.5 ps at the
-# slow corner in the second pass) so that the bank's registers are clocked with the top's. With ideal clocks,
-# OpenSTA launches from the pin at the top registers' edge and captures there less the view's min_clock_tree_path
-# (194.2 ps): paths out of a bank were timed 278.5 ps later than the tree makes them, and paths into a bank 84.3 ps
-# more loosely, and more where the tree then fed a bank early (the second pass placed at +35.2 ps, and reached
-# -39.0 ps after the tree and -196.2 ps after global routing, on the crossbar's paths into the banks). The late
-# latency (the launch of setup paths) takes the whole latency, the early one (their capture) the difference.
+# The clock tree stage feeds each bank's clock pin early by the bank's internal tree latency (its view's
+# max_clock_tree_path), so that the bank's registers are clocked with the top's. With propagated clocks, OpenSTA
+# launches a bank's outputs at the pin's arrival plus that latency plus the view's arc, and captures its inputs at
+# the pin's arrival less the view's setup. With ideal clocks it launches at the pin's latency plus the arc alone,
+# and captures at the pin's latency less the view's min_clock_tree_path. With the settings below, the capture of
+# paths into a bank lands where the tree puts it (the whole latency before the edge), but paths out of a bank are
+# launched the whole latency (about 260 ps) earlier than the tree launches them, so placement reads them
+# optimistically and the stages after the tree time them as built. A late latency of 0, which launches them as
+# the tree does, placed this netlist at -234.9 ps and ended the tree stage at -209.5 ps with a TNS of -17,949 ps,
+# against -151.1 ps and -577 ps with the settings below, on port-output and link-input paths as well as bank
+# crossings, so the settings stay.
 source flow/scripts/block_latency.tcl
 set bank_latency [block_clock_latency fss_bank]
 set bank_latency_min [block_clock_latency fss_bank min]
