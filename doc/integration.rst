@@ -19,28 +19,31 @@ the same views. What the block does at its ports is given in the interface
 specification ("Interface of the flow state synchronizer"), and how it was
 built in the physical design guide.
 
-Both levels were built from the present RTL, in which a bank releases its held
-descriptors at one per cycle and the tracker registers its key compare (run
-record "RTL freeze", section "Changes after the freeze"). The bank is that of
-run ``port-clock`` (commit ``0aed41c``), which a build from an empty build
-folder at commit ``566a897`` wrote again byte for byte. The top was rebuilt
-from its global route on the flow of commit ``863979d`` (run
-``slew-repair``, run record "Top on the slew-only global-route repair").
-Both levels give ``SIGNOFF PASS``, and this is release 1.1. The bank's
-stages wrote what its earlier run ``resistance-aware`` (commit ``69cc059``)
-had written, so its figures under any of these names are the same. The views
-in ``handoff/fss_top`` and ``handoff/fss_bank`` are those of this build. The
-caption of each table names the run record and commit that its figures were
-read from. Where a caption names run record "Port-register clocks at the
-top" (commit ``0aed41c``) for the top, the figures describe the outline,
-pins, grid and placement, which this build shares with it. Where a caption
-still names run record "Closing the top with the release queues" (commit
-``2c6c98b``) for the top, the figures describe the top's previous layout,
-whose floorplan, pins, grid and placement this build repeats, and whose
-sign-off failed on port-register skew and one hold pair. Where a caption
-names run record "Rebuild from a clean checkout" (commit ``a498f77``), the
-top's figures in that table describe an older top, built from the RTL before
-the one-per-cycle release.
+The views in ``handoff/fss_top`` are those of the top of commit ``8c78a1b``
+(run ``slew-rounds``). That top was laid out at commit ``078a22a`` (run
+``driver-sizing``), and its closed database was finished by the swap, slew
+and port hold stages of commit ``8c78a1b`` (run record "Four faults at the
+ports, and the top laid out again", section "Slew stage in two rounds"). It
+gives ``SIGNOFF PASS`` with 30 checks passed, setup +2.0 ps and hold
++5.6 ps. The views in ``handoff/fss_bank`` are those of the bank of run
+``port-clock`` (commit ``0aed41c``). That layout is byte for byte the one of
+the bank's earlier run ``resistance-aware`` (commit ``69cc059``), later
+builds from an empty build folder (runs ``port-faults`` and
+``driver-sizing``) wrote it again byte for byte, and it gives ``SIGNOFF
+PASS``. Every figure of ``fss_top`` in these notes is one of run
+``slew-rounds``, except where it is marked as one of release 1.1's top (run
+``slew-repair``, commit ``863979d``). Where a figure was not recorded for
+run ``slew-rounds``, the table says so.
+
+The present RTL, which mends the tracker's update slot, has no finished
+layout of the top, so these are the last finished views of it. Their RTL,
+that of commit ``8c78a1b``, still has the fault that the mend removes: a
+last time-out can wait without bound behind responses, and the time-out
+bounds of the interface specification (section "Where requests meet") do
+not hold for it. The bank's RTL is the same in both.
+
+Views
+-----
 
 - Each output of a timing view has one clock-to-output table, taken from the
   late analysis. A timer that reads the view for hold therefore sees the
@@ -52,25 +55,29 @@ the one-per-cycle release.
   the clock ports. Their clock-tree arcs therefore hold the tree alone.
 - Each input of a view has one setup and one hold figure, taken at the edge
   of a ``BUFx4`` driver (about 16 ps) and without the early derate on the
-  block's own clock. Inside the top, flat timing read a bank's inputs up to
-  35 ps worse than the bank's view did where the top brought a 139 to 188 ps
-  edge to them. The top's closing stage allows 7 ps plus 0.17 ps for each ps
-  of edge above 16 ps on every bank input (physical design guide, section
-  "Timing views and hand-off"). The top's own views are written the same
-  way, and their figures are further off, because the top's clock reaches
-  its registers later. For ``link_tx_ready`` and ``prs0_desc[100]`` the slow
-  view's setup is 23.2 and 21.3 ps smaller, and the fast view's hold 22.5
-  and 22.2 ps smaller, than the same session reads with the derates, at the
-  ``BUFx4`` edge, measured on the views of release 1.0 (run
-  ``view-margin``) and not again on those of run ``slew-repair``, which are
-  written the same way. Add about 25 ps to the setup and the hold of every
-  input of ``fss_top``, more where you bring a slow edge, or time the chip
-  flat.
-- Timing repair cloned a few clock-gate nets in the top and named them after
-  their flat originals, so their names hold a hierarchy separator
-  (``clonenet_1_u_crossbar/...``). The netlist writes each as one escaped name
-  and the SPEF escapes its separators. A timer that walks such a name through
-  the hierarchy, instead of looking it up whole, drops its parasitics.
+  block's own clock. On earlier layouts of the top, flat timing read a
+  bank's inputs up to 35 ps worse than the bank's view did where the top
+  brought a 139 to 188 ps edge to them, and 63.7 ps worse behind a 269 ps
+  edge. The top's closing stage therefore allows 7 ps plus 0.17 ps for each
+  ps of edge above 16 ps on every bank input, and its slew stage puts a
+  repeater on each bank input with more than 150 ps of slew on a path within
+  100 ps of its setup limit (physical design guide, sections "Closing, swap
+  and port hold stages (top)" and "Timing views and hand-off"). The top's
+  own views are written the same way, and their figures are further off,
+  because the top's clock reaches its registers later. For
+  ``link_tx_ready`` and ``prs0_desc[100]`` the slow view's setup was 23.2
+  and 21.3 ps smaller, and the fast view's hold 22.5 and 22.2 ps smaller,
+  than the same session read with the derates at the ``BUFx4`` edge. This
+  was measured on the views of release 1.0 (run ``view-margin``) and not on
+  those of run ``slew-rounds``, which are written the same way. Add about
+  25 ps to the setup and the hold of every input of ``fss_top``, more where
+  you bring a slow edge, or time the chip flat.
+- Timing repair can clone a net in the top and name the clone after its flat
+  original, so that the name holds a hierarchy separator (on an earlier
+  layout, ``clonenet_1_u_crossbar/...``). The netlist writes each such name
+  as one escaped name and the SPEF escapes its separators. A timer that
+  walks such a name through the hierarchy, instead of looking it up whole,
+  drops its parasitics.
 - The constraints source the sign-off command's SDC procedures
   (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which sets every port
   budget from the mean clock arrival at the block's registers. Read them where
@@ -82,8 +89,10 @@ the one-per-cycle release.
 Outline and pins
 ----------------
 
-.. list-table:: Outline (abstracts and final databases of run record
-   "Port-register clocks at the top", commit ``0aed41c``)
+.. list-table:: Outline (die read from the abstracts in the hand-off views;
+   core and cell figures from the sign-off and the layout-target check of run
+   ``slew-rounds``, commit ``8c78a1b``, for the top and from the final
+   database of run ``port-clock``, commit ``0aed41c``, for the bank)
    :header-rows: 1
 
    * - Item
@@ -99,11 +108,14 @@ Outline and pins
      - 439.398 x 212.490 um
      - 139.536 x 93.960 um
    * - utilization (cells and macros over the core)
-     - 70.8%
+     - not recorded for this layout
      - 52.6%
-   * - placed cells
-     - 57,670
+   * - placed standard cells
+     - 61,159 (counted by the layout-target check)
      - 28,167
+   * - area of the level's own standard cells
+     - 9,525.4 um2
+     - 3,914.9 um2
    * - signal routing layers
      - M2 to M7
      - M2 to M6
@@ -116,8 +128,8 @@ centres lie at 0.012 um plus a multiple of 0.048 um from the block's origin on
 both axes. Place each copy so that they fall on your M4 and M5 tracks.
 
 .. list-table:: Signal pins of ``fss_top`` by edge and layer, with centres in
-   um from the lower-left corner in R0 (abstract of run record "Closing the top
-   with the release queues", commit ``2c6c98b``)
+   um from the lower-left corner in R0 (read from the abstract in the hand-off
+   views of run ``slew-rounds``, commit ``8c78a1b``)
    :header-rows: 1
 
    * - Edge
@@ -199,66 +211,67 @@ clocks needs timing at the chip level.
 
 Both trees start at their pins on the south edge. The root of ``clk`` stands
 near the die centre, and the top's tree is balanced to the banks' internal
-insertion delay. The port budgets below count from the mean clock arrival at
-the block's registers, the first column of the table below. When you
-time the chip with propagated clocks, your timer takes the insertion delay of
-each copy from the views' clock-tree arcs. While your clocks are still ideal,
-set the latency of each copy's ``clk`` and ``hclk`` pins as the top does for
-its banks (physical design guide, section "Placement"), or paths into and out
-of the block are timed against the wrong edge.
+insertion delay. When you time the chip with propagated clocks, your timer
+takes the insertion delay of each copy from the views' clock-tree arcs, given
+below. While your clocks are still ideal, set the early latency of each
+copy's ``clk`` and ``hclk`` pins to the ``min_clock_tree_path`` less the
+``max_clock_tree_path`` and leave the late latency at 0: OpenSTA then captures
+the block's inputs the whole tree latency before the edge and launches its
+outputs from the edge, about as propagated clocks do once your tree feeds the
+pin early by the ``max_clock_tree_path``. With ideal clocks it leaves the
+clock-tree path out of the launch, so a late latency of minus the whole
+latency, which the top sets on its banks while placing (physical design
+guide, section "Placement"), reads the block's outputs about the whole latency
+early.
 
-.. list-table:: Insertion delay and skew of ``fss_top`` (sign-off report, the
-   own clock-tree check and the timing views of run ``slew-repair``, commit
-   ``863979d``)
+.. list-table:: Clock-tree arcs of ``fss_top``, rising edge (read from the
+   timing views of run ``slew-rounds``, commit ``8c78a1b``)
    :header-rows: 1
 
    * - Clock, corner
-     - Mean arrival at the registers (sign-off)
-     - Earliest and latest register, flat with the banks (own check)
-     - Skew over all registers (own check)
-     - Skew of the port registers about the mean (sign-off, limit)
-     - Clock-tree path in the view (``max_clock_tree_path``, rise)
+     - ``min_clock_tree_path``
+     - ``max_clock_tree_path``
    * - ``clk``, SS
-     - 442.0 ps
-     - 361.4 and 487.6 ps
-     - 126.2 ps
-     - 28.2 ps (50 ps), passed
-     - 462.5 ps
+     - 149.8 ps
+     - 512.6 ps
    * - ``clk``, TT
-     - 338.6 ps
-     - not measured
-     - not measured
-     - 18.4 ps (50 ps), passed
-     - 358.2 ps
+     - 120.7 ps
+     - 395.2 ps
    * - ``clk``, FF
-     - 281.4 ps
-     - 218.2 and 311.7 ps
-     - 93.6 ps
-     - 16.8 ps (50 ps), passed
-     - 300.4 ps
+     - 103.4 ps
+     - 328.6 ps
    * - ``hclk``, SS
-     - 124.7 ps
-     - 118.9 and 129.9 ps
-     - 11.1 ps
-     - 1.0 ps (200 ps), passed
-     - 105.8 ps
+     - 94.4 ps
+     - 106.9 ps
    * - ``hclk``, TT
-     - 91.4 ps
-     - not measured
-     - not measured
-     - 1.7 ps (200 ps), passed
-     - 80.6 ps
+     - 70.9 ps
+     - 80.2 ps
    * - ``hclk``, FF
-     - 73.7 ps
-     - 69.4 and 77.4 ps
-     - 8.0 ps
-     - 2.0 ps (200 ps), passed
-     - 66.9 ps
+     - 57.8 ps
+     - 65.6 ps
 
-The own check reads the skew without the on-chip variation derates, at SS
-and FF only. Its limit of 30 ps is the
-project's own and stays open (see Open items). Sign-off's limit applies to the
-registers at the ports, whose spread is what the port budgets depend on.
+.. list-table:: Skew of ``fss_top`` (sign-off and the own clock-tree check of
+   run ``slew-rounds``, commit ``8c78a1b``)
+   :header-rows: 1
+
+   * - Clock
+     - Skew of the port registers about the mean (sign-off, limit)
+     - Skew over all registers, flat with the banks (own check)
+   * - ``clk``
+     - 35.8 ps at the worst corner (50 ps), passed; each corner's figure not
+       recorded for this layout
+     - 166.1 ps at SS and 104.7 ps at FF
+   * - ``hclk``
+     - passed (200 ps); the figure was not recorded for this layout
+     - not recorded for this layout
+
+The port budgets count from the mean clock arrival at the block's registers.
+Sign-off's reading of that arrival, and the earliest and latest register of
+the own check, were not recorded for this layout. The own check reads the
+skew without the on-chip variation derates, at SS and FF only. Its limit of
+30 ps is the project's own and stays open (see Open items). Sign-off's limit
+applies to the registers at the ports, whose spread is what the port budgets
+depend on.
 
 Resets
 ------
@@ -305,8 +318,8 @@ Port budgets
 
 A budget is the part of the period that the chip may use outside the block,
 as an input delay on an input and as an output delay on an output. It counts
-from the mean clock arrival at the block's registers, given in the table of
-insertion delays above. The minimum delays are 0 ps in every mode. An input
+from the mean clock arrival at the block's registers, as the constraints
+compute it in each session. The minimum delays are 0 ps in every mode. An input
 must therefore hold its value until that arrival, and an output changes no
 earlier than it. The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every
 input and that every output carries 4 fF. If your drivers are weaker or your
@@ -423,8 +436,8 @@ straps of its rail.
        two rails' columns 25 um apart.
 
 .. list-table:: Bumps of one copy in R0, in um from the block's lower-left
-   corner (sign-off configuration and abstract of the top, run record "Closing
-   the top with the release queues", commit ``2c6c98b``)
+   corner (sign-off configuration of the top, and the abstract in the
+   hand-off views of run ``slew-rounds``, commit ``8c78a1b``)
    :header-rows: 1
 
    * - Rail
@@ -453,30 +466,37 @@ bumps (specification, section "Clock tree and power"). The two levels' drops
 add at a bank's supply pins. Any drop in your bumps, redistribution layer or
 package comes on top of the block's.
 
-.. list-table:: Static drop (sign-off reports of run ``slew-repair``, commit
-   ``863979d``, for the top and of run ``port-clock``, commit ``0aed41c``,
-   for the bank)
+.. list-table:: Static drop (sign-off of run ``slew-rounds``, commit
+   ``8c78a1b``, for the top and of run ``port-clock``, commit ``0aed41c``, for
+   the bank)
    :header-rows: 1
 
    * - Level
      - Share of the 3%
+     - Worse rail
      - ``VDD``
      - ``VSS``
      - Fed at
    * - ``fss_top``
      - 2.0%
-     - 1.68% (11.8 mV, at ``u_bank2``)
-     - 1.45% (10.2 mV, at ``u_bank1``)
+     - 1.68%
+     - not recorded for this layout
+     - not recorded for this layout
      - the bump positions above
    * - ``fss_bank``
      - 1.0%
+     - 0.51%
      - 0.40% (2.8 mV, at a directory SRAM)
      - 0.51% (3.6 mV, at a register of the update unit by the east edge)
      - its M6 supply pins
 
+For comparison, release 1.1's top (commit ``863979d``) dropped 1.68%
+(11.8 mV) on ``VDD``, at ``u_bank2``, and 1.45% (10.2 mV) on ``VSS``, at
+``u_bank1``.
+
 .. list-table:: Power of one copy at TT on the testbench's sustained workload,
-   ``clk`` at 1.0 GHz and ``hclk`` at 250 MHz (sign-off reports of run
-   ``slew-repair``, commit ``863979d``, for the top and of run ``port-clock``,
+   ``clk`` at 1.0 GHz and ``hclk`` at 250 MHz (sign-off of run
+   ``slew-rounds``, commit ``8c78a1b``, for the top and of run ``port-clock``,
    commit ``0aed41c``, for the bank)
    :header-rows: 1
 
@@ -484,16 +504,19 @@ package comes on top of the block's.
      - ``fss_top``
      - ``fss_bank``
    * - total
-     - 184.0 mW, the four banks included
+     - 185.3 mW, the four banks included
      - 33.2 mW
    * - clock network
-     - 8.3 mW
+     - not recorded for this layout (release 1.1, commit ``863979d``:
+       8.3 mW)
      - 2.3 mW
    * - SRAMs, and at the top the four banks
-     - 152.4 mW
+     - not recorded for this layout (release 1.1, commit ``863979d``:
+       152.4 mW)
      - 27.1 mW
    * - leakage of the level's own cells
-     - 0.59 mW
+     - not recorded for this layout (release 1.1, commit ``863979d``:
+       0.59 mW)
      - 0.72 mW
    * - each clock's share (``clk``, ``hclk``)
      - not measured
@@ -515,8 +538,9 @@ an inverted output and inverts the chain at each flop. A chain with an odd
 count of inversions delivers the complement of what entered it.
 
 .. list-table:: Scan chains (chain reports and the scan shift check on the
-   final netlists of run record "Closing the top with the release queues",
-   commits ``2c6c98b`` for the top and ``69cc059`` for the bank)
+   bank's final netlist of run ``resistance-aware``, commit ``69cc059``, and
+   the scan shift check of run ``slew-rounds``, commit ``8c78a1b``, for the
+   top)
    :header-rows: 1
 
    * - Chains
@@ -533,12 +557,17 @@ count of inversions delivers the complement of what entered it.
      - yes
    * - 16, 17, 18
      - ``clk``
-     - 3,876
-     - no
+     - not recorded for this layout
+     - not recorded for this layout
    * - 19
      - ``hclk``
-     - 89
-     - yes
+     - not recorded for this layout
+     - not recorded for this layout
+
+The scan shift check of run ``slew-rounds`` shifted all 20 chains end to end,
+28,161 flops in all. The length of each of the top's own chains, and
+whether it inverts, were not recorded for this layout, so read them from the
+netlist before you write patterns.
 
 To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at
 100 MHz. With ``scan_en`` high every register shifts on its chain and every
@@ -577,59 +606,61 @@ Timing results
 Sign-off timed the top with the banks' timing views. The project's own flat
 timing then timed it with the banks' netlists and parasitics in their place.
 
-.. list-table:: Timing (sign-off reports and the own flat timing check of run
-   ``slew-repair``, commit ``863979d``; the bank's figures are those of its
-   run ``resistance-aware``, which this build repeated)
+.. list-table:: Timing (sign-off and the own flat timing check of run
+   ``slew-rounds``, commit ``8c78a1b``, for the top; the bank's figures were
+   read in its run ``resistance-aware``, commit ``69cc059``, whose layout run
+   ``port-clock`` repeats)
    :header-rows: 1
 
    * - Result
      - ``fss_top``
      - ``fss_bank``
    * - setup WNS, ``func``, at SS, TT and FF
-     - +19.5, +144.6 and +201.2 ps
+     - +2.0 ps at SS, the worst of every corner and mode; TT and FF not
+       recorded for this layout
      - +65.2, +165.2 and +208.9 ps
    * - hold WNS, ``func``, at SS, TT and FF
-     - +23.4, +10.2 and +2.1 ps
+     - +5.6 ps, the worst of every corner and mode; each corner's figure not
+       recorded for this layout
      - +36.6, +21.4 and +8.4 ps
    * - setup WNS, ``shift``, at SS
-     - +125.0 ps
+     - not recorded for this layout
      - +7,667.1 ps
    * - hold WNS, ``shift``, at FF
-     - +2.1 ps
+     - not recorded for this layout (+5.6 ps or more, as above)
      - +8.4 ps
    * - worst setup path, ``func``, SS
-     - from the crossbar's read slot (``read_slot[4]``) into bank 1's
-       ``in_set[1]``
+     - not recorded for this layout
      - from the update unit's install flag (``s5_install``) to a match
        register of the lookup (``r6_match``)
    * - worst hold path, ``func``, FF
-     - from an ingress's hub descriptor register (``hub_desc[52]``) into a
-       crossbar queue entry
+     - not recorded for this layout
      - from one lookup stage's descriptor register to the next
        (``r5_desc`` to ``r6_payload``)
    * - output ports, setup at SS and hold at FF
-     - +56.0 ps (``scan_out[6]``, from bank 1) and +31.2 ps
-       (``egr0_data[56]``)
+     - not recorded for this layout
      - +100.8 and +30.6 ps
    * - flat timing, setup at SS and hold at FF, ``func``
-     - +2.2 ps (the crossbar into bank 3's lookup register
-       ``r5_desc[106]``) and +2.1 ps
+     - +2.0 ps (``link_tx_ready`` into the tracker's
+       ``staging_data[38]``) and +4.0 ps (bank 0's ``out_data[15]`` into
+       the merge's queue)
      -
    * - flat timing, setup at SS and hold at FF, ``shift``
-     - +640.2 and +7.0 ps
+     - +788.1 and +6.7 ps
      -
    * - worst slew of any pin at SS (kit limit 320 ps)
-     - 313.3 ps
+     - within the limit (sign-off's electrical check, 13 of 13 items
+       passed); the figure was not recorded for this layout
      - 276.1 ps
    * - worst slew at a clock pin at TT (limit 60 ps)
-     - 47.9 ps
+     - 26.5 ps
      - 26.3 ps
 
-Flat timing reads the paths into the banks' inputs worse than the views do,
-by about 7 ps plus 0.17 ps for each ps of edge above 16 ps at the bank's pin
-(section "Views", and physical design guide, section "Timing views and
-hand-off"). The top's closing stage keeps that margin on every bank input,
-and flat timing passes, with 2.2 ps on a path from the crossbar into bank 3.
+Flat timing reads the paths into the banks' inputs worse than the views do
+(section Views). The top's closing stage keeps a margin for that on every
+bank input, and its slew stage puts repeaters on slow bank inputs near their
+setup limit. Flat timing passes, with 2.0 ps on a path from
+``link_tx_ready`` that ends at the top's own registers.
 
 What sign-off checked
 ---------------------
@@ -637,8 +668,8 @@ What sign-off checked
 The ``signoff`` command judged each level on its own. Each row below names
 what it left out or estimated, as its reports state.
 
-.. list-table:: Sign-off of run ``slew-repair`` (commit ``863979d``) for the top
-   and of run ``port-clock``, commit ``0aed41c``, for the bank
+.. list-table:: Sign-off of run ``slew-rounds`` (commit ``8c78a1b``) for the
+   top and of run ``port-clock`` (commit ``0aed41c``) for the bank
    :header-rows: 1
 
    * - Check
@@ -649,7 +680,7 @@ what it left out or estimated, as its reports state.
      - ``SIGNOFF PASS``, 30 checks passed
      - ``SIGNOFF PASS``, 29 checks passed
      -
-   * - testbench, 12 runs, on RTL and on the synthesized and final netlists
+   * - testbench on RTL and on the synthesized and final netlists
      - pass
      - pass, through the top
      -
@@ -695,9 +726,11 @@ what it left out or estimated, as its reports state.
    * - DRC
      - pass
      - pass
-     - the deck ran on 198 of the die's 990 windows at the top and 36 of 150
-       in the bank, markers in rules that stock blocks also break were not
-       judged, and the SRAMs are black boxes
+     - the deck ran on a sample of the die's windows (36 of 150 in the bank;
+       at the top the count was not recorded for this layout, and release
+       1.1's top, commit ``863979d``, ran on 198 of 990), markers in rules
+       that stock blocks also break were not judged, and the SRAMs are black
+       boxes
    * - LVS
      - pass
      - pass
@@ -730,12 +763,16 @@ flow and were not compared with its layout by sign-off. Only the static drop
 was computed.
 
 The flow mirrors cells in database order. Every stage of the bank wrote the
-same bytes in a second build on a newly set-up machine. A build of commit
-``9e1624a``, on the release's flow, from an empty build folder wrote every
-stage of both levels byte for byte as the release build, the views and the
-hand-off manifests included, and gave ``SIGNOFF PASS`` at both levels (run
-record "Repeatability of the top's stages", section "Release 1.1 from an
-empty build folder").
+same bytes in a second build on a newly set-up machine, and two later builds
+from an empty build folder wrote its views again byte for byte. The top of
+run ``slew-rounds`` was not built in one run from an empty build folder. Its
+stages through the closing stage come from such a build of commit
+``078a22a``, whose flow up to there is that of commit ``8c78a1b``, and its
+swap, slew and port hold stages, extraction and views from commit
+``8c78a1b``. Its stages through the ECO read the same figures in two builds
+on different machines (runs ``port-faults`` and ``driver-sizing``), and in
+the first of them a second build on another thread count wrote the same
+bytes through the tree stage.
 
 The limits' goals were judged in both levels' sign-off runs and met: the
 die area of each level (94,780.4 um2 against 95,000 at the top, 13,619.8 um2
@@ -748,9 +785,9 @@ Open items
 ``signoff/pending`` lists the project's own checks that stay open. None of
 them is a check of the ``signoff`` command, and none changes a view.
 
-.. list-table:: Rows of ``signoff/pending`` (own checks of run ``slew-repair``,
-   commit ``863979d``, for the top and of run ``port-clock``, commit
-   ``0aed41c``, for the bank)
+.. list-table:: Rows of ``signoff/pending`` (own checks of run
+   ``slew-rounds``, commit ``8c78a1b``, for the top and of run ``port-clock``,
+   commit ``0aed41c``, for the bank)
    :header-rows: 1
 
    * - Row
@@ -759,19 +796,13 @@ them is a check of the ``signoff`` command, and none changes a view.
      - What it means for you
    * - ``clock-tree``, skew over all registers at nominal arrival
      - 30 ps
-     - bank 71.0 ps at SS and 48.8 ps at FF, top 126.2 ps at SS and
-       93.6 ps at FF on ``clk`` (``hclk`` met)
+     - bank 71.0 ps at SS and 48.8 ps at FF, top 166.1 ps at SS and
+       104.7 ps at FF on ``clk`` (``hclk`` not recorded for this layout)
      - The port budgets depend on the port registers' skew, which sign-off
        passed, and not on this figure.
    * - ``rc-fit``, pre-route capacitance against extraction on nets over
        20 um
      - 5% in total, 15% on nine nets in ten
-     - bank +0.1% and 67.8% of nets, top +0.4% and 71.0% of nets, on the
-       global-route estimate at SS
+     - bank +0.1% and 67.8% of nets, top +0.2% and 71.9% of nets (71.7% at
+       FF), on the resistance-aware global-route estimate at SS
      - The estimate is the flow's own. The views come from the extraction.
-   * - ``stage-margins``, each stage's WNS against the sign-off WNS
-     - the stage's written margin
-     - bank every stage within its margin, top every stage but the detailed
-       route (38.6 ps from sign-off, margin 30 ps)
-     - The flow's stages predict the final timing less well than planned.
-       The signed-off timing is unaffected.

@@ -155,3 +155,6 @@ slew-rounds,8c78a1b,fss_top,final,1.8,0.0,5.6,,0,9525.4
 slot-turns,192cfe8,fss_top,place,18.0,0.0,,,,8179.0
 slot-turns,192cfe8,fss_top,cts,-151.1,-1005.3,7.4,,,
 slot-turns,192cfe8,fss_top,grt_initial,,,,216,,
+edge-feed,d4451a7,fss_top,place,18.0,0.0,,,,8179.0
+edge-feed,d4451a7,fss_top,cts,-151.1,-8214.1,7.4,,,9286.0
+edge-feed,d4451a7,fss_top,grt_initial,-62.4,-9641.6,-13.2,0,,

@@ -23,13 +23,39 @@ bounds (section "Where requests meet"), and two new tests,
 the mend and pass now (run record "Time-outs behind responses at the update
 slot"). Only the tracker changed, so the bank is as below.
 
-**The top is not laid out or signed off at this RTL.** Its layout from this
-RTL (run `slot-turns`, commit `192cfe8`) placed at +18.0 ps, but its clock
-tree stage ended at -151.1 ps with 8,357 hold buffers, and global routing
-stopped with 216 overflows, all in the left channel beside the ingress
-SRAMs. The figures for `fss_top` below, its hand-off views in
-`handoff/fss_top` and its sign-off are those of the RTL before this mend
-(commit `8c78a1b`).
+**The top is not laid out or signed off at this RTL, so the delivered
+layout still has the fault.** The last finished layout of the top, with its
+sign-off and its hand-off views in `handoff/fss_top`, is that of commit
+`8c78a1b` (run `slew-rounds`), whose RTL lets a last time-out wait without
+bound behind responses. The figures for `fss_top` below are that layout's.
+
+The top's layout of this RTL (run `edge-feed`, `make gds-top views-top
+THREADS=8` at this commit's flow) had reached global routing's repair when
+this commit was made, and has not been routed, repaired or signed off. Its
+flow now feeds the clock branches that hung late from far tree buffers, the
+cause of the earlier layout's stop at global routing, through chains of
+their own (run record "Clock feed for the edge channels"). It placed at
++18.0 ps. Its tree stage put the port registers within +50.8 ps of the mean
+(17 of 1,284 over the 50 ps limit, against 388 before) and ended at
+-151.1 ps (TNS -8,214 ps) with 7,169 hold buffers. Its first global route
+had no overflow, where the layout before the change stopped with 216, and
+read -62.4 ps (TNS -9,642 ps, hold -13.2 ps), against -34.0 ps for the
+layout of run `driver-sizing`.
+
+With the sign-off command installed now (1.6d), gate-level simulation
+reseeds the bench's random numbers, and `test=timeouts` fails from one of
+those starts (seed2) on both of the bank's netlists: two retries come later
+than `query_turn_among_retries` allows, and a flow of
+`response_behind_timeouts` leaves `UNRESOLVED` where the test expects a
+time-out. These are the seed failures listed under Known weaknesses. The
+bank, built again from an empty build folder at this commit, gives the
+layout and hand-off views of run `port-clock` byte for byte (sign-off's
+rebuilt check passed), but its sign-off now reads **SIGNOFF OPEN** (29
+passed, gatesim open, its row in `signoff/pending`). The top's bench is the
+same, so its sign-off would meet the same failures.
+
+`make signoff` builds and judges every level even when another's build or
+sign-off fails, and names a level whose build stopped.
 
 The RTL before this mend mends four faults seen at the ports: a stale answer
 that could end a new pending entry, queries of higher-numbered records that
@@ -42,7 +68,7 @@ record "Four faults at the ports, and the top laid out again").
 Only the top's RTL changed. The bank, built again from an empty build folder
 (runs `port-faults`, commit `5492769`, and `driver-sizing`, commit
 `078a22a`), gave release 1.1's layout and hand-off views byte for byte and
-**SIGNOFF PASS** (30 passed). The top was laid out again from its RTL in
+**SIGNOFF PASS** (30 passed) with the sign-off command of that time. The top was laid out again from its RTL in
 run `driver-sizing` (commit `078a22a`) and finished from its closing stage
 on by the slew stage of commit `8c78a1b` (run `slew-rounds`), which aims
 16 ps below the slew limit, puts repeaters on slow bank inputs near their
@@ -75,11 +101,13 @@ compared and with `signoff run --release`:
   flat timing with the banks' netlists passes (+2.2 ps). Its hand-off views
   are in git at that commit.
 
-`make` at this commit rebuilds the bank's layout and the top's new one. The
-top's stages through its closing stage were built from an empty folder at
-commit `078a22a`, whose flow up to there is this commit's, and its swap,
-slew and port hold stages, final extraction, GDS and views at this commit;
-no single run from an empty folder at this commit has been made. Release
+`make` at this commit rebuilds the bank's layout and a top laid out from
+the present RTL. The bank's stages were built from an empty folder at this
+commit; the top's, from synthesis to global routing's first route, in run
+`edge-feed` (commit `d4451a7`, whose flow is this commit's), and no later
+stage of the top has been built at this RTL. The top of commit `8c78a1b`
+was built through its closing stage at commit `078a22a` and finished at
+commit `8c78a1b`; it is not what `make` builds now. Release
 1.1's layouts were rebuilt from an empty build folder: `make -j2 signoff
 THREADS=8` in a fresh clone of commit `9e1624a`, whose flow is the
 release's, wrote every stage's database,
@@ -116,7 +144,7 @@ top's stages", section "Release 1.1 from an empty build folder"). Release
 | cells at synthesis | plan 23,000 and 33,000 (ceiling 66,000 at the top) | 24,252 | 39,901 of its own | met |
 | hold buffers (report) | | 1,899: 96 port, 432 shift, 359 SRAM, 1,012 functional | not counted for this layout (release 1.1: 7,148: 2,872 port, 1,468 shift, 1,123 bank crossing, 15 SRAM, 1,670 functional) | |
 | power at TT | | 33.2 mW | 185.3 mW with the four banks | |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`); again at commit `5492769` (30 passed) | **SIGNOFF PASS** at commit `8c78a1b` (30 passed), on the RTL before the update-slot mend; not signed off at this RTL | bank signed off; top open at this RTL |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`); again at commit `5492769` (30 passed); at this commit, with signoff 1.6d, **SIGNOFF OPEN** (29 passed, gatesim `test=timeouts` fails from a reseeded start) | **SIGNOFF PASS** at commit `8c78a1b` (30 passed), on the RTL before the update-slot mend, with the sign-off command of that time; not laid out or signed off at this RTL | open at both levels |
 
 Figures of both sign-off runs are in `runs/signoff.csv`, and each stage's
 figures in `runs/runs.csv`. Throughput figures come from the testbench,
@@ -127,15 +155,18 @@ Closed: the specification and its review, the protocol models, the RTL and
 its testbench (every run passes, with coverage and mutants in CI), the
 constraints and the technology set-up, the bank's layout at the present
 RTL and the top's at the RTL before the update-slot mend, with their hand-off views in `handoff/` (checked by sign-off's rebuilt
-check), and the flow, whose generic stages name nothing of this design (flow
+check; the bank's sign-off is open on gate-level simulation, above), and the flow, whose generic stages name nothing of this design (flow
 guide, section "Reusing the flow for a new block"). Every stage of the bank
 repeats byte for byte, routing, ECO and views included, on a newly set-up
 machine too, and so does every stage of the top on this flow, from
 synthesis to its views (run record "Repeatability of the top's stages").
 
-Open: the top's layout and sign-off at the present RTL, whose tree stage
-leaves the edge channels' port registers late and whose global route
-overflows (run record "Time-outs behind responses at the update slot").
+Open: the top's layout and sign-off at the present RTL, whose run at this
+commit's flow has passed global routing's first route without overflow but
+not yet its repair, routing or sign-off (run record "Clock feed for the edge
+channels"); the gate-level failures of `test=timeouts` from a reseeded
+start, which keep both levels from SIGNOFF PASS with the present sign-off
+command.
 Also open, each with its figure and cause in `signoff/pending`: skew over all
 registers against the project's 30 ps, and the RC fit's per-net share. The
 RC fit stands after three changes to the pre-route estimate (run record
@@ -185,9 +216,10 @@ Known weaknesses:
 
 - The top's tree is the builder's H-tree on the register net, with the clock
   gates' subtrees, the banks and the port registers' leaves balanced
-  afterwards, not a designed trunk. Its skew over all registers is 126 ps at
-  SS, against the project's 30 ps; the port registers, on which the port
-  budgets depend, are within 28.2 ps of the mean (limit 50 ps).
+  afterwards, not a designed trunk. In the layout in `handoff/fss_top` (run
+  `slew-rounds`) its skew over all registers is 166.1 ps at SS, against the
+  project's 30 ps; the port registers, on which the port budgets depend, are
+  within 35.8 ps of the mean at the worst corner (limit 50 ps).
 - The top's setup slack at sign-off is +2.0 ps and its hold slack +5.6 ps,
   against +19.5 and +2.1 ps at release 1.1. Hold is left to the ECO stage,
   whose repair reroutes most nets and costs setup (-60.2 ps after it) that
@@ -234,11 +266,14 @@ Known weaknesses:
   the bench does not run, `query_turn_among_retries` fails in 10 of 40
   (11 of 40 on the RTL before the update-slot mend): three banks' query
   writes in consecutive cycles hold back sends for about 20 cycles, and a
-  retry comes later than the reference model allows.
+  retry comes later than the reference model allows. Sign-off's gate-level
+  simulation, which reseeds the bench's random numbers, meets this failure
+  from one of its starts (seed2), so both levels' sign-off is open on it.
 - `response_behind_timeouts` fails with seed 17 of 40 (none before the
   update-slot mend): responses now wait behind time-outs, entries stay open
   longer, and a flow the test expects to time out leaves `UNRESOLVED` with
   its bank's pending entries all in use, which the reference model accepts.
+  Sign-off's gate-level simulation meets this failure from seed2 too.
 - The update slot gives one time-out for each response into a slow bank, so
   with all responses going to a bank kept busy by installs, time-outs are
   served about once every 12 cycles. At a higher rate of unanswered flows
