@@ -175,6 +175,12 @@ was not routed, repaired or signed off.
    [19:07:07] 28 port-register delay buffers; port registers of clk: worst +50.8 ps from the mean of 481.9 ps  at u_merge/egress_data[241]$_DFF_P_/CLK, 17 of 1284 more than 50 ps
    [19:35:42] 6_grt_initial: WNS -62.4 ps, TNS -9641.6 ps, hold -13.2 ps, hold TNS -150.4 ps, slew 477, capacitance 1, fanout 0 misses
 
+Its repair branch then routed with the plain layer assignment, which read
+-304.9 ps (hold -195.9 ps), and was repairing on that route when this
+record was written. In the trial of one pass of moves on 6 threads, the same
+reading was -491.4 ps (hold -224.5 ps), and its hold repair had not
+finished after 1 hour 45 minutes.
+
 The chains' moves went back and forth: the last pass left the groups 18 to
 19 ps after the mean, inside the 40 ps tolerance, and the port registers at
 the east edge, whose branches were less than 40 ps late and so not fed,
