@@ -124,6 +124,8 @@ module fss_tracker #(
 
   // record memory and its schedule
   logic [3:0]             query_candidate;
+  logic                   send_waiting;
+  logic                   send_turn;
   logic [3:0]             query_pick;
   logic [1:0]             query_pointer;
   logic [3:0]             query_granted;
@@ -259,8 +261,13 @@ module fss_tracker #(
   // Schedule the single record-memory port one cycle ahead: a query write
   // first, then a response read, then a send read. A bank's query valid
   // holds until its transfer, so a bank granted now still offers it next
-  // cycle, when its qry_ready is high and the write takes place.
-  assign query_candidate = qry_valid & ~qry_ready;
+  // cycle, when its qry_ready is high and the write takes place. In the
+  // cycle of a query write (a qry_ready is high), a waiting send goes ahead
+  // of the banks' queries, so query writes hold back a send read by one
+  // cycle at most.
+  assign send_waiting = send_found && send_pending[send_index] && !staging_valid && !op_send && !message_pending;
+  assign send_turn = (|qry_ready) && send_waiting;
+  assign query_candidate = (qry_valid & ~qry_ready) & {4{!send_turn}};
 
   always_comb begin
     query_pick = '0;
@@ -274,7 +281,7 @@ module fss_tracker #(
 
   assign malformed_now = (rx_phase == RX_WAIT) && rx_head_valid && (rx_type != MSG_RESPONSE);
   assign schedule_response = !(|query_candidate) && (rx_phase == RX_WAIT) && rx_head_valid && (rx_type == MSG_RESPONSE);
-  assign schedule_send = !(|query_candidate) && !schedule_response && send_found && send_pending[send_index] && !staging_valid && !op_send && !message_pending;
+  assign schedule_send = !(|query_candidate) && !schedule_response && send_waiting;
   assign issue = schedule_send;
 
   always_ff @(posedge clk) begin
