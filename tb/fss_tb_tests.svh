@@ -2142,6 +2142,87 @@
                transfers, first_from, first_to);
       $display("  longest time from the first query to the time-out release %0d (bound %0d)", worst, bound);
     end
+
+    // A retry that falls due while three banks write new queries into the
+    // record memory in consecutive cycles must still reach the link as soon as
+    // the link has room. The new flows are left unanswered, so no response read
+    // competes for the record memory.
+    begin_test("retry_among_query_writes");
+    begin
+      longint bound;
+      longint worst;
+      int rounds;
+      set_tracker(8, 2, 3);
+      tx_ready_mode = 0;
+
+      // The due cycle is the latest time-out. The retry may then still need
+      // its pick, the record-memory read, the message build and the output
+      // register, about six cycles, and one more behind a query write.
+      bound = 8;
+      worst = 0;
+      rounds = 16;
+      for (int round = 0; round < rounds; round++) begin
+        logic [103:0] flow_key;
+        int counts[2];
+        int since;
+        longint waits[3];
+        longint idle[3];
+        since = query_log.size();
+
+        // open an unanswered bank 3 flow
+        flow_key = silent_key(3);
+        serial = send(round % 2, flow_key);
+        expect_verdict(serial, VERDICT_TIMEOUT);
+        wait_query(flow_key, query, 300, since);
+
+        // offer new flows on both streams
+        counts[0] = $urandom_range(10, 30);
+        counts[1] = $urandom_range(10, 30);
+        for (int index = 0; index < 30; index++) begin
+          if (index < counts[0]) void'(send(0, silent_key(index % 3)));
+          if (index < counts[1]) void'(send(1, silent_key((index + 1) % 3)));
+        end
+        wait_idle(3000);
+
+        // check the transfer count
+        if (queries_of(flow_key) != 4) begin
+          model.error($sformatf("the bank 3 flow was sent %0d times, not 4", queries_of(flow_key)));
+          continue;
+        end
+
+        // Count the idle link cycles from each retry's due cycle to its transfer.
+        // The block sends at most one message every three cycles, so the two
+        // cycles after a transfer are not idle. With link_tx_ready held high,
+        // any other cycle without a transfer had room and no query on the link.
+        for (int attempt = 1; attempt <= 3; attempt++) begin
+          longint due;
+          longint sent;
+          longint latest;
+          int next;
+          due = query_time(flow_key, attempt - 1) + 2 * 8 + 8;
+          sent = query_time(flow_key, attempt);
+          waits[attempt-1] = sent - due;
+          idle[attempt-1] = 0;
+          latest = 0;
+          next = since;
+          for (longint at = due + 1; at < sent; at++) begin
+            while (next < query_log.size() && query_log[next].at <= at) begin
+              latest = query_log[next].at;
+              next++;
+            end
+            if (at >= latest + 3) idle[attempt-1]++;
+          end
+          if (idle[attempt-1] > worst) worst = idle[attempt-1];
+          if (idle[attempt-1] > bound) begin
+            model.error($sformatf("retry %0d of the bank 3 flow waited %0d idle link cycles after it was due (bound %0d)",
+                                  attempt, idle[attempt-1], bound));
+          end
+        end
+        $display("  round %0d: %0d and %0d new flows, retries sent %0d %0d %0d cycles after due, %0d %0d %0d idle", round,
+                 counts[0], counts[1], waits[0], waits[1], waits[2], idle[0], idle[1], idle[2]);
+      end
+      $display("  %0d rounds, longest idle wait of a due retry %0d cycles (bound %0d)", rounds, worst, bound);
+    end
     set_tracker(256, 4, 2);
   endtask
 
