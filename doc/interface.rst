@@ -469,7 +469,8 @@ ageing visit up to 4 cycles, an install up to 5, a response 2, a time-out or
 a stale response 1; an install ahead of it in the install queue, or an
 update ahead of a response in the update slot, the time until its own bank
 takes it, up to 11 cycles; a response ahead of it on ``link_rx`` 4 cycles;
-and each cycle in which a bank's query holds back a response's read 1 cycle.
+and each cycle in which a bank's query, or a send after it, holds back a
+response's read 1 cycle.
 A response and a last time-out that are both ready take the update slot in
 turn, so a response can wait for one time-out, and so can the response ahead
 of it. A response to the time-out's own query goes first. Under any load an
@@ -483,7 +484,11 @@ because it then waits for the update in the slot and for at most one
 response. Expired queries end by time-out one at a time, in order of query
 index from the one after the last that ended, and each expired query ahead
 of it in that order that ends first, by its time-out or by a response, adds
-up to 20 cycles. A retry never waits for a time-out. An entry is free within
+up to 20 cycles. A retry never waits for a time-out. Queries and responses
+hold back a query's read for sending by one cycle at most. A due retry
+waits at most 8 cycles with room on the link before it is presented on
+``link_tx``, not counting the two cycles after each transfer, in which the
+link carries no new message. An entry is free within
 16 cycles after its last descriptor leaves, and a descriptor that is not
 held is decided 4 cycles before it leaves.
 
