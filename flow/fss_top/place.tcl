@@ -142,6 +142,78 @@ proc after_global_placement { } {
   gather_cells "install queue and head" {u_install/u_queue/* u_install/credit*} {u_install/*} $centre_x $centre_y \
     centre 30.0 [dict create]
   release_rows $::merge_rows
+  hold_crossings_in_hub
+}
+
+# Move the logic between two banks into the hub
+# Global placement left the crossbar's selection of the banks' busy and slots-low flags at the die's east edge, at
+# the mouth of the channel between banks 1 and 3, 180 um from both ends of its paths from bank 1's in_busy to every
+# bank's in_valid; they read -172.5 ps after the tree. With ideal clocks these paths are timed about 260 ps
+# optimistically (above), so timing-driven placement gives them no weight. Each cell on a path from a bank's output
+# to a bank's input that stands outside the hub, the columns between the banks, is moved to the hub's nearest
+# edge, and legalization and repair settle it there.
+proc hold_crossings_in_hub { } {
+  set block [ord::get_db_block]
+  set banks [get_cells u_bank*]
+  set hub_left {}
+  set hub_right {}
+  foreach bank $banks {
+    set box [[sta::sta_to_db_inst $bank] getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set die [$block getDieArea]
+    if { $centre < ([$die xMin] + [$die xMax]) / 2 } {
+      set hub_left [expr {$hub_left == {} ? [$box xMax] : max($hub_left, [$box xMax])}]
+    } else {
+      set hub_right [expr {$hub_right == {} ? [$box xMin] : min($hub_right, [$box xMin])}]
+    }
+  }
+  if { $hub_left == {} || $hub_right == {} } {
+    error "no bank on one side of the hub"
+  }
+
+  # Paths from a bank's output pin to a bank's input pin
+  set outputs [get_pins -of_objects $banks -filter "direction == output"]
+  set inputs [get_pins -of_objects $banks -filter "direction == input"]
+  set paths [find_timing_paths -path_delay max -through $outputs -to $inputs -group_path_count 100000 \
+    -endpoint_path_count 4 -unique_paths_to_endpoint]
+  if { [llength $paths] == 0 } {
+    error "no path from a bank's output to a bank's input"
+  }
+  set cells [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [$inst getMaster]
+      if { [$master isBlock] || [$master getType] != "CORE" || [$inst isFixed] } {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+    }
+  }
+
+  # Move the cells outside the hub to its nearest edge
+  set moved 0
+  set distance 0
+  dict for {name inst} $cells {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if { $x < $hub_left } {
+      incr distance [expr {$hub_left - $x}]
+      $inst setLocation $hub_left $y
+      incr moved
+    } elseif { $x + $width > $hub_right } {
+      incr distance [expr {$x + $width - $hub_right}]
+      $inst setLocation [expr {$hub_right - $width}] $y
+      incr moved
+    }
+  }
+  step [format "bank-to-bank logic: %d paths, %d cells, %d moved into the hub (x %.1f to %.1f um), %.1f um on average" \
+    [llength $paths] [dict size $cells] $moved [ord::dbu_to_microns $hub_left] [ord::dbu_to_microns $hub_right] \
+    [expr {$moved > 0 ? [ord::dbu_to_microns $distance] / $moved : 0.0}]]
 }
 
 # Put the merge registers and their clock gates in rows across the hub before global placement
