@@ -469,8 +469,8 @@ ageing visit up to 4 cycles, an install up to 5, a response 2, a time-out or
 a stale response 1; an install ahead of it in the install queue, or an
 update ahead of a response in the update slot, the time until its own bank
 takes it, up to 11 cycles; a response ahead of it on ``link_rx`` 4 cycles;
-and each cycle in which a bank's query, or a send after it, holds back a
-response's read 1 cycle.
+and each cycle in which a bank's query or a send holds back a response's
+read 1 cycle.
 A response and a last time-out that are both ready take the update slot in
 turn, so a response can wait for one time-out, and so can the response ahead
 of it. A response to the time-out's own query goes first. Under any load an

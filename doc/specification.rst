@@ -424,10 +424,11 @@ and its order must hold.
 The tracker keeps key, destination and generation of each record in the
 64x256, and open, generation, attempt, send request, expiry and a 4-bit tick
 count in flip-flops. It does one RAM operation per cycle, a query write
-first, then a response read, then a send read. In the cycle of a query
-write or a response read, a waiting send read goes ahead of both, so queries
-of several banks in consecutive cycles hold back a send by one cycle at
-most. A response takes three to
+first, then a send read, then a response read. In the cycle of a query
+write or a response read, a waiting send read also goes ahead of the next
+query write, so queries of several banks in consecutive cycles hold back a
+send by one cycle at most, and a response is read in the two cycles after
+a send's read that the link leaves free. A response takes three to
 four cycles (read, key compare, decision). A response and a last time-out
 that both wait for the update path to the banks take it in turn, and a
 response to the time-out's own query goes first. The key compare is

@@ -261,10 +261,11 @@ module fss_tracker #(
   // Schedule the single record-memory port one cycle ahead: a query write
   // first, then a response read, then a send read. A bank's query valid
   // holds until its transfer, so a bank granted now still offers it next
-  // cycle, when its qry_ready is high and the write takes place. In the
-  // cycle of a query write or a response read, a waiting send goes ahead of
-  // the banks' queries and of a response, so they hold back a send read by
-  // one cycle at most.
+  // cycle, when its qry_ready is high and the write takes place. A waiting
+  // send goes ahead of a response, and in the cycle of a query write or a
+  // response read also ahead of the banks' queries, so they hold back a send
+  // read by one cycle at most. Sends leave the port free in the two cycles
+  // after their read, for the responses behind them.
   assign send_waiting = send_found && send_pending[send_index] && !staging_valid && !op_send && !message_pending;
   assign send_turn = ((|qry_ready) || op_response) && send_waiting;
   assign query_candidate = (qry_valid & ~qry_ready) & {4{!send_turn}};
@@ -280,8 +281,8 @@ module fss_tracker #(
   end
 
   assign malformed_now = (rx_phase == RX_WAIT) && rx_head_valid && (rx_type != MSG_RESPONSE);
-  assign schedule_response = !(|query_candidate) && !send_turn && (rx_phase == RX_WAIT) && rx_head_valid && (rx_type == MSG_RESPONSE);
-  assign schedule_send = !(|query_candidate) && !schedule_response && send_waiting;
+  assign schedule_response = !(|query_candidate) && !send_waiting && (rx_phase == RX_WAIT) && rx_head_valid && (rx_type == MSG_RESPONSE);
+  assign schedule_send = !(|query_candidate) && send_waiting;
   assign issue = schedule_send;
 
   always_ff @(posedge clk) begin

@@ -1620,6 +1620,106 @@
   // Retries and time-outs
   // ------------------------------------------------------------------
 
+  // Retries of a bank 3 flow among new flows of banks 0 to 2
+  task automatic retry_rounds(input bit answered, input int rounds);
+    int serial;
+    logic [127:0] query;
+    longint bound;
+    longint worst;
+    int responses;
+    set_tracker(8, 2, 3);
+    tx_ready_mode = 0;
+
+    // The due cycle is the latest time-out. The retry may then still need
+    // its pick, the record-memory read, the message build and the output
+    // register, about six cycles, and one more behind a query write or a
+    // response read.
+    bound = 8;
+    worst = 0;
+    responses = 0;
+    for (int round = 0; round < rounds; round++) begin
+      logic [103:0] flow_key;
+      logic [103:0] new_flows[$];
+      int counts[2];
+      int since;
+      longint waits[3];
+      longint idle[3];
+      int taken[3];
+      since = query_log.size();
+
+      // open an unanswered bank 3 flow
+      flow_key = silent_key(3);
+      serial = send(round % 2, flow_key);
+      expect_verdict(serial, VERDICT_TIMEOUT);
+      wait_query(flow_key, query, 300, since);
+
+      // offer new flows on both streams, two banks in every cycle
+      counts[0] = $urandom_range(10, 30);
+      counts[1] = $urandom_range(10, 30);
+      for (int index = 0; index < 30; index++) begin
+        for (int stream = 0; stream < 2; stream++) begin
+          if (index >= counts[stream]) continue;
+          new_flows.push_back(answered ? remote_key((index + stream) % 3) : silent_key((index + stream) % 3));
+          void'(send(stream, new_flows[new_flows.size()-1]));
+        end
+      end
+      wait_idle(3000);
+
+      // check the transfer count
+      if (queries_of(flow_key) != 4) begin
+        model.error($sformatf("the bank 3 flow was sent %0d times, not 4", queries_of(flow_key)));
+        continue;
+      end
+
+      // Count the idle link cycles from each retry's due cycle to its transfer.
+      // The block sends at most one message every three cycles, so the two
+      // cycles after a transfer are not idle. With link_tx_ready held high,
+      // any other cycle without a transfer had room and no query on the link.
+      for (int attempt = 1; attempt <= 3; attempt++) begin
+        longint due;
+        longint sent;
+        longint latest;
+        int next;
+        due = query_time(flow_key, attempt - 1) + 2 * 8 + 8;
+        sent = query_time(flow_key, attempt);
+        waits[attempt-1] = sent - due;
+        idle[attempt-1] = 0;
+        latest = 0;
+        next = since;
+        for (longint at = due + 1; at < sent; at++) begin
+          while (next < query_log.size() && query_log[next].at <= at) begin
+            latest = query_log[next].at;
+            next++;
+          end
+          if (at >= latest + 3) idle[attempt-1]++;
+        end
+
+        // count the responses taken while the retry waited
+        taken[attempt-1] = 0;
+        foreach (model.queries[index]) begin
+          foreach (model.queries[index].response_at[pick]) begin
+            if (model.queries[index].response_at[pick] > due && model.queries[index].response_at[pick] <= sent) begin
+              taken[attempt-1]++;
+            end
+          end
+        end
+        responses += taken[attempt-1];
+        if (idle[attempt-1] > worst) worst = idle[attempt-1];
+        if (idle[attempt-1] > bound) begin
+          model.error($sformatf("retry %0d of the bank 3 flow waited %0d idle link cycles after it was due (bound %0d)",
+                                attempt, idle[attempt-1], bound));
+        end
+      end
+      $display("  round %0d: %0d and %0d new flows, retries sent %0d %0d %0d cycles after due, %0d %0d %0d idle, responses %0d %0d %0d",
+               round, counts[0], counts[1], waits[0], waits[1], waits[2], idle[0], idle[1], idle[2], taken[0], taken[1], taken[2]);
+    end
+    $display("  %0d rounds, longest idle wait of a due retry %0d cycles (bound %0d), %0d responses while retries waited",
+             rounds, worst, bound, responses);
+
+    // check that responses competed
+    if (answered && responses < rounds) model.error($sformatf("only %0d responses came while the retries waited", responses));
+  endtask
+
   task automatic run_timeouts();
     int serial;
     logic [127:0] query;
@@ -2148,81 +2248,15 @@
     // the link has room. The new flows are left unanswered, so no response read
     // competes for the record memory.
     begin_test("retry_among_query_writes");
-    begin
-      longint bound;
-      longint worst;
-      int rounds;
-      set_tracker(8, 2, 3);
-      tx_ready_mode = 0;
+    retry_rounds(0, 16);
 
-      // The due cycle is the latest time-out. The retry may then still need
-      // its pick, the record-memory read, the message build and the output
-      // register, about six cycles, and one more behind a query write.
-      bound = 8;
-      worst = 0;
-      rounds = 16;
-      for (int round = 0; round < rounds; round++) begin
-        logic [103:0] flow_key;
-        int counts[2];
-        int since;
-        longint waits[3];
-        longint idle[3];
-        since = query_log.size();
-
-        // open an unanswered bank 3 flow
-        flow_key = silent_key(3);
-        serial = send(round % 2, flow_key);
-        expect_verdict(serial, VERDICT_TIMEOUT);
-        wait_query(flow_key, query, 300, since);
-
-        // offer new flows on both streams
-        counts[0] = $urandom_range(10, 30);
-        counts[1] = $urandom_range(10, 30);
-        for (int index = 0; index < 30; index++) begin
-          if (index < counts[0]) void'(send(0, silent_key(index % 3)));
-          if (index < counts[1]) void'(send(1, silent_key((index + 1) % 3)));
-        end
-        wait_idle(3000);
-
-        // check the transfer count
-        if (queries_of(flow_key) != 4) begin
-          model.error($sformatf("the bank 3 flow was sent %0d times, not 4", queries_of(flow_key)));
-          continue;
-        end
-
-        // Count the idle link cycles from each retry's due cycle to its transfer.
-        // The block sends at most one message every three cycles, so the two
-        // cycles after a transfer are not idle. With link_tx_ready held high,
-        // any other cycle without a transfer had room and no query on the link.
-        for (int attempt = 1; attempt <= 3; attempt++) begin
-          longint due;
-          longint sent;
-          longint latest;
-          int next;
-          due = query_time(flow_key, attempt - 1) + 2 * 8 + 8;
-          sent = query_time(flow_key, attempt);
-          waits[attempt-1] = sent - due;
-          idle[attempt-1] = 0;
-          latest = 0;
-          next = since;
-          for (longint at = due + 1; at < sent; at++) begin
-            while (next < query_log.size() && query_log[next].at <= at) begin
-              latest = query_log[next].at;
-              next++;
-            end
-            if (at >= latest + 3) idle[attempt-1]++;
-          end
-          if (idle[attempt-1] > worst) worst = idle[attempt-1];
-          if (idle[attempt-1] > bound) begin
-            model.error($sformatf("retry %0d of the bank 3 flow waited %0d idle link cycles after it was due (bound %0d)",
-                                  attempt, idle[attempt-1], bound));
-          end
-        end
-        $display("  round %0d: %0d and %0d new flows, retries sent %0d %0d %0d cycles after due, %0d %0d %0d idle", round,
-                 counts[0], counts[1], waits[0], waits[1], waits[2], idle[0], idle[1], idle[2]);
-      end
-      $display("  %0d rounds, longest idle wait of a due retry %0d cycles (bound %0d)", rounds, worst, bound);
-    end
+    // The same with answered new flows, whose responses read the record
+    // memory between the query writes and the sends.
+    begin_test("retry_among_response_reads");
+    answer_mode = 1;
+    answer_delay_min = 4;
+    answer_delay_max = 12;
+    retry_rounds(1, 16);
     set_tracker(256, 4, 2);
   endtask
 
