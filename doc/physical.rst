@@ -409,13 +409,24 @@ then makes it. It launches from the pin without the clock-tree path, while
 with propagated clocks it adds that path, so a path out of a bank is launched
 the whole latency, about 260 ps, earlier at placement than after the tree,
 and placement reads such paths optimistically. A late latency of 0, which
-launches them as the tree does, was tried on the netlist of the present RTL:
-it placed at -234.9 ps and ended the tree stage at -209.5 ps with a TNS of
+launches them as the tree does, was tried on the netlist of the RTL with the
+update-slot mend (commit ``192cfe8``): it placed at -234.9 ps and ended the tree stage at -209.5 ps with a TNS of
 -17,949 ps, against -151.1 and -577 ps with the settings above, failing on
 port outputs and link inputs as well as on bank crossings (run record "Clock
 feed for the edge channels"), so the settings stay.
 ``flow/scripts/block_latency.tcl`` reads both latencies from the view, for
 this and for the clock tree stage.
+
+Because placement gives the paths out of a bank no weight, global placement
+can leave the logic between two banks far from both. On the netlist with the
+update-slot mend it left the crossbar's selection of the banks' busy and
+slots-low flags at the die's east edge, 180 um from bank 1's ``in_busy`` and
+from every bank's ``in_valid``, and the path read -172.5 ps after the tree.
+After global placement the top's settings therefore find every path from a
+bank's output pin to a bank's input pin and move each of its cells that
+stands outside the hub (the columns between the west and east banks) to the
+hub's nearest edge, before legalization and repair. On the present netlist
+it moved 2 of the 25 cells on 16 such paths, by 133.8 um on average.
 
 .. list-table::
    :header-rows: 1

@@ -260,20 +260,6 @@ Known weaknesses:
   entry's query by at most 3 cycles on `link_tx` in 528 trials, because
   ended entries come back more slowly than the register drains, so no test
   covers the order.
-- The tracker's record memory serves bank query writes ahead of response
-  reads and link sends. Query writes are bounded by entries opening, and no
-  test loads all four banks' query ports at once. With other seeds, which
-  the bench does not run, `query_turn_among_retries` fails in 10 of 40
-  (11 of 40 on the RTL before the update-slot mend): three banks' query
-  writes in consecutive cycles hold back sends for about 20 cycles, and a
-  retry comes later than the reference model allows. Sign-off's gate-level
-  simulation, which reseeds the bench's random numbers, meets this failure
-  from one of its starts (seed2), so both levels' sign-off is open on it.
-- `response_behind_timeouts` fails with seed 17 of 40 (none before the
-  update-slot mend): responses now wait behind time-outs, entries stay open
-  longer, and a flow the test expects to time out leaves `UNRESOLVED` with
-  its bank's pending entries all in use, which the reference model accepts.
-  Sign-off's gate-level simulation meets this failure from seed2 too.
 - The update slot gives one time-out for each response into a slow bank, so
   with all responses going to a bank kept busy by installs, time-outs are
   served about once every 12 cycles. At a higher rate of unanswered flows
