@@ -158,3 +158,7 @@ slot-turns,192cfe8,fss_top,grt_initial,,,,216,,
 edge-feed,d4451a7,fss_top,place,18.0,0.0,,,,8179.0
 edge-feed,d4451a7,fss_top,cts,-151.1,-8214.1,7.4,,,9286.0
 edge-feed,d4451a7,fss_top,grt_initial,-62.4,-9641.6,-13.2,0,,
+send-turns,e7e359a,fss_bank,final,65.2,0.0,8.4,,0,3914.9
+send-turns,e7e359a,fss_top,place,-13.7,-18.5,,,,8200.9
+send-turns,e7e359a,fss_top,cts,-14.5,-20.5,6.3,,,9308.6
+send-turns,e7e359a,fss_top,grt_initial,-32.1,-132.7,-11.2,0,,

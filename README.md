@@ -12,52 +12,54 @@ one hardened partition, the directory bank `fss_bank`, placed four times.
 
 ## Status
 
-The RTL at this commit mends a fault of the tracker's update slot: a last
-time-out could wait without bound behind responses into a slow bank, and
-while it waited no other query was retried or timed out. A response and a
-last time-out now take the slot in turn, a response to the time-out's own
-query still goes first, and retries have a pick of their own, so they never
-wait for a time-out. The interface specification states the resulting
-bounds (section "Where requests meet"), and two new tests,
-`timeout_behind_responses` and `timeout_every_entry`, fail on the RTL before
-the mend and pass now (run record "Time-outs behind responses at the update
-slot"). Only the tracker changed, so the bank is as below.
+The RTL at this commit mends two faults of the tracker, which the top
+holds:
+
+- A last time-out could wait without bound behind responses into a slow
+  bank, and while it waited no other query was retried or timed out. A
+  response and a last time-out now take the update slot in turn, a response
+  to the time-out's own query still goes first, and retries have a pick of
+  their own, so they never wait for a time-out (run record "Time-outs behind
+  responses at the update slot").
+- A due retry could wait up to 24 cycles with `link_tx` free while three
+  banks wrote new queries into the record memory, and up to 22 behind
+  response reads. A waiting send now goes ahead of a response read, and in
+  the cycle of a query write or a response read also ahead of the banks'
+  queries, so a due retry waits at most 8 cycles with room on the link (run
+  record "Send turns at the record memory").
+
+The interface specification states the resulting bounds (section "Where
+requests meet"). Each mend has tests that fail on the RTL before it and
+pass now, and the bench's rates and latency are as before. Only the tracker
+changed, so the bank's layout is as below.
 
 **The top is not laid out or signed off at this RTL, so the delivered
-layout still has the fault.** The last finished layout of the top, with its
-sign-off and its hand-off views in `handoff/fss_top`, is that of commit
-`8c78a1b` (run `slew-rounds`), whose RTL lets a last time-out wait without
-bound behind responses. The figures for `fss_top` below are that layout's.
+layout still has the first fault, and the second.** The last finished
+layout of the top, with its sign-off and its hand-off views in
+`handoff/fss_top`, is that of commit `8c78a1b` (run `slew-rounds`), whose
+RTL has both faults. The figures for `fss_top` below are that layout's.
 
-The top's layout of this RTL (run `edge-feed`, `make gds-top views-top
+The top's layout of this RTL (run `send-turns`, `make gds-top views-top
 THREADS=8` at this commit's flow) had reached global routing's repair when
-this commit was made, and has not been routed, repaired or signed off. Its
-flow now feeds the clock branches that hung late from far tree buffers, the
-cause of the earlier layout's stop at global routing, through chains of
-their own (run record "Clock feed for the edge channels"). It placed at
-+18.0 ps. Its tree stage put the port registers within +50.8 ps of the mean
-(17 of 1,284 over the 50 ps limit, against 388 before) and ended at
--151.1 ps (TNS -8,214 ps) with 7,169 hold buffers. Its first global route
-had no overflow, where the layout before the change stopped with 216, and
-read -62.4 ps (TNS -9,642 ps, hold -13.2 ps), against -34.0 ps for the
-layout of run `driver-sizing`.
+this commit was made, and has not been routed, repaired or signed off. It
+placed at -13.7 ps, its tree stage put the port registers within +34.0 ps
+of the mean (none over the 50 ps limit) and ended at -14.5 ps (TNS
+-20.5 ps) with 7,428 hold buffers, and its first global route had no
+overflow and read -32.1 ps (TNS -132.7 ps, hold -11.2 ps), against
+-34.0 ps for the layout of run `driver-sizing`. Its flow moves the logic on
+paths between two banks into the hub after global placement, where the run
+before it had left the crossbar's selection of the banks' busy flags at the
+die's east edge (physical design guide, section "Placement").
 
-With the sign-off command installed now (1.6d), gate-level simulation
-reseeds the bench's random numbers, and `test=timeouts` fails from one of
-those starts (seed2) on both of the bank's netlists: two retries come later
-than `query_turn_among_retries` allows, and a flow of
-`response_behind_timeouts` leaves `UNRESOLVED` where the test expects a
-time-out. These are the seed failures listed under Known weaknesses. The
-bank, built again from an empty build folder at this commit, gives the
-layout and hand-off views of run `port-clock` byte for byte (sign-off's
-rebuilt check passed), but its sign-off now reads **SIGNOFF OPEN** (29
-passed, gatesim open, its row in `signoff/pending`). The top's bench is the
-same, so its sign-off would meet the same failures.
+The bank, built again from an empty build folder at this RTL, gives the
+layout and hand-off views of run `port-clock`, and with the sign-off command
+installed now (1.6d) it gives **SIGNOFF PASS** (30 passed), gate-level
+simulation of `test=timeouts` included, from every reseeded start.
 
 `make signoff` builds and judges every level even when another's build or
 sign-off fails, and names a level whose build stopped.
 
-The RTL before this mend mends four faults seen at the ports: a stale answer
+The RTL before these mends mends four faults seen at the ports: a stale answer
 that could end a new pending entry, queries of higher-numbered records that
 could wait without bound for the link, one bank's full hold queue that
 stopped both parser streams, and release bubbles that lost their cadence
@@ -103,8 +105,8 @@ compared and with `signoff run --release`:
 
 `make` at this commit rebuilds the bank's layout and a top laid out from
 the present RTL. The bank's stages were built from an empty folder at this
-commit; the top's, from synthesis to global routing's first route, in run
-`edge-feed` (commit `d4451a7`, whose flow is this commit's), and no later
+RTL; the top's, from synthesis on, in run `send-turns` (commit `e7e359a`,
+whose flow is this commit's) as far as global routing's first route, and no later
 stage of the top has been built at this RTL. The top of commit `8c78a1b`
 was built through its closing stage at commit `078a22a` and finished at
 commit `8c78a1b`; it is not what `make` builds now. Release
@@ -119,7 +121,7 @@ top's stages", section "Release 1.1 from an empty build folder"). Release
 
 ## Targets and results
 
-| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`; the same layout in runs `port-faults` and `driver-sizing`) | `fss_top` (runs `driver-sizing` and `slew-rounds`, commit `8c78a1b`, RTL before the update-slot mend) | State |
+| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`; the same layout in runs `port-faults`, `driver-sizing` and `send-turns`) | `fss_top` (runs `driver-sizing` and `slew-rounds`, commit `8c78a1b`, RTL before the tracker's two mends) | State |
 |---|---|---|---|---|
 | setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +65.2 ps (sign-off) | +2.0 ps (sign-off) | met |
 | hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +8.4 ps (sign-off) | +5.6 ps (sign-off) | met |
@@ -144,7 +146,7 @@ top's stages", section "Release 1.1 from an empty build folder"). Release
 | cells at synthesis | plan 23,000 and 33,000 (ceiling 66,000 at the top) | 24,252 | 39,901 of its own | met |
 | hold buffers (report) | | 1,899: 96 port, 432 shift, 359 SRAM, 1,012 functional | not counted for this layout (release 1.1: 7,148: 2,872 port, 1,468 shift, 1,123 bank crossing, 15 SRAM, 1,670 functional) | |
 | power at TT | | 33.2 mW | 185.3 mW with the four banks | |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`); again at commit `5492769` (30 passed); at this commit, with signoff 1.6d, **SIGNOFF OPEN** (29 passed, gatesim `test=timeouts` fails from a reseeded start) | **SIGNOFF PASS** at commit `8c78a1b` (30 passed), on the RTL before the update-slot mend, with the sign-off command of that time; not laid out or signed off at this RTL | open at both levels |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (and with `--release`); again at commit `5492769` (30 passed); at this RTL, with signoff 1.6d, **SIGNOFF PASS** (30 passed) | **SIGNOFF PASS** at commit `8c78a1b` (30 passed), on the RTL before the tracker's two mends, with the sign-off command of that time; not laid out or signed off at this RTL | met at the bank, open at the top |
 
 Figures of both sign-off runs are in `runs/signoff.csv`, and each stage's
 figures in `runs/runs.csv`. Throughput figures come from the testbench,
@@ -154,19 +156,20 @@ in `signoff/pending` with their figures and causes.
 Closed: the specification and its review, the protocol models, the RTL and
 its testbench (every run passes, with coverage and mutants in CI), the
 constraints and the technology set-up, the bank's layout at the present
-RTL and the top's at the RTL before the update-slot mend, with their hand-off views in `handoff/` (checked by sign-off's rebuilt
-check; the bank's sign-off is open on gate-level simulation, above), and the flow, whose generic stages name nothing of this design (flow
-guide, section "Reusing the flow for a new block"). Every stage of the bank
-repeats byte for byte, routing, ECO and views included, on a newly set-up
-machine too, and so does every stage of the top on this flow, from
-synthesis to its views (run record "Repeatability of the top's stages").
+RTL, signed off with the sign-off command installed now, and the top's at
+the RTL before the tracker's two mends, with their hand-off views in
+`handoff/` (checked by sign-off's rebuilt check), and the flow, whose
+generic stages name nothing of this design (flow guide, section "Reusing
+the flow for a new block"). Every stage of the bank repeats byte for byte,
+routing, ECO and views included, on a newly set-up machine too, and so did
+every stage of the top on the flow of release 1.1, from synthesis to its
+views (run record "Repeatability of the top's stages"); the top's flow at
+this commit has not been run twice.
 
 Open: the top's layout and sign-off at the present RTL, whose run at this
-commit's flow has passed global routing's first route without overflow but
-not yet its repair, routing or sign-off (run record "Clock feed for the edge
-channels"); the gate-level failures of `test=timeouts` from a reseeded
-start, which keep both levels from SIGNOFF PASS with the present sign-off
-command.
+commit's flow (run `send-turns`) has passed global routing's first route without overflow but not yet its
+repair, routing or sign-off (run record
+"Send turns at the record memory").
 Also open, each with its figure and cause in `signoff/pending`: skew over all
 registers against the project's 30 ps, and the RC fit's per-net share. The
 RC fit stands after three changes to the pre-route estimate (run record
