@@ -59,15 +59,15 @@ simulation of `test=timeouts` included, from every reseeded start.
 `make signoff` builds and judges every level even when another's build or
 sign-off fails, and names a level whose build stopped.
 
-The RTL before these mends mends four faults seen at the ports: a stale answer
-that could end a new pending entry, queries of higher-numbered records that
+The RTL of the delivered top (commit `8c78a1b`) already mends four faults
+seen at the ports: a stale answer that could end a new pending entry, queries of higher-numbered records that
 could wait without bound for the link, one bank's full hold queue that
 stopped both parser streams, and release bubbles that lost their cadence
 behind full-rate lookups. Each has a test that fails on the RTL before the
 mends and passes now, and the bench's rates and latency are as before (run
 record "Four faults at the ports, and the top laid out again").
 
-Only the top's RTL changed. The bank, built again from an empty build folder
+Those mends changed only the top's RTL. The bank, built again from an empty build folder
 (runs `port-faults`, commit `5492769`, and `driver-sizing`, commit
 `078a22a`), gave release 1.1's layout and hand-off views byte for byte and
 **SIGNOFF PASS** (30 passed) with the sign-off command of that time. The top was laid out again from its RTL in
@@ -263,6 +263,12 @@ Known weaknesses:
   entry's query by at most 3 cycles on `link_tx` in 528 trials, because
   ended entries come back more slowly than the register drains, so no test
   covers the order.
+- `response_behind_timeouts` expects every flow of its unanswered set to
+  end by time-out, while the interface's decision table also allows "not
+  resolved" for a flow that finds its bank's pending entries all in use.
+  It passes with 40 of 40 seeds and from every start of gate-level
+  simulation at this RTL, but a change in the tracker's timing could make it
+  fail where the block meets the interface.
 - The update slot gives one time-out for each response into a slow bank, so
   with all responses going to a bank kept busy by installs, time-outs are
   served about once every 12 cycles. At a higher rate of unanswered flows
