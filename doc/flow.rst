@@ -179,12 +179,14 @@ reading 302 ps.
 On the top, the resizer's incremental routes after a resistance-aware
 global route stopped with GRT-0183 (heap underflow in the router's 3D maze
 routing), whether the mode was then on or off; the bank's repaired through.
-Where the top's first route misses setup, its own global-route settings
-therefore route once more with the plain assignment before the repair, which
-so sees longer wires than the final route has (WNS -65.2 ps plain against
-+0.9 ps resistance-aware on the same tree database). Where the first route
-meets setup, as in the release build, the top repairs only slew and
-capacitance, on the placement estimate, and routes again resistance-aware.
+Where the top's first route misses setup by more than the stage's margin
+(section "Stage margins"), its own global-route settings therefore route
+once more with the plain assignment before the repair, which so sees longer
+wires than the final route has (WNS -65.2 ps plain against +0.9 ps
+resistance-aware on the same tree database). Where the first route meets
+setup or misses it within that margin, the top repairs only slew and
+capacitance, on the placement estimate, and routes again resistance-aware;
+the ECO stage repairs setup and hold on extracted wires.
 The closing stage's incremental route is
 resistance-aware too: a first build with it plain put the nets of the
 stage's slew repeaters, up to 330 um long, on thin layers, and the top's

@@ -623,11 +623,12 @@ so that these routes never depend on what the database was last written with.
 Every global route of the global-route and ECO stages assigns layers by
 resistance (``-resistance_aware``; flow guide, section "Wire RC before
 routing"). At the top, ``flow/fss_top/grt.tcl`` keeps the first route
-where it meets setup and repairs only slew and capacitance, on the placement
-estimate, before legalizing and routing again; hold is left to the ECO
-stage. Only where the first route misses setup does it route plainly once
-more before the full repair, because the resizer's incremental routes after
-a resistance-aware route had stopped with ``GRT-0183``. The full repair on
+where it meets setup or misses it by no more than the stage's setup margin
+(45 ps) and repairs only slew and capacitance, on the placement
+estimate, before legalizing and routing again; setup and hold are left to the
+ECO stage. Only where the first route misses setup by more does it route
+plainly once more before the full repair, because the resizer's incremental
+routes after a resistance-aware route had stopped with ``GRT-0183``. The full repair on
 the plain route took the release build's stage from +1.8 to -43.2 ps (run
 record "Global-route repair at the top"). Carried to sign-off, the present stage read
 +5.7 ps and the detailed route -19.1 ps, against +19.5 ps at sign-off (run

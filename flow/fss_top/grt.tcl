@@ -5,15 +5,21 @@
 # stage repairs the rest on extracted parasitics.
 set grt_repair_tns 10
 
-# Keep the resistance-aware route where it meets setup, and repair only slew and capacitance, on the placement
-# estimate, before routing again
+# Keep the resistance-aware route where it meets setup or misses it by no more than the stage's setup margin, and
+# repair only slew and capacitance, on the placement estimate, before routing again
 # The plain route's repair took the stage from +1.8 to -43.2 ps. Repaired on the resistance-aware route's own
 # parasitics, the slew buffers' nets grew once legalized and routed again, and detailed route read -78.7 ps; on the
 # placement estimate it read -19.1 ps against -30.2 ps (run record "Global-route repair at the top"). Hold is left
 # to the ECO stage, which repairs it on extracted wires.
-if { [dict get $figures wns_ps] >= 0 } {
+# A miss within the stage's margin is one that the flow guide's section "Stage margins" expects detailed routing and
+# extraction to move, so the ECO stage repairs it on extracted wires too. On the tree database of commit e7e359a, the
+# first route read -32.1 ps (TNS -132.7 ps); the repair on the plain route, which read -184.4 ps and hold -39.7 ps,
+# had not finished its hold repair after an hour, where this branch wrote the stage at -34.5 ps (TNS -135.6 ps, hold
+# -11.0 ps) in 11 minutes (run record "Send turns at the record memory").
+if { [dict get $figures wns_ps] >= -$::tech(setup_margin,grt) } {
   set grt_repair 0
-  step "route meets setup: slew and capacitance repair only"
+  step [format "route within the stage's setup margin (WNS %.1f ps): slew and capacitance repair only" \
+    [dict get $figures wns_ps]]
   estimate_parasitics -placement
   repair_design -slew_margin 10 -cap_margin 10
   detailed_placement -max_displacement {150 100}
