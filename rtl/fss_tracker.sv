@@ -258,14 +258,14 @@ module fss_tracker #(
 
   assign {rx_type, rx_state, rx_owner, rx_gen, rx_index, rx_key} = rx_head;
 
-  // Schedule the single record-memory port one cycle ahead: a query write
-  // first, then a response read, then a send read. A bank's query valid
-  // holds until its transfer, so a bank granted now still offers it next
-  // cycle, when its qry_ready is high and the write takes place. A waiting
-  // send goes ahead of a response, and in the cycle of a query write or a
-  // response read also ahead of the banks' queries, so they hold back a send
-  // read by one cycle at most. Sends leave the port free in the two cycles
-  // after their read, for the responses behind them.
+  // Schedule the single record-memory port one cycle ahead: a bank's query
+  // write first, then a send read, then a response read; in the cycle of a
+  // query write or a response read a waiting send read goes ahead of the
+  // banks' queries, so they hold back a send read by one cycle at most. A
+  // bank's query valid holds until its transfer, so a bank granted now still
+  // offers it next cycle, when its qry_ready is high and the write takes
+  // place. Sends leave the port free in the two cycles after their read, for
+  // the responses behind them.
   assign send_waiting = send_found && send_pending[send_index] && !staging_valid && !op_send && !message_pending;
   assign send_turn = ((|qry_ready) || op_response) && send_waiting;
   assign query_candidate = (qry_valid & ~qry_ready) & {4{!send_turn}};
