@@ -459,8 +459,8 @@ Where requests meet
 
 A bank takes one install and one tracker update at a time, in turn with its
 ageing visits; the four banks share one install queue and the tracker's one
-update slot, and a bank's query goes ahead of a response's read of the
-tracker's record. So an update waits for those ahead of it. With nothing
+update slot, and a bank's query or a waiting send goes ahead of a response's
+read of the tracker's record. So an update waits for those ahead of it. With nothing
 else waiting, a response writes its bank's directory 8 cycles after its
 transfer on ``link_rx``, and an install 5 cycles after its transfer on
 ``ins``, or 7 when it adds a new flow; an ageing visit under way adds up to
@@ -476,7 +476,7 @@ turn, so a response can wait for one time-out, and so can the response ahead
 of it. A response to the time-out's own query goes first. Under any load an
 install writes the directory within 44 cycles of its transfer, and a
 response within 58 cycles of its transfer and the cycles in which queries
-held back its read and that of the response ahead of it.
+and sends held back its read and that of the response ahead of it.
 
 A last time-out ends its entry within 24 cycles of its window while the
 update slot is free, and within 32 cycles when it finds the slot taken,
@@ -488,7 +488,8 @@ up to 20 cycles. A retry never waits for a time-out. Queries and responses
 hold back a query's read for sending by one cycle at most. A due retry
 waits at most 8 cycles with room on the link before it is presented on
 ``link_tx``, not counting the two cycles after each transfer, in which the
-link carries no new message. An entry is free within
+link carries no new message, or the three cycles of a read for a query whose
+entry ends before it is presented. An entry is free within
 16 cycles after its last descriptor leaves, and a descriptor that is not
 held is decided 4 cycles before it leaves.
 

@@ -28,9 +28,8 @@ queries (``send_turn`` in ``fss_tracker.sv``). Queries and responses hold
 back a send read by one cycle at most, a response is read in one of the two
 cycles after a send's read that the link leaves free, and a bank's query
 waits at most one cycle for a send. The interface specification, section
-"Where requests meet", states the retry bound (8 cycles with room on the
-link, not counting the two cycles after each transfer) and adds a send to
-what can hold back a response's read.
+"Where requests meet", states the retry bound and adds a send to what can
+hold back a response's read.
 
 Tests
 -----

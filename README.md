@@ -25,8 +25,8 @@ holds:
   banks wrote new queries into the record memory, and up to 22 behind
   response reads. A waiting send now goes ahead of a response read, and in
   the cycle of a query write or a response read also ahead of the banks'
-  queries, so a due retry waits at most 8 cycles with room on the link (run
-  record "Send turns at the record memory").
+  queries, so a due retry waits within the interface's bound (run record
+  "Send turns at the record memory").
 
 The interface specification states the resulting bounds (section "Where
 requests meet"). Each mend has tests that fail on the RTL before it and
