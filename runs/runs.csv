@@ -162,3 +162,9 @@ send-turns,e7e359a,fss_bank,final,65.2,0.0,8.4,,0,3914.9
 send-turns,e7e359a,fss_top,place,-13.7,-18.5,,,,8200.9
 send-turns,e7e359a,fss_top,cts,-14.5,-20.5,6.3,,,9308.6
 send-turns,e7e359a,fss_top,grt_initial,-32.1,-132.7,-11.2,0,,
+tracker-mends,1f761bf,fss_bank,final,65.2,0.0,8.4,,0,3914.9
+tracker-mends,1f761bf,fss_top,place,-13.7,-18.5,,,,8200.9
+tracker-mends,1f761bf,fss_top,cts,-14.5,-20.5,6.3,,,9308.6
+tracker-mends,1f761bf,fss_top,grt_initial,-32.1,-132.7,-11.2,0,,
+tracker-mends,1f761bf,fss_top,grt,-34.5,-135.6,-11.0,0,,9387.1
+tracker-mends,1f761bf,fss_top,route,-22.6,-90.9,-19.2,,0,

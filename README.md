@@ -39,22 +39,24 @@ layout of the top, with its sign-off and its hand-off views in
 `handoff/fss_top`, is that of commit `8c78a1b` (run `slew-rounds`), whose
 RTL has both faults. The figures for `fss_top` below are that layout's.
 
-The top's layout of this RTL (run `send-turns`, `make gds-top views-top
-THREADS=8` at this commit's flow) had reached global routing's repair when
-this commit was made, and has not been routed, repaired or signed off. It
-placed at -13.7 ps, its tree stage put the port registers within +34.0 ps
-of the mean (none over the 50 ps limit) and ended at -14.5 ps (TNS
--20.5 ps) with 7,428 hold buffers, and its first global route had no
-overflow and read -32.1 ps (TNS -132.7 ps, hold -11.2 ps), against
--34.0 ps for the layout of run `driver-sizing`. Its flow moves the logic on
-paths between two banks into the hub after global placement, where the run
-before it had left the crossbar's selection of the banks' busy flags at the
-die's east edge (physical design guide, section "Placement").
+The top's layout of this RTL (run `tracker-mends`, `make gds-top
+views-top THREADS=8` at commit `1f761bf`, whose flow is this commit's) had
+reached the ECO stage's detailed route when this commit was made, and has
+not been repaired, closed or signed off. It placed at -13.7 ps, its tree
+stage put the port registers within +34.0 ps of the mean (none over the
+50 ps limit) and ended at -14.5 ps (TNS -20.5 ps), its global route had no
+overflow and read -34.5 ps (TNS -135.6 ps, hold -11.0 ps), and its detailed
+route left no violation and read -22.6 ps (TNS -90.9 ps, hold -19.2 ps),
+against -20.6 ps for run `driver-sizing` (run record "Top laid out at the
+tracker's mends"). Its global-route stage keeps the resistance-aware route
+where the first route misses setup by no more than the stage's 45 ps margin
+and leaves setup to the ECO stage (physical design guide, section "Routing").
 
-The bank, built again from an empty build folder at this RTL, gives the
-layout and hand-off views of run `port-clock`, and with the sign-off command
-installed now (1.6d) it gives **SIGNOFF PASS** (30 passed), gate-level
-simulation of `test=timeouts` included, from every reseeded start.
+The bank, built again from an empty build folder at this RTL (runs
+`send-turns` and `tracker-mends`), gives the layout and hand-off views of
+run `port-clock`, and with the sign-off command installed now (1.6d) it
+gives **SIGNOFF PASS** (30 passed), gate-level simulation of
+`test=timeouts` included, from every reseeded start.
 
 `make signoff` builds and judges every level even when another's build or
 sign-off fails, and names a level whose build stopped.
@@ -105,9 +107,9 @@ compared and with `signoff run --release`:
 
 `make` at this commit rebuilds the bank's layout and a top laid out from
 the present RTL. The bank's stages were built from an empty folder at this
-RTL; the top's, from synthesis on, in run `send-turns` (commit `e7e359a`,
-whose flow is this commit's) as far as global routing's first route, and no later
-stage of the top has been built at this RTL. The top of commit `8c78a1b`
+RTL; the top's, from synthesis on, in run `tracker-mends` (commit
+`1f761bf`, whose flow is this commit's) as far as detailed routing and its
+extraction, and no later stage of the top has been built at this RTL. The top of commit `8c78a1b`
 was built through its closing stage at commit `078a22a` and finished at
 commit `8c78a1b`; it is not what `make` builds now. Release
 1.1's layouts were rebuilt from an empty build folder: `make -j2 signoff
@@ -121,7 +123,7 @@ top's stages", section "Release 1.1 from an empty build folder"). Release
 
 ## Targets and results
 
-| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`; the same layout in runs `port-faults`, `driver-sizing` and `send-turns`) | `fss_top` (runs `driver-sizing` and `slew-rounds`, commit `8c78a1b`, RTL before the tracker's two mends) | State |
+| Target | Limit | `fss_bank` (run `port-clock`, commit `0aed41c`; the same layout in runs `port-faults`, `driver-sizing`, `send-turns` and `tracker-mends`) | `fss_top` (runs `driver-sizing` and `slew-rounds`, commit `8c78a1b`, RTL before the tracker's two mends) | State |
 |---|---|---|---|---|
 | setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | +65.2 ps (sign-off) | +2.0 ps (sign-off) | met |
 | hold at FF, TT and SS, 8 ps uncertainty | slack >= 0 | +8.4 ps (sign-off) | +5.6 ps (sign-off) | met |
@@ -167,9 +169,9 @@ views (run record "Repeatability of the top's stages"); the top's flow at
 this commit has not been run twice.
 
 Open: the top's layout and sign-off at the present RTL, whose run at this
-commit's flow (run `send-turns`) has passed global routing's first route without overflow but not yet its
-repair, routing or sign-off (run record
-"Send turns at the record memory").
+commit's flow (run `tracker-mends`) has been routed without violation but
+not yet repaired, closed or signed off (run record "Top laid out at the
+tracker's mends").
 Also open, each with its figure and cause in `signoff/pending`: skew over all
 registers against the project's 30 ps, and the RC fit's per-net share. The
 RC fit stands after three changes to the pre-route estimate (run record
