@@ -61,7 +61,7 @@ Detailed route
 --------------
 
 Detailed routing took 1 hour 40 minutes and left no violation (26,250 after
-its first pass, 8,744 after its third). Extracted, the route read -22.6 ps
+iteration 0, 8,744 after iteration 2). Extracted, the route read -22.6 ps
 (TNS -90.9 ps), hold -19.2 ps, on the same input ports and on paths from
 the crossbar's stream 0 queue into ``u_bank1``.
 
@@ -76,8 +76,10 @@ Where the run stood
 The ECO stage repaired the extracted route in four minutes (17 clock leaves
 of the port registers delayed, mean arrival 484.9 ps) and touched 62,225
 nets, 20,015 of them beside new or moved cells, so its detailed route
-reroutes most of the top; that route was in its last iterations, with 8
-violations left, when this record was written.
+reroutes most of the top. That route had 28,704 violations after the
+router's iteration 0, 9,997 after iteration 2 and 8 after iteration 12, and
+was in iteration 32, 2 hours 30 minutes in, with 2 violations left when this record
+was written.
 
 Not run
 -------
